@@ -17,7 +17,7 @@ package rpt_pkg;
   localparam logic [1:0] OP_FLUSH = 2'd3;
 
   // RANGES AND JOBS
-  localparam int NUM_RANGES = 32;
+  localparam int NUM_RANGES = 21;                // set from trial synthesis, 16 to 32 accepted
   localparam int RANGE_W = 5;
   localparam int NUM_SPLITTERS = NUM_RANGES - 1;
   localparam int SPLITTER_SLOTS = 32;           // splitter SRAM words per job
@@ -57,5 +57,10 @@ package rpt_pkg;
   localparam int LANE_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = 32;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + NUM_LANES * LANE_SCAN_CHAINS;
+
+  // TOP
+  localparam int BEAT_QUEUE_DEPTH = 4;          // beats held in the slicer while a block is decided
+  localparam int DESC_QUEUE_DEPTH = 4;          // descriptors waiting for their tokens in the merge unit
+  localparam int DESC_FIELDS_W = JOB_W + RANGE_W + BLOCK_W + BEAT_COUNT_W;
 
 endpackage
