@@ -1,7 +1,7 @@
 Enza-RPT interface
 ==================
 
-Enza-RPT takes a 256-bit valid/ready stream of 32-bit keys in blocks, looks up each block's zone map, and either sends the whole block out as one bypass descriptor or classifies its keys into ranges and sends them as 512-bit lines of (key, row ID) entries. This document gives everything that is seen at the ports of the top (`enza_rpt`) and of a lane (`rpt_lane`), and the rules that verification checks. Sizes are those of the package `rpt_pkg`, where `NUM_RANGES` is 21, so each job has 20 splitters.
+Enza-RPT takes a 256-bit valid/ready stream of 32-bit keys in blocks, looks up each block's zone map, and either sends the whole block out as one bypass descriptor or classifies its keys into ranges and sends them as 512-bit lines of (key, row ID) entries. This document gives everything that is seen at the ports of the top (`enza_rpt`) and of a lane (`rpt_lane`), and the rules that verification checks. Sizes are those of the package `rpt_pkg`, where `NUM_RANGES` is 23, so each job has 22 splitters.
 
 All ports are synchronous to the rising edge of `clk`. A transfer on a valid/ready port happens at a rising edge where both valid and ready are high. Keys are unsigned.
 
@@ -132,9 +132,9 @@ The zone map of block B is the entry B mod 4 of word B div 4. A zone-map write r
 Splitters and jobs
 ~~~~~~~~~~~~~~~~~~
 
-Each of the eight jobs has 32 stored splitter words, of which words 0 to `NUM_RANGES` - 2 (0 to 19) are used and the others are kept but not used. A splitter write replaces eight words of one job. The active job's splitters are copied into the design by a job select, so a splitter write takes effect for blocks behind the next job select of that job. After reset the active job is 0 and its splitters are undefined until the first job select, so a job select must come before the first data block. The stored words are undefined after power-up and are not changed by reset.
+Each of the eight jobs has 32 stored splitter words, of which words 0 to `NUM_RANGES` - 2 (0 to 21) are used and the others are kept but not used. A splitter write replaces eight words of one job. The active job's splitters are copied into the design by a job select, so a splitter write takes effect for blocks behind the next job select of that job. After reset the active job is 0 and its splitters are undefined until the first job select, so a job select must come before the first data block. The stored words are undefined after power-up and are not changed by reset.
 
-The range of a key v under the splitters s_0 to s_19 is the number of i with s_i <= v. It lies in 0 to `NUM_RANGES` - 1 (0 to 20), and is defined for unsorted or equal splitters too. It never decreases as v grows.
+The range of a key v under the splitters s_0 to s_21 is the number of i with s_i <= v. It lies in 0 to `NUM_RANGES` - 1 (0 to 22), and is defined for unsorted or equal splitters too. It never decreases as v grows.
 
 A job select flushes every partial line, waits until every line and descriptor of the old job has left both output ports, and then makes the new job active. Blocks behind it are classified with the new job's splitters.
 

@@ -17,7 +17,7 @@ package rpt_pkg;
   localparam logic [1:0] OP_FLUSH = 2'd3;
 
   // RANGES AND JOBS
-  localparam int NUM_RANGES = 21;                // set from trial synthesis, 16 to 32 accepted
+  localparam int NUM_RANGES = 23;                // set from trial synthesis, 16 to 32 accepted
   localparam int RANGE_W = 5;
   localparam int NUM_SPLITTERS = NUM_RANGES - 1;
   localparam int SPLITTER_SLOTS = 32;           // splitter SRAM words per job
