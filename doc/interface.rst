@@ -194,7 +194,9 @@ Bypass port
 Throughput and latency
 ----------------------
 
-One beat can be accepted in every cycle. With both output readies high, a fully split stream fills one line per cycle across the four lanes, which is the line port's rate. Bypassed blocks add no lines.
+One beat can be accepted in every cycle, on data blocks of any length. With both output readies high, a fully split stream fills one line per cycle across the four lanes, which is the line port's rate. Bypassed blocks add no lines. Each bypassed block costs one descriptor, which holds every lane's items at the merge unit from the arrival of its tokens to its transfer, and the descriptor output register takes a new descriptor only when it is empty. A run of one-beat bypassed blocks is therefore limited to about one block in three cycles. The descriptor queue holds four descriptors, and the input stalls while it is full.
+
+A splitter write is carried out from the input buffer, one word per cycle, and `in_ready` rises in the cycle after the eighth word is written. A job select and a flush wait behind every earlier block in the top.
 
 The block latency is counted in rising edges, with the edge of a block's first beat transfer as edge 1, to the edge at which that beat's keys are written into the lanes' slice FIFOs. It is 7 when the block meets no backpressure, and never more than 9. A block meets no backpressure when the design is idle at its first beat: no earlier beat or configuration operation is still inside the top, and every lane can take commands.
 
@@ -312,13 +314,13 @@ The lanes are four identical hardened copies of `rpt_lane`. Each has the same po
 Slice link
 ~~~~~~~~~~
 
-The top holds eight credits for each lane (`SLICE_CREDITS`) and sends a command only with a credit. The lane's slice FIFO holds eight commands. A keys command gives the lane two entries. A range flush closes that range's partial line and then queues a token behind it. A flush all closes every range's partial line, in range order. A splitter load writes one of the lane's splitter registers, which then classify every later keys command.
+The top holds eight credits for each lane (`SLICE_CREDITS`) and sends a command only with a credit. The lane's slice FIFO holds eight commands. A keys command gives the lane two entries. A range flush closes that range's partial line and then queues a token behind it. A flush all closes every range's partial line, in range order. A splitter load writes one of the lane's splitter registers, which then classify every later keys command. A splitter load to an index of `NUM_SPLITTERS` or more is ignored, and a range flush of a range of `NUM_RANGES` or more sends its token alone. The top never sends either.
 
 `sl_credit` and `sl_empty` both leave from flops. The `sl_empty` seen in the cycle of a command's credit, and later, includes that command's effect.
 
 Line link
 ~~~~~~~~~
 
-The lane holds two credits (`LINE_CREDITS`) and sends an item only with a credit. Items leave the lane in the order in which lines were closed, with each token in its place behind the lines that its flush closed. The merge unit releases a descriptor only when every lane's oldest item is its token and the line output register is empty, and frees the four tokens when the descriptor's transfer completes.
+The lane holds two credits (`LINE_CREDITS`) and sends an item only with a credit. A token takes a credit and a merge entry like a line, and its credit comes back when its descriptor's transfer completes. Items leave the lane from one queue in the order in which lines were closed, across all ranges, with each token in its place behind the lines that its flush closed. So a token also holds back the lane's later lines of other ranges until its descriptor leaves. The queue holds every line slot of every range (`NUM_RANGES` x 4 lines) and eight tokens. A range flush waits in the slice FIFO while eight tokens are queued, which the slice credits carry back to the top. The merge unit releases a descriptor only when every lane's oldest item is its token and the line output register is empty, and frees the four tokens when the descriptor's transfer completes.
 
 A line closed by keys written into the slice FIFO at edge L leaves the lane with `ln_valid` high after edge L + 6, when the lane is idle and has its credits. The merge unit takes it after edge L + 7 and offers it at the line port after edge L + 8.
