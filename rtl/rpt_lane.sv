@@ -27,6 +27,15 @@ module rpt_lane
   output logic [LANE_SCAN_CHAINS-1:0] scan_out
 );
 
+  // RESET
+  // The lane reset is registered once at the port, so that the port drives a single flop and the
+  // lane's synchronous resets fan out from there.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic                                     hold;
   logic                                     pipeline_busy;
   logic                                     classify_busy;
@@ -80,7 +89,7 @@ module rpt_lane
   // UNITS
   rpt_lane_ingress u_ingress (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .sl_valid     (sl_valid),
     .sl_op        (sl_op),
@@ -101,7 +110,7 @@ module rpt_lane
 
   rpt_lane_classify u_classify (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .hold            (hold),
     .busy            (classify_busy),
     .command_valid   (command_valid),
@@ -122,7 +131,7 @@ module rpt_lane
 
   rpt_lane_alloc u_alloc (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .command_valid     (classified_valid),
     .command_op        (classified_op),
     .select_even       (select_even),
@@ -155,7 +164,7 @@ module rpt_lane
 
   rpt_lane_banks u_banks (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .write        (bank_write),
     .write_address(bank_write_address),
     .write_data   (bank_write_data),
@@ -166,7 +175,7 @@ module rpt_lane
 
   rpt_lane_drain u_drain (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .drain_idle       (drain_idle),
     .first_push       (first_push),

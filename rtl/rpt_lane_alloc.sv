@@ -184,13 +184,17 @@ module rpt_lane_alloc
   assign current_entry_odd = retry_valid ? retry_entry_odd : entry_odd;
 
   // PER RANGE FLAGS
+  // A range's waiting bits are copied to a local vector before they are indexed by slot, because Icarus
+  // can't index a packed array by two variables.
   always_comb begin
     for (int r = 0; r < NUM_RANGES; r++) begin
+      logic [SLOTS_PER_RANGE-1:0] range_waiting;
+      range_waiting = waiting[r];
       nonzero[r] = |fill[r];
       one_free[r] = exactly_one(~fill[r]);
       two_free[r] = exactly_two(~fill[r]);
-      waiting_current[r] = waiting[r][slot[r]];
-      waiting_next[r] = waiting[r][slot[r] + 1'b1];
+      waiting_current[r] = range_waiting[slot[r]];
+      waiting_next[r] = range_waiting[slot[r] + 1'b1];
     end
   end
 
@@ -320,6 +324,7 @@ module rpt_lane_alloc
       logic odd_here;
       logic flush_here;
       logic closes;
+      logic [SLOTS_PER_RANGE-1:0] range_waiting;
       even_here = do_even && current_select_even[r];
       odd_here = do_odd && current_select_odd[r];
       flush_here = (flush_range_close && current_select_even[r]) || (flush_all_close && first_nonzero[r]);
@@ -338,13 +343,14 @@ module rpt_lane_alloc
 
       next_slot[r] = slot[r] + SLOT_W'(closes);
 
-      next_waiting[r] = waiting[r];
+      range_waiting = waiting[r];
       if (closes) begin
-        next_waiting[r][slot[r]] = 1'b1;
+        range_waiting[slot[r]] = 1'b1;
       end
       if (release_valid && release_range == RANGE_W'(r)) begin
-        next_waiting[r][release_slot] = 1'b0;
+        range_waiting[release_slot] = 1'b0;
       end
+      next_waiting[r] = range_waiting;
     end
   end
 

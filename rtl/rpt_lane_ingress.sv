@@ -42,6 +42,7 @@ module rpt_lane_ingress
   logic                   refill;
   logic                   bypass;
   logic                   pop;
+  logic                   splitter_load;
 
   logic [STORE_DEPTH-1:0] entry_clk;
   logic [1:0]             entry_op   [STORE_DEPTH];
@@ -126,13 +127,17 @@ module rpt_lane_ingress
   end
 
   // SPLITTER REGISTERS
-  // One gate per register keeps the splitter flops free of load multiplexers.
+  // One gate per register keeps the splitter flops free of load multiplexers. The opcode is decoded
+  // outside the loop, since Icarus reads a package constant in a port expression inside a generate
+  // block as zero.
+  assign splitter_load = pop && command_op == SL_SPLITTER;
+
   for (genvar i = 0; i < NUM_SPLITTERS; i++) begin : g_splitter
     logic             splitter_clk;
 
     rpt_clock_gate u_gate (
       .clk        (clk),
-      .enable     (pop && command_op == SL_SPLITTER && command_row[RANGE_W-1:0] == RANGE_W'(i)),
+      .enable     (splitter_load && command_row[RANGE_W-1:0] == RANGE_W'(i)),
       .test_enable(scan_en),
       .gated_clk  (splitter_clk)
     );
