@@ -8,8 +8,18 @@
     "rtl/rpt_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "enza_rpt_tb",
     "files": [
@@ -26,17 +36,48 @@
       "rtl/enza_rpt.sv",
       "tb/enza_rpt_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases/mixed.txt"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/mixed.txt",
+      "tests/cases/sorted.txt"
+    ],
     "instance": "dut.u_lane0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=select",
+      "+test=short",
+      "+test=reload",
+      "+test=latency",
+      "+test=reset",
+      "+test=unwritten",
+      "+test=backpressure",
+      "+test=splitters",
+      "+test=random +seed=3",
+      "+case=tests/cases/mixed.txt"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rpt_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rpt_lane/config.mk", "sdc": ["flow/rpt_lane/func.sdc"]},
-  "goal": {"figure": "keys_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rpt_lane/config.mk",
+    "sdc": [
+      "flow/rpt_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "keys_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,118 @@
+Enza-RPT verification
+=====================
+
+The top level is verified by one self-checking testbench, `enza_rpt_tb` in tb/enza_rpt_tb.sv. It is written from the Enza-RPT interface alone and sees the design only at its ports, as the instance `dut` of `enza_rpt`. The bench drives the input stream and both output readies, keeps its own reference of every block decision and every line boundary, and checks each transfer at the output ports against that reference as it happens.
+
+Bench structure
+---------------
+
+The input driver sends a queue of beats with in_valid held until each beat is taken. A run may insert gaps of random length before beats. Bits that the interface says are ignored (in_block on later beats, in_first and in_last on configuration beats, unused address bits, the payload of a job select or flush) are driven with random values, and so are all inputs while in_valid is low.
+
+Each output ready is driven by its own pattern. A pattern can be high at random with a given percentage, held low for a number of cycles, low in a fixed window of every period, or in random bursts of low and high cycles.
+
+Inputs change on the falling edge of `clk`, and every handshake is sampled a quarter period before the rising edge that completes it. The clock period is taken from +period_ns, and the stimulus depends on +seed alone, through the bench's own random generator.
+
+The reference takes each accepted beat in stream order. It keeps the zone-map words with their written bits, the stored splitters of all eight jobs and the active copies. At the first beat of a block it makes the decision: bypass when the word is written and the min and max have the same range, where the range of a value is the number of the `NUM_SPLITTERS` active splitters at or below it. A split block's keys are appended to the open line of their lane and range. A line is closed at its eighth entry, at a bypassed block of its range, at a flush and at a job select, and then joins the expected queue of its lane and range. A bypassed block adds an expected descriptor that records how many lines of its range each lane had closed before it. Every expected item carries the job epoch in which it was closed, and a new epoch starts at each job select and each reset.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - check
+   * - a line transfer
+     - the mask is not zero, masked-off entries read zero, every entry is of one lane, and the line is the next expected line of that lane and range: the same entries as a set, the same count, the same job
+   * - a line transfer
+     - no descriptor of its range is still waiting whose block comes before the keys in the line
+   * - a descriptor is first offered
+     - it is the next expected descriptor, and every line of its range closed before its block has completed its transfer
+   * - a descriptor transfer
+     - it is the next expected descriptor, all 64 bits equal
+   * - every transfer
+     - nothing of a job epoch leaves while an output of an earlier epoch is still expected
+   * - a beat accepted after a job select
+     - every line and descriptor of the old job has left
+   * - rst_n low
+     - in_ready, out_line_valid and out_desc_valid are low, from the sample after the fall
+   * - the three rising edges after the release
+     - in_ready, out_line_valid and out_desc_valid stay low
+   * - end of run
+     - after a final flush and 100 idle cycles, every expected line and descriptor has arrived and nothing else
+   * - every cycle
+     - a watchdog fails the run after 4,000 cycles without any transfer while beats or outputs are still due, and each run has a cycle limit
+
+A reset empties the reference queues, so an output that was in flight at the reset is reported as unexpected if it leaves afterwards. Checks begin after the third sample of the power-up reset, because gate-level runs start from random state.
+
+Latency and throughput
+----------------------
+
+The block latency cannot be seen at the ports, so the bench measures it with probe blocks, using the line timing given in the interface's section on throughput and latency. The design is first drained and left idle for 40 cycles with both readies high. An earlier block of three beats leaves six entries of one range in every lane, and the probe block's first beat then completes a line in each lane. The latency is the edge at which the probe's first line is offered, counted from the probe's first transfer as edge 1, less 8. After a flush or a job select no line can be prepared, so those probes have four beats in one range and the three later beats are also subtracted. Every probe must show at most 9 cycles. The workload and latency runs print `FIGURE block_latency_cycles` with the largest value.
+
+The workload run prints `FIGURE keys_per_cycle`, the keys of its 48 stream blocks divided by the cycles from their first to their last accepted beat, and fails under 7.0. Its configuration and probes lie outside that window.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - drives
+     - checks in particular
+   * - +test=workload
+     - splitters of all eight jobs, a job select, two probes, zone maps for 48 blocks of 512 beats (12 bypassed at random, the split ones alternately over the whole key space and within four adjacent ranges), in_valid always high, both readies high in 95% of cycles, a probe at the end
+     - keys_per_cycle of at least 7.0, block latency, every line and descriptor
+   * - +test=order
+     - twelve sorted columns of a split block, a bypassed block and a split block meeting one range, most with two more bypassed blocks of that range; out_desc_ready held low from the first offer of the descriptor for 20 to 90 cycles; out_line_ready low in bursts, in fixed windows, or stopped until the bypassed block has been taken
+     - descriptor order against the lines of its range, with three full lines and a partial one waiting in each lane at the flush
+   * - +test=select
+     - six rounds of a split block, a bypassed block of 512, 1, 2, 511, 3 and 256 beats and a job select at once behind it; readies high in 85% of cycles
+     - descriptor beat counts, the job rule, no stall under the watchdog
+   * - +test=short
+     - 400 one-beat blocks back to back, a third bypassed, keys in two adjacent ranges, zone words rewritten just before their block, a job select halfway; out_line_ready in random bursts of up to 40 low cycles
+     - decisions and line order while slice credits run out at changing phases
+   * - +test=reload
+     - one zone word reloaded from min 0x100 to 0x011 and on through five values under splitters 0x011, 0x100, 0x111 and 0x200; a job's splitters rewritten with and without a following job select, and one row rewritten alone
+     - decisions use the newest word, and a splitter write takes effect only at the next select of its job
+   * - +test=latency
+     - probes on an idle design and after a zone-map write, splitter writes to the active and another job, job selects, and a flush
+     - block latency of at most 9 after each, printed with the figure
+   * - +test=reset
+     - a reset of four edges in mid-traffic, one of twenty edges asserted a quarter into the cycle with descriptors held, one during a job select stalled by a stopped line port, one inside a 200-beat block; a beat is offered at every release; clean traffic at the end
+     - no transfer during reset or within three edges of the release, nothing from before a reset leaves after it, written bits cleared, splitters kept
+   * - +test=unwritten
+     - blocks whose words were never written next to written words (inside one memory, at the boundary between the two memories, at the first and last word), and a written word after a reset
+     - those blocks are split, including one whose keys all fall in one range
+   * - +test=backpressure
+     - sixteen beats of each range in turn and 64 more with the line port stopped, filling all four slots of every range in every lane, until the input has been refused for 200 cycles, then range flushes behind the full lanes; 40 beats of each range in turn, each followed by a bypassed block of that range, with the line port high one cycle in four; the bypass port stopped for 400 cycles over 40 blocks; both ports stopped for 300 cycles
+     - nothing lost or reordered under long backpressure, with lines ending between the two keys of a lane
+   * - +test=splitters
+     - six jobs: evenly spaced, random unsorted, all equal, drawn from five values with repeats, all zero, all ones; keys equal to each splitter and one either side; zone entries on splitter values
+     - range as the count of splitters at or below the key, and the decision at the range edges
+   * - +test=random +seed=3
+     - 80 random steps: blocks of 1 to 300 beats, flushes, job selects, splitter writes, holds on either port, input gaps, ready patterns changed every five steps
+     - every check on mixed traffic
+   * - +case=tests/cases/mixed.txt
+     - the beats of the case file, in_valid always high, both readies high in 90% of cycles
+     - every check, and every output transfer printed as `OUT <cycle> LINE <job> <range> <mask> <data>` or `OUT <cycle> DESC <data>` for comparison with the reference model
+
+A case file has one beat per line, `C F L BLOCK DATA`, with BLOCK as three hex digits and DATA as 64, most significant first, and lines starting with # are comments. A line that does not parse, a missing file, a file without beats, or keys left in open lines at the end fail the run.
+
+Running the bench
+-----------------
+
+Verilator builds it with `--binary --timing`, with rtl/rpt_pkg.sv first, the other RTL files and the macro models in sim/. Each run is started from the project root with its plusargs and +period_ns=1. A run passes when its last line is BENCH PASS. Every failed check prints a line starting with BENCH FAIL, and a run stops after eight of them.
+
+Known weaknesses
+----------------
+
+- The block latency is only measured on probe blocks. For probes after a flush or a job select it is taken from the fourth beat, which assumes that the second to fourth beats were accepted in consecutive cycles, so a refusal there shows as extra latency.
+- The bench checks the bound of 9 but not that an idle design shows exactly 7.
+- Whether a configuration operation other than a job select has ended cannot be seen, so in_ready after a flush or a splitter write is not checked.
+- Transfers that complete on the same edge are taken as ordered in the bench's favour: a line of range r on the edge at which a descriptor of range r is first offered, or on the edge of that descriptor's transfer, is accepted.
+- Valid and data are not required to stay stable while a port is stalled, since the interface does not require it.
+- Storage depths inside the design are not checked. The backpressure run only reports how long the input was refused.
+- The reset is only asserted on or a quarter after a falling edge of `clk`.
+- Runs use block IDs from a random start, so not every zone word is reached in one seed.
