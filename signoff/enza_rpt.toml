@@ -1,4 +1,4 @@
-include = "signoff/enza_rpt.limits.toml"
+include = ["signoff/enza_rpt.limits.toml", "signoff/enza_rpt_bumps.toml"]
 design = "designs/enza_rpt.json"
 
 [files]
@@ -22,7 +22,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "rpt_lane"
 lef = "build/rpt_lane/abstract/rpt_lane.lef"
 gds = "build/rpt_lane/final/rpt_lane.gds"
-lib = { slow = "build/rpt_lane/abstract/rpt_lane_ss.lib", fast = "build/rpt_lane/abstract/rpt_lane_ff.lib" }
+lib = { slow = "build/rpt_lane/abstract/rpt_lane_ss.lib", typical = "build/rpt_lane/abstract/rpt_lane_tt.lib", fast = "build/rpt_lane/abstract/rpt_lane_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -31,6 +31,19 @@ sdc = ["flow/enza_rpt/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/enza_rpt/shift.sdc"]
+
+# The scan ports have no budget of their own in func, where scan_en holds them off the
+# functional paths. 300 ps each way keeps a path from a scan port through the top into a lane within a cycle.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
 
 [[crossing]]
 scheme = "reset"

@@ -10,6 +10,15 @@ gds = "build/rpt_lane/final/rpt_lane.gds"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The top's memories, which the lane's bench needs around it
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/rpt_lane/func.sdc"]
@@ -18,12 +27,14 @@ sdc = ["flow/rpt_lane/func.sdc"]
 name = "shift"
 sdc = ["flow/rpt_lane/shift.sdc"]
 
-# Lane link budgets, one set for all four placements
+# Lane link budgets, one set for all four placements. The scan ports take the same budget in
+# func, where scan_en holds them off the functional paths.
 [[timing.port]]
-name = ["sl_*", "ln_*", "rst_n"]
+name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
@@ -31,6 +42,7 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[inserted]]

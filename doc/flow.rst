@@ -1,0 +1,248 @@
+Physical flow
+=============
+
+The lane `rpt_lane` is hardened on its own and handed to the top as an abstract. Synthesis runs through OpenROAD-flow-scripts, and every later stage is one of our Tcl scripts in `flow/common`, run as `openroad -exit -threads N`. Each stage reads the previous stage's database and writes its own under `build/rpt_lane/STAGE/`, with its log and a `runtime.txt`. Design-specific parts (outline, macros, grid, pins, settings and constraints) live in `flow/rpt_lane`, so the top reuses the common scripts with its own files.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+     - output
+   * - synth
+     - ORFS with `flow/rpt_lane/config.mk`
+     - Yosys at the slow corner, then cell and flop counts
+     - `synth/1_synth.v`, `synth/stat.txt`
+   * - floorplan
+     - `floorplan.tcl` with `flow/rpt_lane/floorplan.tcl`
+     - outline, tracks, bank row, taps, one tie cell for each tied pin
+     - `floorplan/rpt_lane.odb`
+   * - swap
+     - `scan_swap.tcl`
+     - every DFFHQN rebuilt as the SDFH of the same drive, SE on `scan_en`
+     - `swap/rpt_lane.odb`
+   * - pdn
+     - `pdn.tcl` with `flow/rpt_lane/grid.tcl`
+     - supply nets, grid, supply pins, connectivity checks
+     - `pdn/rpt_lane.odb`
+   * - pins
+     - `pins.tcl` with `flow/rpt_lane/pins.tcl`
+     - signal pins, clear of the supply straps
+     - `pins/rpt_lane.odb`
+   * - gplace
+     - `global_place.tcl`
+     - timing- and routability-driven global placement
+     - `gplace/rpt_lane.odb`
+   * - scan
+     - `scan_stitch.tcl`
+     - chains stitched by location into `scan_in` and `scan_out`
+     - `scan/rpt_lane.odb`, `scan/chains.txt`
+   * - check
+     - `checks.tcl`
+     - constraints, macros and supplies of the stitched placement
+     - `check/checks.txt`
+   * - place
+     - `place.tcl`
+     - port buffers, design rules, setup and hold repair, legal placement
+     - `place/rpt_lane.odb`, `place/summary.txt`, `place/timing.rpt`
+   * - abstract
+     - `abstract.tcl`, once for each view
+     - LEF, and Liberty at SS and at FF
+     - `abstract/rpt_lane.lef`, `rpt_lane_ss.lib`, `rpt_lane_ff.lib`
+
+A stage runs again only when the content of its inputs changes. Beside each output, `inputs.sha256` holds the hashes of the input database, the scripts, the SDC and the settings passed to the stage, and make compares that record rather than file dates. Synthesis records only the clock period line of the SDC, since that is all it reads.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - `lane-synth`
+     - netlist and counts
+   * - `lane-floorplan`, `lane-pdn`, `lane-pins`, `lane-gplace`, `lane-scan`
+     - the database of that stage (`lane-floorplan` includes the scan swap)
+   * - `lane-place`
+     - the placed and repaired lane
+   * - `lane-layout-check`
+     - `scripts/check_layout.py` on the placed lane
+   * - `lane-abstract`
+     - the three views for the top
+   * - `lane-check`
+     - the CI checks and `check_layout.py` on the stitched global placement
+   * - `lane-early`
+     - `signoff run signoff/rpt_lane.toml --early` on the stitched global placement
+   * - `layout-check-selftest`
+     - `check_layout.py` on the cases in `tests/cases`
+   * - `lane-ci`
+     - `lane-check`, `lane-early` and `layout-check-selftest`
+   * - `lane-env`
+     - `build/rpt_lane/env.sh`, the stages' environment for a session by hand
+
+`FLOW_THREADS` (default 4) sets the thread count of every OpenROAD session and of synthesis. Results repeat exactly at a fixed count.
+
+Synthesis
+---------
+
+The lane is mapped at the slow corner (`CORNER = WC`), with `ASAP7_USE_VT = LVT RVT SLVT`, so flops and clock buffers are LVT. The stock adder map is left out (`ADDER_MAP_FILE` empty) and so is the coarse ABC pass (`SYNTH_ARGS = -noabc`), with the default ABC script (`ABC_AREA = 0`). At this size on ASAP7 these settings closed 800 ps after the clock tree for about 23% more area and 16% SLVT cells, while the other ABC script reached 36% SLVT, over the cap of 35%. The platform's don't-use list gets `DFFHQx4`, which has no scan twin. The platform overwrites that list, so it is given on make's command line. The banks (`fakeregfile_128x64`) come with their LEF and their only, typical, Liberty, and `GDS_ALLOW_EMPTY = fake.*` lets the GDS merge pass them.
+
+With `NUM_RANGES` = 23 the netlist has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells (banks aside)
+     - 26,975
+   * - flops
+     - 5,135
+   * - clock gates (ICGx1)
+     - 30
+   * - cell area
+     - 3,711.8 um2
+   * - cell area with scan flops
+     - 4,086.1 um2
+   * - SLVT share
+     - 16.1%
+
+Earlier trial syntheses of the lane RTL gave 22,802 cells at `NUM_RANGES` = 16 and 36,587 at 32, about 860 cells for each range.
+
+Floorplan
+---------
+
+The core is sized to 54% utilization by the cells with scan flops and the banks. The eight banks take 8 x 8.36 x 33.6 = 2,247.2 um2, so the core needs (4,086.1 + 2,247.2) / 0.54 = 11,728 um2. The width is set by the top: two lanes and a channel of at most 12 um fit across its 430 um, so the lane is 206.064 um wide (3,816 sites). The core height is then 11,728 / 206.064 = 56.9 um, or 211 rows. We take 212 rows (57.24 um, 53.7% at synthesis), because the bank row must stand on a multiple of 2.16 um and with 212 rows it ends 0.15 um below the core's top edge instead of 2.04 um. The die adds one row height (0.27 um) below and above the core, since a rail on the die edge loses its vias to M5. The lane is therefore 206.064 x 57.78 um. These figures follow the RTL, so they are derived again from the synthesis at RTL freeze, when the outline is fixed.
+
+The banks stand in one row along the top edge of the east half. The row is built from the east edge westwards: bank 7 (R0) with its back to the east edge, then pairs back to back, each pair with bank 2k (MY) and bank 2k+1 (R0) facing across one channel. A pair takes 2 x 8.36 + 8.1 = 24.82 um, so the row spans 99.3 um of the 103 um east half and starts at x = 106.70. The channel of 8.1 um leaves 5.94 um of rows between the keep-outs for the hold buffers on the bank inputs (about 50 ps of hold each) and the tie cells of the 512 write-mask pins. The banks stand at y = 23.76 um, a multiple of 2.16 um, which is on the row grid and puts their M4 pins on M4 tracks. Their tops lie 0.15 um below the core's top edge, too little for a row.
+
+Every bank has a keep-out of 1.08 um (four rows) on all sides, where rows are cut. Tap cells, which also serve as end caps, stand at both ends of every row and 25 um apart along it, within the kit's 30 um. The short rows in the channels are covered by their end caps. The logic band under the banks is 22.41 um (83 rows) tall.
+
+Power grid
+----------
+
+The rails run on M1 and M2 under every row. M5 straps of 0.12 um, VDD and VSS 0.072 um apart, repeat every 5.4 um over the whole lane, and the rails reach them through via stacks. The banks' own M4 supply straps join the M5 straps that cross them. The M5 straps are the lane's supply pins, and the top joins them from its M6 straps. Nothing lies above M5.
+
+M4 carries no straps of its own over the logic. In trials, M4 straps across the rows blocked the rails' via stacks to M5 around every strap (pdngen could not repair the channels it left), and M4 straps in the bank channels would short the banks' M4 signal pins.
+
+The pdn stage runs `check_power_grid` on both nets and stops on any supply pin without a net. Before legalization it checks only the fixed cells (taps and banks). The place stage checks every cell again after `global_connect`.
+
+Placement and timing repair
+---------------------------
+
+Global placement runs at a target density of 0.62, timing- and routability-driven, with congestion estimated on M2 to M5 only. Scan chains are stitched after it. The place stage then buffers the ports (outputs and inputs, not `clk`), repairs slew, capacitance and fanout, legalizes, repairs setup at both corners (the slow one binds) and hold at the fast corner to a margin of 10 ps beyond the 8 ps uncertainty, and legalizes again. Clocks are ideal until the clock tree is built.
+
+The flow reads `flow/rpt_lane/func.sdc` with `FLOW_SCAN_EN_FREE` set. Sign-off holds `scan_en` low in func by case analysis, but the flow leaves it free so that shift paths get hold repair, and drops only its setup, which belongs to the 10 ns shift mode.
+
+Results on the placed lane (ideal clocks, OCV and uncertainty in, estimated wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, TNS at SS
+     - +5.2 ps, 0
+   * - hold WNS, TNS at FF
+     - +8.3 ps, 0
+   * - cells (banks and taps aside)
+     - 29,108
+   * - tap cells and end caps
+     - 2,056
+   * - utilization (cells, taps and banks over the core)
+     - 56.1%
+   * - SLVT share
+     - 8.9%
+
+The worst setup paths start at `rst_n`, which arrives 550 ps into the cycle and reaches the synchronous resets through a buffer tree (for example `rst_n` to `u_ingress.sl_empty`, five cells, +5.2 ps). The worst path between registers, `u_alloc.hold` to `u_banks.bank_write_data[159]`, has 19 cells (five of them buffers) and +44 ps. The worst hold endpoints are the banks' write data inputs.
+
+Run times on 4 threads, from a clean build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synth
+     - 72
+   * - floorplan, swap, pdn, pins
+     - 13, 14, 13, 14
+   * - gplace
+     - 186
+   * - scan
+     - 14
+   * - check, with `check_layout.py`
+     - 20, and about 60
+   * - early sign-off
+     - about 60
+   * - place
+     - 88
+
+Scan
+----
+
+Every DFFHQN becomes an SDFH of the same drive and Vt, rebuilt in place under its own name, since the kit's scan flop has the same D, CLK and QN but an extra SE and SI that `swapMaster` refuses. A flop with an asynchronous reset (the lane has none) keeps its cell and gets an AO22 in front of D, selecting SI while `scan_en` is high. Instances that match `FLOW_SCAN_EXCLUDE` stay out of scan, which the top needs for its reset synchronizer.
+
+After global placement the scan cells are cut into 20 strips of equal count from west to east, chain c being the c-th strip. Inside a strip the chain walks bands 2.16 um tall from the bottom edge up, alternately eastwards and westwards. 5,135 flops give chains of at most 257 (limit 350). The tie that drove each `scan_out` in the RTL is removed and the chain's last QN takes its place. SDFH has only QN, so the data inverts at every cell. `scan/chains.txt` lists each chain's cells from `scan_in[c]` to `scan_out[c]` for the shift simulation.
+
+Abstract
+--------
+
+The LEF comes from `write_abstract_lef -bloat_occupied_layers`, so the top sees M1 to M5 blocked over the lane and routes above it. Each Liberty view is written by `write_timing_model` in a session with only its corner loaded, since with both loaded a view takes the slow corner's clock to output. The views are written from the flow's func SDC without drivers on any port (`FLOW_VIEW` is set), because `write_timing_model` counts a port's driver into every arc. They come from the placed database with ideal clocks for now, and are estimates until the routed lane replaces them.
+
+Checks in CI
+------------
+
+`lane-ci` runs synthesis and the flow through global placement and scan stitching, 7.5 minutes from a clean build on 4 threads. It fails on any of these:
+
+- a warning while a stage reads the SDC, such as a name that matches nothing (STA-0366)
+- an unconstrained endpoint, an unclocked register, a loop or a clock fault (`check_setup`)
+- a bank that is loose, off the row grid, outside the core or overlapping another bank
+- a supply pin on no net, or a grid that `check_power_grid` finds broken
+- any target of `check_layout.py`, which are the outline, utilization within 54 +- 4%, keep-outs, bank orientation and row, pin sides and zones, chain lengths and completeness, and the layers of the settings, pins and supply wires (none above M5)
+- a verdict worse than SIGNOFF PARTIAL from `signoff run --early`
+
+Each of the first four was shown to stop the check stage on a copy of the stitched database with one fault put in. `layout-check-selftest` runs `check_layout.py` on hand-made dumps in `tests/cases`: `layout_ok.json` must pass, each `layout_bad_*.json` must fail exactly the check that its `expect_fail` names, and a truncated dump must be refused.
+
+Reuse by the top
+----------------
+
+`flow/flow.mk` provides `flow_stage` (design, stage, script, input, further inputs to hash, environment, and an output other than the stage's database), `flow_environment`, `asap7_libs`, `FLOW_CELL_LEFS` and `FLOW_DONT_USE`. The further inputs must include the level's SDC, since every stage reads it. The common scripts read these variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - meaning
+   * - `FLOW_DESIGN`, `FLOW_INPUT`, `FLOW_OUTPUT`
+     - top module, input netlist or database, output file (set by `flow_stage`)
+   * - `FLOW_PLATFORM_DIR`, `FLOW_LEFS`, `FLOW_LIBS_SLOW`, `FLOW_LIBS_FAST`, `FLOW_DONT_USE`
+     - kit, LEF files (technology first), Liberty per corner, don't-use list
+   * - `FLOW_SDC`, `FLOW_SCAN_EN_FREE`
+     - constraints, and the flag that leaves `scan_en` free
+   * - `FLOW_CORNERS`
+     - corners to load, `slow fast` unless a view is written
+   * - `FLOW_MIN_LAYER`, `FLOW_MAX_LAYER`, `FLOW_SUPPLY_PIN_LAYERS`
+     - routing layers, and the layers whose supply shapes stay pins
+   * - `FLOW_FLOORPLAN_TCL`, `FLOW_GRID_TCL`, `FLOW_PINS_TCL`
+     - the level's outline and macros (it sets `macro_halo`), grid and pins
+   * - `FLOW_SITE`, `FLOW_TAP_CELL`, `FLOW_TIE_CELLS`
+     - row site, tap and end cap, tie cells with their pins
+   * - `FLOW_PLACE_DENSITY`, `FLOW_HOLD_MARGIN`
+     - global placement density, hold margin in ps
+   * - `FLOW_SCAN_CHAINS`, `FLOW_CHAIN_LIMIT`, `FLOW_SCAN_EXCLUDE`
+     - chain count, longest chain, instances kept out of scan (a regular expression)
+   * - `FLOW_VIEW`
+     - `lef`, `ss` or `ff` in the abstract stage
+
+Open items
+----------
+
+- The lane has been placed, not routed, and timing is with ideal clocks and estimated wires. The clock tree, routing and the routed abstract are still to come.
+- The kit's FF Liberty of a few XOR, XNOR and half-adder cells describes their arcs differently from the SS one (STA-1111 while both load), so hold at FF in the flow may miss those arcs. Sign-off reads one corner at a time.
+- Static IR drop inside the lane (limit 0.5%) has not been analysed in the flow.

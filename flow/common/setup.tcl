@@ -1,0 +1,57 @@
+# ENVIRONMENT
+foreach name {FLOW_DESIGN FLOW_PLATFORM_DIR FLOW_LEFS FLOW_LIBS_SLOW FLOW_LIBS_FAST FLOW_INPUT FLOW_OUTPUT FLOW_MIN_LAYER FLOW_MAX_LAYER} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "setup: environment variable $name is not set"
+  }
+}
+set design $::env(FLOW_DESIGN)
+set output_dir [file dirname $::env(FLOW_OUTPUT)]
+file mkdir $output_dir
+
+# LIBRARIES AND CORNERS
+# A session that writes a timing view loads one corner only (FLOW_CORNERS), since a view written with
+# several corners loaded takes the slow corner's clock to output.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : {slow fast}}]
+source $::env(FLOW_PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# DESIGN
+if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  read_verilog $::env(FLOW_INPUT)
+  link_design $design
+} else {
+  read_db $::env(FLOW_INPUT)
+}
+
+set_dont_use $::env(FLOW_DONT_USE)
+source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
+
+# ROUTING LAYERS
+# Placement's congestion estimate and later routing see only the level's own layers, once tracks exist.
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set layers $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+  set_routing_layers -signal $layers -clock $layers
+  set_global_routing_layer_adjustment $layers 0.25
+}
+
+# CONSTRAINTS
+# A warning while the SDC is read (a name that matches nothing, for one) stops the stage.
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  set sdc_log [utl::teeStringEnd]
+  if {$failed} {
+    error "setup: $::env(FLOW_SDC) failed: $message"
+  }
+  if {[regexp -line {^.*\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $sdc_log line]} {
+    error "setup: $::env(FLOW_SDC) gave a warning: $line"
+  }
+}

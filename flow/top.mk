@@ -1,0 +1,96 @@
+# ==============================================================================
+# TOP
+# ==============================================================================
+# The stage rule, the kit's lists and the lane's abstract come from flow/flow.mk.
+ifeq ($(value flow_stage),)
+$(error flow/top.mk needs flow/flow.mk included ahead of it)
+endif
+include flow/enza_rpt/settings.mk
+
+TOP := enza_rpt
+TOP_DIR := $(FLOW_BUILD)/$(TOP)
+TOP_FLOW := flow/enza_rpt
+TOP_LANE_VIEWS := $(LANE_DIR)/abstract/$(LANE).lef $(LANE_DIR)/abstract/$(LANE)_ss.lib $(LANE_DIR)/abstract/$(LANE)_ff.lib
+TOP_SRAM_LEFS := $(FLOW_PLATFORM_DIR)/lef/fakeram7_256x256.lef $(FLOW_PLATFORM_DIR)/lef/fakeram7_256x32.lef
+TOP_SRAM_LIBS := $(asap7_lib_dir)/fakeram7_256x256.lib $(asap7_lib_dir)/fakeram7_256x32.lib
+TOP_LEFS := $(FLOW_CELL_LEFS) $(TOP_SRAM_LEFS) $(LANE_DIR)/abstract/$(LANE).lef
+TOP_LIBS_SLOW := $(call asap7_libs,SS) $(TOP_SRAM_LIBS) $(LANE_DIR)/abstract/$(LANE)_ss.lib
+TOP_LIBS_FAST := $(call asap7_libs,FF) $(TOP_SRAM_LIBS) $(LANE_DIR)/abstract/$(LANE)_ff.lib
+TOP_ENV := $(call flow_environment,$(TOP_LEFS),$(TOP_LIBS_SLOW),$(TOP_LIBS_FAST),$(TOP_FLOW)/func.sdc) \
+  $(TOP_SETTINGS)
+
+# SYNTHESIS
+# ORFS maps the top with the lane as a black box, whose ports are read from a
+# module generated out of the lane's RTL header.
+TOP_RTL := rtl/rpt_pkg.sv rtl/rpt_clock_gate.sv rtl/rpt_reset_sync.sv rtl/rpt_zone_ram.sv \
+  rtl/rpt_splitter_ram.sv rtl/rpt_reset.sv rtl/rpt_ingress.sv rtl/rpt_zone.sv \
+  rtl/rpt_splitters.sv rtl/rpt_decide.sv rtl/rpt_slicer.sv rtl/rpt_merge.sv rtl/enza_rpt.sv
+TOP_LANE_PORTS := $(TOP_DIR)/synth/rpt_lane_ports.sv
+TOP_ORFS := $(abspath $(TOP_DIR)/synth/orfs)
+TOP_ORFS_ARGS := -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(TOP_ORFS) RESULTS_DIR=$(TOP_ORFS) \
+  LOG_DIR=$(TOP_ORFS)/logs REPORTS_DIR=$(TOP_ORFS)/reports OBJECTS_DIR=$(TOP_ORFS)/objects \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  VERILOG_FILES="$(TOP_RTL) $(TOP_LANE_PORTS)"
+
+$(TOP_LANE_PORTS): rtl/rpt_lane.sv $(TOP_FLOW)/lane_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) $(TOP_FLOW)/lane_ports.py $< $@
+
+$(TOP_DIR)/synth/inputs.sha256: $(TOP_RTL) $(TOP_LANE_PORTS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc flow-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(TOP_RTL) $(TOP_LANE_PORTS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc; \
+	  echo '$(FLOW_DONT_USE)'; yosys -V; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/synth/1_synth.v: $(TOP_DIR)/synth/inputs.sha256
+	@rm -rf $(TOP_ORFS)/1_* $(TOP_ORFS)/logs $(TOP_ORFS)/reports $(TOP_ORFS)/objects $(TOP_ORFS)/clock_period.txt
+	@mkdir -p $(TOP_ORFS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory $(TOP_ORFS_ARGS) $(TOP_ORFS)/1_2_yosys.v > $(TOP_ORFS)/synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_ORFS)/synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(@D)/runtime.txt; cat $(@D)/runtime.txt
+	cp $(TOP_ORFS)/1_2_yosys.v $@
+
+# The lane is not linked yet, so the counts come from the netlist and the kit's Liberty.
+$(TOP_DIR)/synth/stat.txt: $(TOP_DIR)/synth/1_synth.v $(TOP_FLOW)/synth_counts.py
+	$(PYTHON_EXE) $(TOP_FLOW)/synth_counts.py $< $@ $(call asap7_libs,SS) $(TOP_SRAM_LIBS)
+	@cat $@
+
+# LAYOUT STAGES
+$(eval $(call flow_stage,$(TOP),floorplan,$(FLOW_COMMON)/floorplan.tcl,$(TOP_DIR)/synth/1_synth.v,$(TOP_FLOW)/floorplan.tcl $(TOP_LANE_VIEWS) $(TOP_FLOW)/func.sdc,$(TOP_ENV) FLOW_FLOORPLAN_TCL=$(TOP_FLOW)/floorplan.tcl))
+$(eval $(call flow_stage,$(TOP),swap,$(FLOW_COMMON)/scan_swap.tcl,$(TOP_DIR)/floorplan/$(TOP).odb,,$(TOP_ENV)))
+$(eval $(call flow_stage,$(TOP),pdn,$(FLOW_COMMON)/pdn.tcl,$(TOP_DIR)/swap/$(TOP).odb,$(TOP_FLOW)/grid.tcl,$(TOP_ENV) FLOW_GRID_TCL=$(TOP_FLOW)/grid.tcl))
+$(eval $(call flow_stage,$(TOP),pins,$(FLOW_COMMON)/pins.tcl,$(TOP_DIR)/pdn/$(TOP).odb,$(TOP_FLOW)/pins.tcl,$(TOP_ENV) FLOW_PINS_TCL=$(TOP_FLOW)/pins.tcl))
+$(eval $(call flow_stage,$(TOP),gplace,$(FLOW_COMMON)/global_place.tcl,$(TOP_DIR)/pins/$(TOP).odb,,$(TOP_ENV)))
+$(eval $(call flow_stage,$(TOP),scan,$(FLOW_COMMON)/scan_stitch.tcl,$(TOP_DIR)/gplace/$(TOP).odb,,$(TOP_ENV)))
+$(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$(TOP).odb,,$(TOP_ENV)))
+
+# BUMP SOURCES
+# Source points for the static drop check, as the [power] table of the sign-off configuration takes them.
+$(TOP_DIR)/pdn/power_sources.toml: $(TOP_DIR)/pdn/$(TOP).odb $(TOP_FLOW)/bumps.tcl
+	env FLOW_INPUT=$< FLOW_OUTPUT=$@ $(OPENROAD) -exit -no_init -log $(@D)/bumps.log $(TOP_FLOW)/bumps.tcl > /dev/null \
+	  || { tail -n 20 $(@D)/bumps.log; exit 1; }
+	@grep '^bumps:' $(@D)/bumps.log
+
+# EARLY SIGN-OFF ON THE SYNTHESIZED NETLIST
+# The lane's views give the arcs into and out of the lanes.
+$(TOP_DIR)/early/verdict.txt: $(TOP_DIR)/synth/1_synth.v signoff/enza_rpt.toml signoff/enza_rpt.limits.toml \
+    signoff/enza_rpt_bumps.toml $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_LANE_VIEWS) $(LANE_DIR)/abstract/$(LANE)_tt.lib
+	@mkdir -p $(@D)
+	signoff run signoff/enza_rpt.toml --early $< > $(@D)/early.log 2>&1 \
+	  || { tail -n 30 $(@D)/early.log; exit 1; }
+	@tail -n 1 $(@D)/early.log > $@; cat $@
+
+# TARGETS
+.PHONY: top-synth top-floorplan top-pdn top-pins top-gplace top-scan top-place top-bumps top-early
+
+top-synth: $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/synth/stat.txt
+top-floorplan: $(TOP_DIR)/pins/$(TOP).odb $(TOP_DIR)/pdn/power_sources.toml
+top-pdn: $(TOP_DIR)/pdn/$(TOP).odb
+top-pins: $(TOP_DIR)/pins/$(TOP).odb
+top-bumps: $(TOP_DIR)/pdn/power_sources.toml
+top-gplace: $(TOP_DIR)/gplace/$(TOP).odb
+top-scan: $(TOP_DIR)/scan/$(TOP).odb
+top-place: $(TOP_DIR)/place/$(TOP).odb
+top-early: $(TOP_DIR)/early/verdict.txt
