@@ -1,0 +1,147 @@
+# TOOLS AND FOLDERS
+SIM_CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+IVERILOG ?= iverilog
+VVP ?= vvp
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+SIM_BUILD ?= build/simchecks
+SIM_THREADS ?= 2
+SIM_TIMEOUT ?= 900
+
+# Icarus reads the RTL with the project's macro and clock gate models, every register starting unknown.
+SIM_RTL_FILES := rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
+
+# A simulation step: $(1) name, $(2) bench top, $(3) bench and design files, $(4) plusargs, $(5) pass line.
+# It passes only when the compile and the run both succeed and the run's last line is the pass line.
+define sim_run
+	@command -v $(IVERILOG) > /dev/null && command -v $(VVP) > /dev/null \
+	  || { echo "$(1): FAIL, $(IVERILOG) or $(VVP) not found"; exit 1; }
+	@mkdir -p $(SIM_BUILD)/$(1)
+	@start=$$(date +%s); \
+	$(IVERILOG) -g2012 -o $(SIM_BUILD)/$(1)/sim.vvp -s $(2) $(3) > $(SIM_BUILD)/$(1)/compile.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(SIM_BUILD)/$(1)/compile.log | head -n 20; echo "$(1): FAIL, compile error"; exit 1; }; \
+	timeout $(SIM_TIMEOUT) $(VVP) -n $(SIM_BUILD)/$(1)/sim.vvp $(4) > $(SIM_BUILD)/$(1)/run.log 2>&1; status=$$?; \
+	grep -E '(FAIL|FATAL|ERROR|PASS|largest)' $(SIM_BUILD)/$(1)/run.log | head -n 40; \
+	if [ $$status -ne 0 ] || ! grep -v '\$$finish called' $(SIM_BUILD)/$(1)/run.log | tail -n 1 | grep -q '^$(5)'; then \
+	  echo "$(1): FAIL (exit $$status$$([ $$status -eq 124 ] && echo ', time-out')), log in $(SIM_BUILD)/$(1)/run.log"; exit 1; \
+	fi; \
+	echo "$(1): PASS in $$(( $$(date +%s) - start )) s" | tee $(SIM_BUILD)/$(1)/result.txt
+endef
+
+.PHONY: reset-xcheck latency-check scan-check sim-checks sim-checks-selftest
+
+sim-checks: reset-xcheck latency-check scan-check
+
+# ==============================================================================
+# FOUR-STATE RESET
+# ==============================================================================
+RESET_XCHECK_FILES ?= $(SIM_RTL_FILES)
+RESET_XCHECK_NAME ?= reset_xcheck
+
+reset-xcheck:
+	$(call sim_run,$(RESET_XCHECK_NAME),reset_xcheck_tb,$(RESET_XCHECK_FILES) tb/checks/reset_xcheck_tb.sv,,XCHECK PASS)
+
+# ==============================================================================
+# BLOCK LATENCY AT THE LANE PINS
+# ==============================================================================
+LATENCY_CHECK_FILES ?= $(SIM_RTL_FILES)
+LATENCY_CHECK_NAME ?= latency_check
+LATENCY_PLUSARGS ?= +idle_latency=7 +latency_bound=9
+
+latency-check:
+	$(call sim_run,$(LATENCY_CHECK_NAME),latency_check_tb,$(LATENCY_CHECK_FILES) tb/checks/latency_check_tb.sv,$(LATENCY_PLUSARGS),LATENCY PASS)
+
+# ==============================================================================
+# SCAN SHIFT
+# ==============================================================================
+# The level's stitched and placed database is read as it stands. Its flow builds it (make lane-place).
+SCAN_LEVEL ?= rpt_lane
+SCAN_DB ?= build/$(SCAN_LEVEL)/place/$(SCAN_LEVEL).odb
+SCAN_CHAIN_LIST ?= build/$(SCAN_LEVEL)/scan/chains.txt
+SCAN_MACRO_MODELS ?= sim/fakeregfile_128x64.sv
+SCAN_MODEL_DIR ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
+SCAN_DIR := $(SIM_BUILD)/scan_$(SCAN_LEVEL)
+SCAN_NETLIST ?= $(SCAN_DIR)/$(SCAN_LEVEL).v
+SCAN_CELLS := $(SIM_BUILD)/cells/asap7_cells.v
+SCAN_WIDTH_OF = $$(sed -n 's/^ *output *\[\([0-9]*\):0\] *scan_out *;.*/\1/p' $(1) | head -n 1)
+
+# $(1) run name, $(2) netlist, $(3) expectation file
+define scan_run
+	@width=$(call SCAN_WIDTH_OF,$(2)); [ -n "$$width" ] || { echo "$(1): FAIL, no scan_out port in $(2)"; exit 1; }; \
+	$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=$(1) SCAN_RUN_NETLIST=$(2) SCAN_RUN_CHAINS=$(3) \
+	  SCAN_RUN_WIDTH=$$(( width + 1 ))
+endef
+
+.PHONY: sim-run-scan scan-netlist
+sim-run-scan:
+	$(call sim_run,$(SCAN_RUN_NAME),scan_shift_tb,-DSCAN_TOP=$(SCAN_LEVEL) -DSCAN_WIDTH=$(SCAN_RUN_WIDTH) \
+	  tb/checks/scan_shift_tb.sv $(SCAN_RUN_NETLIST) $(SCAN_CELLS) $(SCAN_MACRO_MODELS),+chains=$(SCAN_RUN_CHAINS),SCAN PASS)
+
+$(SCAN_CELLS): scripts/scan_cell_models.sh
+	@bash scripts/scan_cell_models.sh $(SCAN_MODEL_DIR) $@ > /dev/null
+
+scan-netlist:
+	@[ -f $(SCAN_DB) ] || { echo "scan-check: FAIL, no database $(SCAN_DB) (make lane-place builds it)"; exit 1; }
+	@[ -f $(SCAN_CHAIN_LIST) ] || { echo "scan-check: FAIL, no chain list $(SCAN_CHAIN_LIST)"; exit 1; }
+	@OPENROAD=$(OPENROAD) bash scripts/scan_netlist.sh $(SCAN_DB) $(SCAN_NETLIST) $(SIM_THREADS) > /dev/null
+
+scan-check: scan-netlist $(SCAN_CELLS)
+	$(PYTHON_EXE) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --module $(SCAN_LEVEL) \
+	  --chains $(SCAN_CHAIN_LIST) --out $(SCAN_DIR)/expected.txt
+	$(call scan_run,scan_$(SCAN_LEVEL),$(SCAN_NETLIST),$(SCAN_DIR)/expected.txt)
+
+# ==============================================================================
+# SELF-TEST
+# ==============================================================================
+# Each check is run on a broken input made here and must fail for the reason that it was broken.
+SELFTEST_DIR := $(SIM_BUILD)/selftest
+
+sim-checks-selftest: scan-netlist $(SCAN_CELLS)
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/rtl
+
+	@# in_ready loses its reset, so it is unknown while rst_n is low.
+	@cp rtl/*.sv $(SELFTEST_DIR)/rtl/
+	@sed -i "s/in_ready <= 1'b0;/in_ready <= in_ready;/" $(SELFTEST_DIR)/rtl/rpt_ingress.sv
+	@grep -q 'in_ready <= in_ready;' $(SELFTEST_DIR)/rtl/rpt_ingress.sv || { echo "selftest: the reset edit found nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) reset-xcheck RESET_XCHECK_NAME=selftest/reset_xcheck \
+	    RESET_XCHECK_FILES="$(subst rtl/,$(SELFTEST_DIR)/rtl/,$(SIM_RTL_FILES))" > $(SELFTEST_DIR)/reset.log 2>&1; then \
+	  echo "selftest: the reset check passed an RTL whose in_ready has no reset"; exit 1; fi
+	@grep -q 'XCHECK FAIL.*in_ready x' $(SELFTEST_DIR)/reset.log \
+	  || { cat $(SELFTEST_DIR)/reset.log; echo "selftest: the reset check failed for another reason"; exit 1; }
+	@echo "selftest: reset check fails on in_ready without reset, as it must"
+
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) latency-check LATENCY_CHECK_NAME=selftest/latency_check \
+	    LATENCY_PLUSARGS="+idle_latency=7 +latency_bound=6" > $(SELFTEST_DIR)/latency.log 2>&1; then \
+	  echo "selftest: the latency check passed a bound of 6"; exit 1; fi
+	@grep -q 'LATENCY FAIL .* over the bound of 6' $(SELFTEST_DIR)/latency.log \
+	  || { cat $(SELFTEST_DIR)/latency.log; echo "selftest: the latency check failed for another reason"; exit 1; }
+	@echo "selftest: latency check fails on a bound of 6, as it must"
+
+	@# Chains 0 and 1 have one length, so only their patterns tell the swapped outputs apart.
+	@$(PYTHON_EXE) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --module $(SCAN_LEVEL) \
+	  --chains $(SCAN_CHAIN_LIST) --out $(SELFTEST_DIR)/expected.txt > /dev/null
+	@$(PYTHON_EXE) scripts/scan_break.py --netlist $(SCAN_NETLIST) --out $(SELFTEST_DIR)/swapped.v --swap 0 1
+	@if $(PYTHON_EXE) scripts/scan_chains.py --netlist $(SELFTEST_DIR)/swapped.v --module $(SCAN_LEVEL) \
+	    --chains $(SCAN_CHAIN_LIST) --out $(SELFTEST_DIR)/swapped.txt > $(SELFTEST_DIR)/swapped_trace.log 2>&1; then \
+	  echo "selftest: the chain trace passed swapped outputs"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=selftest/scan_swapped SCAN_RUN_NETLIST=$(SELFTEST_DIR)/swapped.v \
+	    SCAN_RUN_CHAINS=$(SELFTEST_DIR)/expected.txt SCAN_RUN_WIDTH=$$(( $(call SCAN_WIDTH_OF,$(SCAN_NETLIST)) + 1 )) \
+	    > $(SELFTEST_DIR)/scan_swapped.log 2>&1; then \
+	  echo "selftest: the scan simulation passed swapped outputs"; exit 1; fi
+	@grep -q 'SCAN FAIL chain 0' $(SELFTEST_DIR)/scan_swapped.log && grep -q 'SCAN FAIL chain 1' $(SELFTEST_DIR)/scan_swapped.log \
+	  || { cat $(SELFTEST_DIR)/scan_swapped.log; echo "selftest: the scan simulation failed for another reason"; exit 1; }
+	@echo "selftest: scan trace and simulation fail on swapped scan_out[0] and scan_out[1], as they must"
+
+	@# The 100th cell of chain 3 loses its scan input.
+	@cell=$$(awk '$$1 == "scan_in[3]" { print $$103 }' $(SCAN_CHAIN_LIST)); \
+	$(PYTHON_EXE) scripts/scan_break.py --netlist $(SCAN_NETLIST) --out $(SELFTEST_DIR)/cut.v --cut "$$cell"
+	@if $(PYTHON_EXE) scripts/scan_chains.py --netlist $(SELFTEST_DIR)/cut.v --module $(SCAN_LEVEL) \
+	    --chains $(SCAN_CHAIN_LIST) --out $(SELFTEST_DIR)/cut.txt > $(SELFTEST_DIR)/cut_trace.log 2>&1; then \
+	  echo "selftest: the chain trace passed a cut chain"; exit 1; fi
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=selftest/scan_cut SCAN_RUN_NETLIST=$(SELFTEST_DIR)/cut.v \
+	    SCAN_RUN_CHAINS=$(SELFTEST_DIR)/expected.txt SCAN_RUN_WIDTH=$$(( $(call SCAN_WIDTH_OF,$(SCAN_NETLIST)) + 1 )) \
+	    > $(SELFTEST_DIR)/scan_cut.log 2>&1; then \
+	  echo "selftest: the scan simulation passed a cut chain"; exit 1; fi
+	@grep -q 'SCAN FAIL chain 3' $(SELFTEST_DIR)/scan_cut.log && [ $$(grep -c 'SCAN FAIL chain ' $(SELFTEST_DIR)/scan_cut.log) -eq 1 ] \
+	  || { cat $(SELFTEST_DIR)/scan_cut.log; echo "selftest: the scan simulation failed for another reason"; exit 1; }
+	@echo "selftest: scan trace and simulation fail on chain 3 cut at its 100th cell, as they must"
