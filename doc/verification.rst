@@ -66,7 +66,7 @@ Runs
      - keys_per_cycle of at least 7.0, block latency, every line and descriptor
    * - +test=order
      - twelve sorted columns of a split block, a bypassed block and a split block meeting one range, most with two more bypassed blocks of that range; out_desc_ready held low from the first offer of the descriptor for 20 to 90 cycles; out_line_ready low in bursts, in fixed windows, or stopped until the bypassed block has been taken
-     - descriptor order against the lines of its range, with three full lines and a partial one waiting in each lane at the flush
+     - descriptor order against the lines of its range, with closed lines still waiting in the lanes when the flush arrives
    * - +test=select
      - six rounds of a split block, a bypassed block of 512, 1, 2, 511, 3 and 256 beats and a job select at once behind it; readies high in 85% of cycles
      - descriptor beat counts, the job rule, no stall under the watchdog
@@ -80,13 +80,13 @@ Runs
      - probes on an idle design and after a zone-map write, splitter writes to the active and another job, job selects, and a flush
      - block latency of at most 9 after each, printed with the figure
    * - +test=reset
-     - a reset of four edges in mid-traffic, one of twenty edges asserted a quarter into the cycle with descriptors held, one during a job select stalled by a stopped line port, one inside a 200-beat block; a beat is offered at every release; clean traffic at the end
+     - a reset of four edges in mid-traffic, one of twenty edges asserted an eighth of a period after a falling edge with descriptors held, one during a job select stalled by a stopped line port, one inside a 200-beat block; a beat is offered at every release; clean traffic at the end
      - no transfer during reset or within three edges of the release, nothing from before a reset leaves after it, written bits cleared, splitters kept
    * - +test=unwritten
      - blocks whose words were never written next to written words (inside one memory, at the boundary between the two memories, at the first and last word), and a written word after a reset
      - those blocks are split, including one whose keys all fall in one range
    * - +test=backpressure
-     - sixteen beats of each range in turn and 64 more with the line port stopped, filling all four slots of every range in every lane, until the input has been refused for 200 cycles, then range flushes behind the full lanes; 40 beats of each range in turn, each followed by a bypassed block of that range, with the line port high one cycle in four; the bypass port stopped for 400 cycles over 40 blocks; both ports stopped for 300 cycles
+     - sixteen beats of each range in turn and 64 more with the line port stopped, filling all four slots of every range in every lane, until the input has been refused for 200 cycles, then range flushes behind the full lanes; eight passes over all ranges after a flush, each range getting a block of 40 beats (first pass) or 4 to 20 beats followed by a bypassed block of that range, with the line port high one cycle in four or in 30% of cycles; the bypass port stopped for 400 cycles over 40 blocks; both ports stopped for 300 cycles
      - nothing lost or reordered under long backpressure, with lines ending between the two keys of a lane
    * - +test=splitters
      - six jobs: evenly spaced, random unsorted, all equal, drawn from five values with repeats, all zero, all ones; keys equal to each splitter and one either side; zone entries on splitter values
@@ -114,5 +114,5 @@ Known weaknesses
 - Transfers that complete on the same edge are taken as ordered in the bench's favour: a line of range r on the edge at which a descriptor of range r is first offered, or on the edge of that descriptor's transfer, is accepted.
 - Valid and data are not required to stay stable while a port is stalled, since the interface does not require it.
 - Storage depths inside the design are not checked. The backpressure run only reports how long the input was refused.
-- The reset is only asserted on or a quarter after a falling edge of `clk`.
+- The reset is only asserted on a falling edge of `clk` or an eighth of a period after it.
 - Runs use block IDs from a random start, so not every zone word is reached in one seed.

@@ -1755,25 +1755,30 @@ module enza_rpt_tb;
     // LINE PORT TRICKLING
     // Every range in turn fills faster than the port drains it, so a line often starts in a slot that still
     // waits, and each range flush meets a full queue in every lane.
-    bench.set_readies(100, 100);
-    bench.ready_period[LINE_PORT] = 4;
-    bench.ready_low[LINE_PORT] = 3;
-    flush_block = 4 * bench.take_word();
-    for (int word = 1; word < (2 * NUM_RANGES + 3) / 4; word++) begin
-      void'(bench.take_word());
+    for (int pass = 0; pass < 8; pass++) begin
+      bench.set_readies((pass % 2 == 0) ? 100 : 30, 100);
+      if (pass % 2 == 0) begin
+        bench.ready_period[LINE_PORT] = 4;
+        bench.ready_low[LINE_PORT] = 3;
+      end
+      flush_block = 4 * bench.take_word();
+      for (int word = 1; word < (2 * NUM_RANGES + 3) / 4; word++) begin
+        void'(bench.take_word());
+      end
+      for (int range = 0; range < NUM_RANGES; range++) begin
+        bench.plan_split(flush_block + 2 * range);
+        bench.plan_bypass(flush_block + 2 * range + 1, range);
+      end
+      for (int word = 0; word < (2 * NUM_RANGES + 3) / 4; word++) begin
+        bench.send_zone(flush_block + 4 * word);
+      end
+      bench.send_flush();
+      for (int range = 0; range < NUM_RANGES; range++) begin
+        bench.send_block(flush_block + 2 * range, (pass == 0) ? 40 : bench.random_between(4, 20), KEYS_SHIFTED, range);
+        bench.send_block(flush_block + 2 * range + 1, 1, KEYS_ANY);
+      end
+      wait_drained();
     end
-    for (int range = 0; range < NUM_RANGES; range++) begin
-      bench.plan_split(flush_block + 2 * range);
-      bench.plan_bypass(flush_block + 2 * range + 1, range);
-    end
-    for (int word = 0; word < (2 * NUM_RANGES + 3) / 4; word++) begin
-      bench.send_zone(flush_block + 4 * word);
-    end
-    for (int range = 0; range < NUM_RANGES; range++) begin
-      bench.send_block(flush_block + 2 * range, 40, KEYS_SHIFTED, range);
-      bench.send_block(flush_block + 2 * range + 1, 1, KEYS_ANY);
-    end
-    wait_drained();
 
     // BYPASS PORT STOPPED
     bench.set_readies(90, 0);
