@@ -139,12 +139,8 @@ $(eval $(call flow_view,$(LANE),lef,$(LANE).lef,$(LANE_DIR)/place/$(LANE).odb,$(
 $(eval $(call flow_view,$(LANE),ss,$(LANE)_ss.lib,$(LANE_DIR)/place/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
 $(eval $(call flow_view,$(LANE),ff,$(LANE)_ff.lib,$(LANE_DIR)/place/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
 
-# The typical view is timed with the TT cells in the slow corner's place, for the top's typical corner.
-$(LANE_DIR)/abstract/$(LANE)_tt.lib: $(LANE_DIR)/place/$(LANE).odb $(FLOW_COMMON)/abstract.tcl
-	@mkdir -p $(@D)
-	env $(LANE_ABSTRACT_ENV) FLOW_LIBS_SLOW="$(call asap7_libs,TT) $(LANE_MACRO_LIB)" FLOW_OUTPUT=$@ FLOW_VIEW=tt FLOW_CORNERS=slow \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $(@D)/tt.log $(FLOW_COMMON)/abstract.tcl > /dev/null \
-	  || { tail -n 20 $(@D)/tt.log; exit 1; }
+# The typical view takes the TT cells in the slow corner's place, for the top's typical corner.
+$(eval $(call flow_view,$(LANE),tt,$(LANE)_tt.lib,$(LANE_DIR)/place/$(LANE).odb,$(LANE_SDC),$(LANE_ENV) FLOW_LIBS_SLOW="$(call asap7_libs,TT) $(LANE_MACRO_LIB)"))
 
 # EARLY SIGN-OFF ON THE STITCHED GLOBAL PLACEMENT
 $(LANE_DIR)/early/verdict.txt: $(LANE_DIR)/scan/$(LANE).odb signoff/rpt_lane.toml flow/rpt_lane/func.sdc flow/rpt_lane/shift.sdc

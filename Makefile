@@ -1,0 +1,52 @@
+# Enza-RPT build. Every result under build/ is remade from committed files.
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+PYTHON_EXE ?= python3
+
+include flow/flow.mk
+include flow/top.mk
+include scripts/sim_checks.mk
+
+.PHONY: help ci bench cases-check model pictures
+
+help:
+	@echo "make ci              the landing checks (the test command)"
+	@echo "make lane-place      lane through placement; top-place for the top"
+	@echo "make cases-check     bench in case mode against the reference model"
+	@echo "make model           Murphi models of the ordering protocol (outside CI)"
+
+ci:
+	bash scripts/ci.sh
+
+# REFERENCE MODEL AND CASES
+# The bench runs each case file in case mode, and the reference model checks every transfer that it printed.
+BENCH_RTL := rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := sim/fakeram7_256x256.sv sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv sim/icg_cell.sv
+CASES := $(sort $(filter-out tests/cases/layout_%,$(wildcard tests/cases/*.txt)))
+
+build/cases/obj/enza_rpt_tb: $(BENCH_RTL) $(BENCH_MODELS) tb/enza_rpt_tb.sv
+	@mkdir -p build/cases
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module enza_rpt_tb \
+	  --Mdir build/cases/obj -o enza_rpt_tb $(BENCH_RTL) $(BENCH_MODELS) tb/enza_rpt_tb.sv > build/cases/build.log 2>&1 \
+	  || { tail -n 20 build/cases/build.log; exit 1; }
+
+cases-check: build/cases/obj/enza_rpt_tb
+	@for case in $(CASES); do \
+	  log=build/cases/$$(basename $$case .txt).log; \
+	  timeout 120 build/cases/obj/enza_rpt_tb +case=$$case +period_ns=1 > $$log 2>&1; \
+	  $(PYTHON_EXE) model/check_case.py $$case $$log || exit 1; \
+	done
+
+model:
+	$(MAKE) -C model model
+
+# LAYOUT PICTURES
+define layout_picture
+runs/$(1)_place.png: build/$(1)/place/$(1).odb scripts/layout_picture.tcl scripts/layout_picture_view.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$$< PICTURE_PNG=$$@ openroad -no_splash -exit scripts/layout_picture.tcl \
+	  > build/$(1)/picture.log 2>&1 || { tail -n 20 build/$(1)/picture.log; exit 1; }
+endef
+$(eval $(call layout_picture,rpt_lane))
+$(eval $(call layout_picture,enza_rpt))
+
+pictures: runs/rpt_lane_place.png runs/enza_rpt_place.png
