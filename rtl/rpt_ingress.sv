@@ -50,7 +50,10 @@ module rpt_ingress
   logic               hold;
   logic               take;
   logic               a_to_b;
+  logic               pin_stall;
   logic               accept_stall;
+  logic               ready_idle;
+  logic               ready_valid;
   logic               hold_next;
   logic               b_valid_next;
   logic [1:0]         opcode;
@@ -116,10 +119,14 @@ module rpt_ingress
 
   // READY AND VALID FLAGS
   // Splitter write, job select and flush stop the input from the beat after their own
-  // until the operation has ended. The ready flop sees the input pins through this term only.
-  assign accept_stall = in_ready && in_valid && in_cfg && (in_block[BLOCK_W-1] || in_block[BLOCK_W-2]);
+  // until the operation has ended. The input pins have 350 ps inside, so the ready flop
+  // sees them through a short term, and in_valid selects between the two outcomes last.
+  assign pin_stall = in_cfg && (in_block[BLOCK_W-1] || in_block[BLOCK_W-2]);
+  assign accept_stall = in_ready && in_valid && pin_stall;
   assign hold_next = accept_stall || (hold && !op_done);
   assign b_valid_next = b_valid ? !take : a_to_b;
+  assign ready_idle = !b_valid_next && !(hold && !op_done);
+  assign ready_valid = ready_idle && !(in_ready && pin_stall);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,7 +150,7 @@ module rpt_ingress
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !b_valid_next && !hold_next;
+      in_ready <= in_valid ? ready_valid : ready_idle;
     end
   end
 

@@ -611,6 +611,7 @@ module enza_rpt_tb;
 
     int     ready_percent [2];
     int     ready_hold [2];
+    int     last_line_hold = 0;
     int     ready_period [2];
     int     ready_low [2];
     int     burst_low_max [2];
@@ -874,6 +875,29 @@ module enza_rpt_tb;
       ready_hold[port] = cycles;
     endfunction
 
+    // Hold the line port low for some cycles once a single expected line is left.
+    function void hold_last_line(int cycles);
+      last_line_hold = cycles;
+    endfunction
+
+    function int lines_expected();
+      int count;
+      count = 0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int range = 0; range < RANGE_SLOTS; range++) begin
+          count += expected_lines[lane][range].size();
+        end
+      end
+      return count;
+    endfunction
+
+    function void count_line_transfer();
+      if (last_line_hold > 0 && lines_expected() == 1) begin
+        ready_hold[LINE_PORT] = last_line_hold;
+        last_line_hold = 0;
+      end
+    endfunction
+
     function int free_range();
       int start;
       int range;
@@ -1060,6 +1084,7 @@ module enza_rpt_tb;
     if (out_line_valid && out_line_ready) begin
       transfer = 1'b1;
       bench.check_line(edge_number, out_line_data, out_line_mask, out_line_range, out_line_job);
+      bench.count_line_transfer();
     end
 
     // INPUT STREAM
@@ -1413,12 +1438,26 @@ module enza_rpt_tb;
       bench.send_zone(block);
       bench.send_block(block, 16, KEYS_ANY);
       bench.send_block(block + 1, lengths[round], (round % 2 == 0) ? KEYS_ANY : KEYS_RANGES, range, range);
+      if (round == 3) begin
+        // Old-job lines wait at the merge unit for 100 cycles while the select is carried out.
+        bench.hold_low(LINE_PORT, 100);
+      end
       bench.send_select((round % 2 == 0) ? 6 : 1);
       bench.send_block(block + 2, 6, KEYS_ANY);
       if (round == 2) begin
         bench.hold_low(DESC_PORT, 200);
       end
     end
+    // A job select while the last line of the old job waits in the line output register: the
+    // line port stops while the select's flush closes every partial line, and stops again for
+    // 300 cycles when one line is left.
+    wait_drained();
+    block = 4 * bench.take_word();
+    bench.plan_split(block);
+    bench.send_zone(block);
+    bench.hold_low(LINE_PORT, 400);
+    bench.hold_last_line(300);
+    bench.send_block(block, 1, KEYS_RANGES, 0, 0);
     bench.send_select(6);
     block = 4 * bench.take_word();
     bench.plan_bypass(block, 3);
