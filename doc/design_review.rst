@@ -26,17 +26,17 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The descriptor carries the beat count, which is known only at `in_last`. Sent at the first beat, its tokens block every later line for up to 512 cycles, and a job select behind it deadlocks.
      - high
      - The range flush and the descriptor go out when the bypassed block's last beat leaves the slicer.
-     - bench `bypass_select`
+     - bench `select`
    * - R4
      - One-beat blocks back to back. A slice credit runs out in the cycle after block 100's zone-map read, the entry register holds, and the SRAM output is then X or block 101's word.
      - high
      - Every SRAM read is captured in the next cycle whatever the stall. Splitter words go to the lanes from the top's registers.
-     - bench `short_blocks`
+     - bench `short`
    * - R5
      - The kit's SRAM models OR a write into the old word, so a zone-map word reloaded from min 0x100 to 0x011 reads 0x111, and a first write leaves X bits in four-state simulation.
      - medium
      - The project's own models replace the word on a write.
-     - bench `reload`; four-state reset simulation
+     - bench `reload`; four-state reset simulation (`make reset-xcheck`)
    * - R6
      - `in_ready` was still high in the cycle after a job select, so the next block's first beat waited inside for the flush, the drain and 31 SRAM reads.
      - medium
@@ -46,12 +46,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - With a synchronous reset behind the synchronizer, `in_ready` stays high for three edges after `rst_n` falls, and beats are taken and lost. From a random start `out_line_valid` can be high during reset.
      - medium
      - The synchronizer asserts at once, and its output clears the three port handshake flops asynchronously.
-     - bench `reset`; four-state reset simulation
+     - bench `reset`; four-state reset simulation (`make reset-xcheck`)
    * - R8
      - Block 1,500's zone-map word was never written. Its power-up min and max can fall in one range, so the block leaves as a descriptor though its keys span all ranges.
      - medium
      - A written bit per word, cleared by reset. A block whose word is unwritten is split.
-     - bench `unwritten`; gate-level runs from random starts
+     - bench `unwritten`; gate-level runs from random starts once netlists are signed off
    * - R9
      - The merge unit's receive register, two-entry FIFO and output skid buffers came to about 7,500 flops, and the top to about 20,000 synthesized cells against an estimate of 16,000.
      - high
@@ -76,9 +76,9 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - One-beat blocks A and B are read in consecutive cycles. A stall holds the comparison of A, and B's read, captured whatever the stall, overwrites the entry register that still holds A.
      - high
      - The lookup stages never stall and feed a decision queue. A read is issued only when the queue has room for every decision in flight.
-     - bench `short_blocks`
+     - bench `short`, which runs one-beat blocks back to back with the line port stopping in bursts, so that slice credits run out at every phase
    * - S3
      - A job select waits only for the lanes, so lines still waiting in the merge unit leave tagged with the new job.
      - medium
      - A job select also waits until the merge unit and both output registers are empty.
-     - bench `order` (job select behind held lines)
+     - bench `select`, which holds the line port while one old-job line is left at a job select; with the wait on the merge unit removed the run fails on a line tagged with the new job

@@ -105,7 +105,7 @@ In a lane, a keys command written into the slice FIFO at edge L is compared at L
 Throughput
 ----------
 
-One beat is accepted per cycle. A fully split stream fills exactly one line per cycle across the four lanes (eight entries), which is the line port's rate, so the merge unit has no spare capacity on such a stream. With `out_line_ready` high in 95% of cycles, a split-only stream can sustain at most 0.95 x 8 = 7.6 keys per cycle. Bypassed blocks produce no lines and pass at eight keys per cycle. Each lane holds up to four lines per range (one filling and three closed), so runs of split blocks behind bypassed ones are absorbed. On the workload (one block in four bypassed) the expected rate is therefore above 7.6 keys per cycle less the losses to partial lines at flushes and to bank conflicts, against the target of 7.
+One beat is accepted per cycle. A fully split stream fills exactly one line per cycle across the four lanes (eight entries), which is the line port's rate, so the merge unit has no spare capacity on such a stream. With `out_line_ready` high in 95% of cycles, a split-only stream can sustain at most 0.95 x 8 = 7.6 keys per cycle. Bypassed blocks produce no lines and pass at eight keys per cycle. Each lane holds up to four lines per range (one filling and three closed), so runs of split blocks behind bypassed ones are absorbed. The workload run measures 7.79 keys per cycle. On the workload (one block in four bypassed) the expected rate is therefore above 7.6 keys per cycle less the losses to partial lines at flushes and to bank conflicts, against the target of 7.
 
 Within a lane, two keys of one cycle that go to lines whose only free position is in the same bank cost one cycle. A range whose next line slot is still waiting to be read stalls the lane until the slot is freed, which the slice credits carry back to the top.
 
@@ -152,4 +152,4 @@ Budgets
 - Line port: 400 ps outside, so 600 ps inside for `out_line_ready` and for the output data after the output register. Descriptor port: 500 ps outside. Both are driven from their output registers, and both readies go straight to those registers' enables.
 - Lane links. Every lane pin is registered on both sides. One set of budgets serves all four placements: 550 ps outside the lane for slice and line links, so a lane keeps 450 ps inside, or about 420 ps less uncertainty. The top side has the same 550 ps for a clock-to-output, the spine wire and a setup. West lanes' line links cross about 200 um of spine to the merge unit, about 150 ps of buffered wire on M6 and M7, which fits.
 - IR drop. The static drop budget of 2.5% is shared as 0.5% inside a lane and 2.0% in the top, because the lane rows run near 2 W/mm2 and the top grid carries their current. Macro power for the IR check is 2.0 mW per bank, 6 mW per zone-map SRAM and 1.5 mW for the splitter SRAM.
-- Size. A lane is estimated at 27,000 cells and the top at 16,000 of its own. The top's registers alone are about 8,600 flops (merge about 4,800, beat holding about 1,200, splitters 992, zone-map written bits 512), so its synthesized count will be near 18,000. `NUM_RANGES` in `rpt_pkg` (32 planned, 16 to 32 accepted) is set after the first synthesis to come nearest the lane estimate. Throughput does not depend on it.
+- Size. A lane is estimated at 27,000 cells and the top at 16,000 of its own. The top's registers alone are about 8,600 flops (merge about 4,800, beat holding about 1,200, splitters 992, zone-map written bits 512), so its synthesized count will be near 18,000. `NUM_RANGES` in `rpt_pkg` (32 planned, 16 to 32 accepted) was set after the first synthesis to come nearest the lane estimate, and is 23 (26,975 cells in trial synthesis). Throughput does not depend on it. The top's own synthesized count came to 27,397 cells, well above the plan's 18,000, because synthesis without ABC keeps a multiplexer in front of every flop with an enable. It is within the size bar of 32,100.

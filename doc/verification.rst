@@ -68,7 +68,7 @@ Runs
      - twelve sorted columns of a split block, a bypassed block and a split block meeting one range, most with two more bypassed blocks of that range; out_desc_ready held low from the first offer of the descriptor for 20 to 90 cycles; out_line_ready low in bursts, in fixed windows, or stopped until the bypassed block has been taken
      - descriptor order against the lines of its range, with closed lines still waiting in the lanes when the flush arrives
    * - +test=select
-     - six rounds of a split block, a bypassed block of 512, 1, 2, 511, 3 and 256 beats and a job select at once behind it; readies high in 85% of cycles
+     - six rounds of a split block, a bypassed block of 512, 1, 2, 511, 3 and 256 beats and a job select at once behind it; readies high in 85% of cycles; then a job select during which the line port stops while one old-job line is left, so that line waits in the line output register for 300 cycles
      - descriptor beat counts, the job rule, no stall under the watchdog
    * - +test=short
      - 400 one-beat blocks back to back, a third bypassed, keys in two adjacent ranges, zone words rewritten just before their block, a job select halfway; out_line_ready in random bursts of up to 40 low cycles

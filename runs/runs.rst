@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Timing is in ps: setup at SS and hold at FF, with OCV and uncertainty. Placed runs use ideal clocks and estimated wires. Area is the die. Overflow and DRC are those of global and detailed routing, where reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+   * - r01 (record)
+     - lane
+     - synthesis at 16 to 32 ranges
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3e113dd, 7ffabe6
+   * - r02a (record r02)
+     - lane
+     - placement, rst_n to every reset
+     - +5.2
+     - 0
+     - +8.3
+     - 
+     - 
+     - 11,906
+     - 0afc7d4 with the lane RTL of 7ffabe6
+   * - r02b (record r02)
+     - lane
+     - placement
+     - +76.1
+     - 0
+     - +8.1
+     - 
+     - 
+     - 11,906
+     - 98559e9
+   * - r03a (record r03)
+     - top
+     - placement
+     - +3.2
+     - 0
+     - +9.6
+     - 
+     - 
+     - 89,708
+     - 9bb97bb
+   * - r03b (record r03)
+     - top
+     - placement
+     - +42.2
+     - 0
+     - +9.9
+     - 
+     - 
+     - 89,708
+     - 98559e9
