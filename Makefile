@@ -6,6 +6,7 @@ PYTHON_EXE ?= python3
 include flow/flow.mk
 include flow/top.mk
 include scripts/sim_checks.mk
+include scripts/own_targets.mk
 
 .PHONY: help ci bench cases-check model pictures
 

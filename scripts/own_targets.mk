@@ -1,0 +1,200 @@
+# TOOLS AND FOLDERS
+ifeq ($(value asap7_libs),)
+$(error scripts/own_targets.mk needs flow/flow.mk included ahead of it)
+endif
+OPENROAD ?= openroad
+STA ?= sta
+PYTHON_EXE ?= python3
+OWN_BUILD ?= build/own_targets
+OWN_TIMEOUT ?= 1200
+
+# Databases that the checks read: place until both levels are routed, then final.
+OWN_STAGE ?= place
+
+# Largest distance of a link register's clock arrival from its lane's mean, in ps.
+FLAT_LINK_SKEW_PS ?= 15
+
+OWN_MACRO_LIBS := $(asap7_lib_dir)/fakeregfile_128x64.lib $(asap7_lib_dir)/fakeram7_256x256.lib \
+  $(asap7_lib_dir)/fakeram7_256x32.lib
+OWN_LIBS_ss := $(call asap7_libs,SS) $(OWN_MACRO_LIBS)
+OWN_LIBS_ff := $(call asap7_libs,FF) $(OWN_MACRO_LIBS)
+
+# SDC files of a mode at a level, as its sign-off configuration lists them: $(1) configuration, $(2) mode.
+mode_sdc = $(shell $(PYTHON_EXE) -c 'import sys, tomllib; \
+  modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; \
+  print(" ".join(sdc for mode in modes if mode["name"] == sys.argv[2] for sdc in mode["sdc"]))' $(1) $(2))
+
+.PHONY: flat-timing top-layout-check slvt-check own-targets own-targets-selftest own-targets-force
+own-targets-force:
+
+# Databases are named by their content, not by a prerequisite, so that a check never starts the flow
+# that writes them: $(1) record, $(2) files.
+define content_record
+	@mkdir -p $(@D)
+	@for file in $(2); do test -f $$file || { echo "$$file is missing: FAIL"; exit 1; }; done
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+own-targets: flat-timing top-layout-check slvt-check
+
+# ==============================================================================
+# FLAT TIMING
+# ==============================================================================
+# Netlists and parasitics come from the level databases of OWN_STAGE, or from sign-off's own
+# layout and extraction once a whole run has written them (FLAT_SOURCE=signoff). A placed database
+# has no clock tree, so its clock stays ideal and its wires are estimated from placement.
+FLAT_SOURCE ?= $(OWN_STAGE)
+FLAT_MODES := func shift
+FLAT_CORNERS := ss ff
+FLAT_DIR := $(OWN_BUILD)/flat/$(FLAT_SOURCE)
+
+ifeq ($(FLAT_SOURCE),signoff)
+FLAT_TOP_NETLIST ?= build/signoff/$(TOP)/layout/final.v
+FLAT_LANE_NETLIST ?= build/signoff/$(LANE)/layout/final.v
+FLAT_TOP_SPEF_ss ?= build/signoff/$(TOP)/parasitics/slow.spef
+FLAT_TOP_SPEF_ff ?= build/signoff/$(TOP)/parasitics/fast.spef
+FLAT_LANE_SPEF_ss ?= build/signoff/$(LANE)/parasitics/slow.spef
+FLAT_LANE_SPEF_ff ?= build/signoff/$(LANE)/parasitics/fast.spef
+FLAT_CLOCKS ?= propagated
+else
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+FLAT_TOP_NETLIST ?= $(FLAT_DIR)/$(TOP).v
+FLAT_LANE_NETLIST ?= $(FLAT_DIR)/$(LANE).v
+FLAT_TOP_SPEF_ss ?= $(FLAT_DIR)/$(TOP).spef
+FLAT_TOP_SPEF_ff ?= $(FLAT_DIR)/$(TOP).spef
+FLAT_LANE_SPEF_ss ?= $(FLAT_DIR)/$(LANE).spef
+FLAT_LANE_SPEF_ff ?= $(FLAT_DIR)/$(LANE).spef
+FLAT_CLOCKS ?= $(if $(filter place,$(FLAT_SOURCE)),ideal,propagated)
+
+$(FLAT_DIR)/%.inputs: own-targets-force
+	$(call content_record,$@,$(FLOW_BUILD)/$*/$(FLAT_SOURCE)/$*.odb scripts/flat_timing_views.tcl)
+
+$(FLAT_DIR)/%.spef: $(FLAT_DIR)/%.inputs
+	@rm -f $@ $(@D)/$*.v
+	@env FLAT_DB=$(FLOW_BUILD)/$*/$(FLAT_SOURCE)/$*.odb FLAT_STAGE=$(FLAT_SOURCE) FLAT_LIBS="$(OWN_LIBS_ss)" FLAT_PLATFORM_DIR=$(FLOW_PLATFORM_DIR) \
+	  FLAT_NETLIST=$(@D)/$*.v FLAT_SPEF=$@ timeout $(OWN_TIMEOUT) \
+	  $(OPENROAD) -no_init -threads 1 -exit scripts/flat_timing_views.tcl > $(@D)/$*.log 2>&1 \
+	  || { rm -f $@; grep -v STA-1212 $(@D)/$*.log | tail -n 20; echo "flat views of $*: FAIL"; exit 1; }
+
+$(FLAT_DIR)/%.v: $(FLAT_DIR)/%.spef
+	@test -s $@ || { echo "flat views: $@ was not written"; exit 1; }
+
+.PRECIOUS: $(FLAT_DIR)/%.inputs $(FLAT_DIR)/%.spef $(FLAT_DIR)/%.v
+endif
+
+# One session: $(1) mode, $(2) corner, $(3) libraries, $(4) top, $(5) lane module, $(6) top netlist,
+# $(7) lane netlist, $(8) top SPEF, $(9) lane SPEF, $(10) top SDC, $(11) lane SDC, $(12) clocks, $(13) report,
+# and for the self-test $(14) time-out and $(15) timer.
+flat_command = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_TOP=$(4) FLAT_LANE=$(5) \
+  FLAT_TOP_NETLIST=$(6) FLAT_LANE_NETLIST=$(7) FLAT_TOP_SPEF=$(8) FLAT_LANE_SPEF=$(9) \
+  FLAT_TOP_SDC="$(10)" FLAT_LANE_SDC="$(11)" FLAT_CLOCKS=$(12) FLAT_LINK_SKEW_PS=$(FLAT_LINK_SKEW_PS) \
+  FLAT_REPORT=$(13) timeout $(or $(14),$(OWN_TIMEOUT)) $(or $(15),$(STA)) -no_init -threads 1 -exit scripts/flat_timing.tcl
+
+# A report is written only when the session ends. It ends with PASS or FAIL, and a session that
+# stops before that (missing input, crash, time-out) fails here.
+define flat_session
+FLAT_TOP_SDC_$(1) := $$(call mode_sdc,signoff/$(TOP).toml,$(1))
+FLAT_LANE_SDC_$(1) := $$(call mode_sdc,signoff/$(LANE).toml,$(1))
+
+$(FLAT_DIR)/$(1)_$(2).txt: $(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST) $(FLAT_TOP_SPEF_$(2)) $(FLAT_LANE_SPEF_$(2)) \
+    $$(FLAT_TOP_SDC_$(1)) $$(FLAT_LANE_SDC_$(1)) signoff/$(TOP).toml signoff/$(LANE).toml scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@test -n "$$(FLAT_TOP_SDC_$(1))" -a -n "$$(FLAT_LANE_SDC_$(1))" || { echo "flat $(1): FAIL, no SDC for the mode"; exit 1; }
+	@$$(call flat_command,$(1),$(2),$(OWN_LIBS_$(2)),$(TOP),$(LANE),$(FLAT_TOP_NETLIST),$(FLAT_LANE_NETLIST),$(FLAT_TOP_SPEF_$(2)),$(FLAT_LANE_SPEF_$(2)),$$(FLAT_TOP_SDC_$(1)),$$(FLAT_LANE_SDC_$(1)),$(FLAT_CLOCKS),$$@) \
+	  > $$(@D)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	if [ $$$$status -gt 1 ] || [ ! -f $$@ ]; then \
+	  rm -f $$@; grep -v 'Warning 1212' $$(@D)/$(1)_$(2).log | tail -n 10; \
+	  echo "flat $(1) $(2): FAIL, the session stopped (exit $$$$status$$$$([ $$$$status -eq 124 ] && echo ', time-out'))"; exit 1; \
+	fi; \
+	echo "flat $(1) $(2): $$$$(tail -n 1 $$@) in $$$$(grep runtime_s $$@ | cut -d' ' -f2) s"
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
+
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+
+flat-timing: $(FLAT_REPORTS)
+	@{ echo "source $(FLAT_SOURCE), clocks $(FLAT_CLOCKS)"; \
+	  for report in $(FLAT_REPORTS); do \
+	    session=$$(basename $$report .txt); \
+	    echo "$$session $$(grep -E '^(setup|hold)_(wns|tns)_ps' $$report | tr '\n' ' ')$$(tail -n 1 $$report)"; \
+	    grep -E '^(budget|clock_arrival|FAIL) ' $$report | sed "s/^/  /"; \
+	  done; } > $(FLAT_DIR)/summary.txt
+	@cat $(FLAT_DIR)/summary.txt
+	@! grep -q '^FAIL$$' $(FLAT_REPORTS)
+
+# ==============================================================================
+# TOP LAYOUT TARGETS
+# ==============================================================================
+LAYOUT_TOP_DB ?= $(FLOW_BUILD)/$(TOP)/$(OWN_STAGE)/$(TOP).odb
+LAYOUT_LANE_DB ?= $(FLOW_BUILD)/$(LANE)/$(OWN_STAGE)/$(LANE).odb
+LAYOUT_CHAINS ?= $(FLOW_BUILD)/$(TOP)/scan/chains.txt
+LAYOUT_DIR := $(OWN_BUILD)/layout
+LAYOUT_DUMP := $(LAYOUT_DIR)/$(OWN_STAGE).json
+# Signal wires are judged once the database is routed, and a routed one without them fails.
+LAYOUT_ROUTED := $(if $(filter final,$(OWN_STAGE)),--routed)
+
+$(LAYOUT_DIR)/$(OWN_STAGE).inputs: own-targets-force
+	$(call content_record,$@,$(LAYOUT_TOP_DB) $(LAYOUT_LANE_DB) scripts/check_top_layout.py)
+
+$(LAYOUT_DUMP): $(LAYOUT_DIR)/$(OWN_STAGE).inputs
+	@rm -f $@
+	@timeout $(OWN_TIMEOUT) $(OPENROAD) -python -exit scripts/check_top_layout.py dump \
+	  --top-db $(LAYOUT_TOP_DB) --lane-db $(LAYOUT_LANE_DB) --out $@ > $(@D)/$(OWN_STAGE)_dump.log 2>&1 \
+	  && test -s $@ || { rm -f $@; tail -n 20 $(@D)/$(OWN_STAGE)_dump.log; echo "layout dump: FAIL"; exit 1; }
+
+top-layout-check: $(LAYOUT_DUMP) $(LAYOUT_CHAINS)
+	@$(PYTHON_EXE) scripts/check_top_layout.py check --dump $(LAYOUT_DUMP) --chains $(LAYOUT_CHAINS) $(LAYOUT_ROUTED) \
+	  --checks outline lanes channels srams pins layers chains > $(LAYOUT_DIR)/$(OWN_STAGE)_top.txt; \
+	  status=$$?; cat $(LAYOUT_DIR)/$(OWN_STAGE)_top.txt; exit $$status
+
+slvt-check: $(LAYOUT_DUMP)
+	@$(PYTHON_EXE) scripts/check_top_layout.py check --dump $(LAYOUT_DUMP) --checks slvt > $(LAYOUT_DIR)/$(OWN_STAGE)_slvt.txt; \
+	  status=$$?; cat $(LAYOUT_DIR)/$(OWN_STAGE)_slvt.txt; exit $$status
+
+# ==============================================================================
+# SELF-TEST
+# ==============================================================================
+# Each check must fail on an input broken on purpose, and each expected line must be absent on the
+# unbroken input. Flat timing runs on a small generated design so that every case takes seconds.
+SELFTEST_DIR := $(OWN_BUILD)/selftest
+SELFTEST_LIBS := $(asap7_lib_dir)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(asap7_lib_dir)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+selftest_flat = $(call flat_command,func,ss,$(SELFTEST_LIBS),tiny_top,tiny_lane,$(1)/top.v,$(1)/lane.v,$(1)/top.spef,$(1)/lane.spef,$(1)/top.sdc,$(1)/lane.sdc,propagated,$(1)/report.txt,$(2),$(3))
+
+own-targets-selftest: $(LAYOUT_DUMP) $(LAYOUT_CHAINS)
+	@rm -rf $(SELFTEST_DIR)
+	@$(PYTHON_EXE) tests/cases/own_targets/make_faults.py flat --out $(SELFTEST_DIR)/flat
+	@$(PYTHON_EXE) tests/cases/own_targets/make_faults.py layout --dump $(LAYOUT_DUMP) --chains $(LAYOUT_CHAINS) \
+	  --out $(SELFTEST_DIR)/layout
+	@failed=0; \
+	while IFS='|' read -r name expected; do \
+	  case=$(SELFTEST_DIR)/flat/$$name; \
+	  $(call selftest_flat,$$case) > $$case/log.txt 2>&1; status=$$?; \
+	  case "$$expected" in \
+	    PASS) [ $$status -eq 0 ] && tail -n 1 $$case/report.txt | grep -qx PASS; ok=$$?;; \
+	    ERROR) [ $$status -gt 1 ] || { [ $$status -ne 0 ] && [ ! -f $$case/report.txt ]; }; ok=$$?;; \
+	    *) [ $$status -eq 1 ] && grep -q "^$$expected" $$case/report.txt; ok=$$?;; \
+	  esac; \
+	  if [ $$ok -eq 0 ]; then echo "selftest flat $$name: $$expected as expected"; \
+	  else echo "selftest flat $$name: FAIL, expected $$expected, exit $$status"; failed=1; fi; \
+	done < $(SELFTEST_DIR)/flat/cases.txt; \
+	for stop in time_out:0.1:$(STA) no_timer:60:/nonexistent/sta; do \
+	  name=$${stop%%:*}; limit=$$(echo $$stop | cut -d: -f2); timer=$$(echo $$stop | cut -d: -f3); \
+	  case=$(SELFTEST_DIR)/flat/$$name; cp -r $(SELFTEST_DIR)/flat/good $$case; rm -f $$case/report.txt; \
+	  $(call selftest_flat,$$case,$$limit,$$timer) > $$case/log.txt 2>&1; status=$$?; \
+	  if [ $$status -gt 1 ] && [ ! -f $$case/report.txt ]; then echo "selftest flat $$name: stops as expected (exit $$status)"; \
+	  else echo "selftest flat $$name: FAIL, exit $$status"; failed=1; fi; \
+	done; \
+	$(PYTHON_EXE) scripts/check_top_layout.py check --dump $(SELFTEST_DIR)/layout/good.json --chains $(LAYOUT_CHAINS) \
+	  > $(SELFTEST_DIR)/layout/good.out 2>&1; \
+	while IFS='|' read -r name expected dump chains; do \
+	  $(PYTHON_EXE) scripts/check_top_layout.py check --dump $(SELFTEST_DIR)/layout/$$dump --chains $$chains \
+	    > $(SELFTEST_DIR)/layout/$$name.out 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "^$$expected" $(SELFTEST_DIR)/layout/$$name.out \
+	      && ! grep -q "^$$expected" $(SELFTEST_DIR)/layout/good.out; then \
+	    echo "selftest layout $$name: $$expected as expected"; \
+	  else echo "selftest layout $$name: FAIL, expected $$expected, exit $$status"; failed=1; fi; \
+	done < $(SELFTEST_DIR)/layout/cases.txt; \
+	if [ $$failed -ne 0 ]; then echo "own-targets-selftest: FAIL"; exit 1; fi; \
+	echo "own-targets-selftest: PASS"
