@@ -22,7 +22,7 @@ step() {
 
 # FUNCTION OF THE TOP, OWN SIMULATION CHECKS AND THE MODEL
 top_function() {
-  step top top-function signoff run signoff/enza_rpt.toml --only lock,design,bench,mutants
+  step top top-function signoff run signoff/enza_rpt.toml --only lock,design,bench,mutants,coverage
   step top bench-cases make cases-check
   step top model-selftest make -C model model-selftest
   step top reset-xcheck make reset-xcheck
@@ -31,7 +31,7 @@ top_function() {
 
 # FUNCTION OF THE LANE
 lane_function() {
-  step lane lane-function signoff run signoff/rpt_lane.toml --only lock,design,bench,mutants
+  step lane lane-function signoff run signoff/rpt_lane.toml --only lock,design,bench,mutants,coverage
 }
 
 # FLOW: LANE THROUGH PLACEMENT, ITS ABSTRACT, THEN THE TOP'S SYNTHESIS

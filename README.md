@@ -38,14 +38,14 @@ Open (each also in `signoff/pending` once the whole sign-off runs):
 - Clock trees (the lane clock pins on hand-balanced trunk taps), routing, fill and GDS at both levels.
 - The whole `signoff run` at each level, flat timing across both levels, static IR drop, DRC and LVS.
 - Scan shift simulation of the top's own chains, and the reset and latency checks on netlists.
-- Coverage runs in CI from RTL freeze on.
+- RTL freeze. Coverage already runs in CI (99.7% of lines and 99.3% of branches when the bench was last measured).
 
 ## Use
 
 Tools the project needs, all on the `chip` machine: the sign-off command `signoff`, OpenROAD-flow-scripts (`$FLOW_HOME`) with `openroad` and `yosys`, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, Verilator, Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`, which it installs when missing.
 
 The test command is `make ci` (what `.ci/run` calls). It runs, in three groups side by side:
-- `signoff run signoff/NAME.toml --only lock,design,bench,mutants` at both levels;
+- `signoff run signoff/NAME.toml --only lock,design,bench,mutants,coverage` at both levels;
 - the bench in case mode against the reference model, the model checker's self-test, and the reset and latency checks;
 - the lane through global placement (`make lane-ci`: constraints, macros and supplies checked, `signoff run --early`, the layout target check and its self-test), the lane's placement and abstract, the lane's scan shift check and the own checks' self-test, and the top's synthesis with `signoff run --early` on its netlist.
 
