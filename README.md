@@ -38,7 +38,7 @@ Open (each also in `signoff/pending` once the whole sign-off runs):
 - Clock trees (the lane clock pins on hand-balanced trunk taps), routing, fill and GDS at both levels.
 - The whole `signoff run` at each level, flat timing across both levels, static IR drop, DRC and LVS.
 - Scan shift simulation of the top's own chains, and the reset and latency checks on netlists.
-- RTL freeze. Coverage already runs in CI (99.7% of lines and 99.3% of branches when the bench was last measured).
+- RTL freeze. Coverage already runs in CI: 99.7% of lines and 99.3% of branches at the top, 100% of both in the lane (signoff run --only coverage at commit ccff584).
 
 ## Use
 
