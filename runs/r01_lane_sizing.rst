@@ -47,3 +47,30 @@ The first three points were taken on the first lane RTL. The lane RTL then lost 
 A range costs about 730 cells, mostly its fill state, its share of the 2 x `NUM_SPLITTERS` comparators and splitter registers, and four queue entries. We set `NUM_RANGES` to 23, which gives 26,975 cells, 25 under the estimate. The limit's size bar (1.5 times 36,000) is far off at every count.
 
 Throughput does not depend on the count: the bench's workload gave 7.8 keys per cycle at 32 ranges, and its figure at 23 is in the run table.
+
+Counts at the chosen value
+--------------------------
+
+With `NUM_RANGES` at 23 and the RTL of commit 98559e9 (the lane with its registered reset, the top with the reworked ready term):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells (taps aside)
+     - flops
+   * - lane, each
+     - 27,088
+     - 29,013
+     - 5,136
+   * - top's own
+     - 27,397
+     - 30,489
+     - 8,251
+   * - whole design (four lanes and the top)
+     - 135,749
+     - 146,541
+     - 28,795
+
+The whole design is 18% over the plan's 124,000 cells as placed, all of it in the top's own logic (see the top placement record).
