@@ -8,16 +8,21 @@ include flow/top.mk
 include scripts/sim_checks.mk
 include scripts/own_targets.mk
 
-.PHONY: help ci bench cases-check model pictures
+.PHONY: help ci signoff bench cases-check model pictures
 
 help:
 	@echo "make ci              the landing checks (the test command)"
 	@echo "make lane-place      lane through placement; top-place for the top"
 	@echo "make cases-check     bench in case mode against the reference model"
 	@echo "make model           Murphi models of the ordering protocol (outside CI)"
+	@echo "make signoff         both levels to GDS, sign-off and own checks (hours, outside CI)"
 
 ci:
 	bash scripts/ci.sh
+
+# Every level to GDS, the sign-off command at each, and the own checks. Hours; outside CI.
+signoff:
+	bash scripts/signoff.sh
 
 # REFERENCE MODEL AND CASES
 # The bench runs each case file in case mode, and the reference model checks every transfer that it printed.
