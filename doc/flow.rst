@@ -49,10 +49,30 @@ Stages
      - `place.tcl`
      - port buffers, design rules, setup and hold repair, legal placement
      - `place/rpt_lane.odb`, `place/summary.txt`, `place/timing.rpt`
+   * - cts
+     - `cts.tcl`
+     - clock tree, bank clock branch, constraints read again with the tree, setup and hold repair
+     - `cts/rpt_lane.odb`, `cts/summary.txt`, `cts/clock.rpt`, `cts/timing.rpt`
+   * - groute
+     - `global_route.tcl`
+     - global route, repair on routed wires, antenna repair
+     - `groute/rpt_lane.odb`, `groute/summary.txt`, `groute/congestion.rpt`
+   * - route
+     - `detail_route.tcl`
+     - detailed route on M1 to M5, antenna check, violation and open-net checks, reports on extracted wires
+     - `route/rpt_lane.odb`, `route/summary.txt`, `route/drc.rpt`
+   * - final
+     - `finish.tcl`
+     - fill cells, supply connections, final database and DEF
+     - `final/rpt_lane.odb`, `final/rpt_lane.def`
+   * - gds
+     - KLayout with the flow's `def2stream.py`
+     - the DEF streamed with the kit's cell layouts, banks as empty cells
+     - `final/rpt_lane.gds`
    * - abstract
      - `abstract.tcl`, once for each view
-     - LEF, and Liberty at SS and at FF
-     - `abstract/rpt_lane.lef`, `rpt_lane_ss.lib`, `rpt_lane_ff.lib`
+     - LEF, and Liberty at SS, FF and TT, from the final database
+     - `abstract/rpt_lane.lef`, `rpt_lane_ss.lib`, `rpt_lane_ff.lib`, `rpt_lane_tt.lib`
 
 A stage runs again only when the content of its inputs changes. Beside each output, `inputs.sha256` holds the hashes of the input database, the scripts, the SDC and the settings passed to the stage, and make compares that record rather than file dates. Synthesis records only the clock period line of the SDC, since that is all it reads.
 
@@ -72,8 +92,14 @@ Make targets
      - the placed and repaired lane
    * - `lane-layout-check`
      - `scripts/check_layout.py` on the placed lane
+   * - `lane-cts`, `lane-groute`, `lane-route`, `lane-final`
+     - the database of that stage
+   * - `lane-gds`
+     - `final/rpt_lane.gds`
+   * - `lane-final-check`
+     - `scripts/check_layout.py` on the final database, fill cells aside
    * - `lane-abstract`
-     - the three views for the top
+     - the four views for the top, from the final database, or from the placed one with `LANE_ABSTRACT_FROM=place`
    * - `lane-check`
      - the CI checks and `check_layout.py` on the stitched global placement
    * - `lane-early`
@@ -135,7 +161,7 @@ The pdn stage runs `check_power_grid` on both nets and stops on any supply pin w
 Placement and timing repair
 ---------------------------
 
-Global placement runs at a target density of 0.62, timing- and routability-driven, with congestion estimated on M2 to M5 only. Scan chains are stitched after it. The place stage then buffers the ports (outputs and inputs, not `clk`), repairs slew, capacitance and fanout, legalizes, repairs setup at both corners (the slow one binds) and hold at the fast corner to a margin of 10 ps beyond the 8 ps uncertainty, and legalizes again. Clocks are ideal until the clock tree is built.
+Global placement runs at a target density of 0.62, timing- and routability-driven, with congestion estimated on M2 to M5 only. Scan chains are stitched after it. The place stage then buffers the ports (outputs and inputs, not `clk`), repairs slew, capacitance and fanout, legalizes, repairs setup at both corners (the slow one binds), and legalizes again. Clocks are ideal until the clock tree is built. The lane repairs hold only after the tree (`FLOW_PLACE_HOLD_REPAIR=0`), because the banks are then clocked early and most of the 50 ps of hold that each bank input needs comes from the tree, not from buffers. The top keeps hold repair at placement.
 
 The flow reads `flow/rpt_lane/func.sdc` with `FLOW_SCAN_EN_FREE` set. Sign-off holds `scan_en` low in func by case analysis, but the flow leaves it free so that shift paths get hold repair, and drops only its setup, which belongs to the 10 ns shift mode.
 
@@ -182,6 +208,15 @@ Run times on 4 threads, from a clean build:
      - about 60
    * - place
      - 88
+
+Clock tree
+----------
+
+The tree is built by `clock_tree_synthesis` with buffers of the LVT flavour (BUFx4, BUFx8 and BUFx12, BUFx12 at the root), sink clusters of at most 16 registers within 10 um, and no wider routing rule. Clock wires are estimated with M5's resistance, and clock nets route on M4 and M5 only. The session sets a clock slew limit of 50 ps, below sign-off's 60 ps at typical, so the tree is built to it at the slow corner. A BUFx12 beside the `clk` pin drives the tree's roots, which the tree builder leaves tens of um from the pin.
+
+The banks are taken off the clock net before the tree is built and get a branch of their own afterwards. A bank's two clock pins load 50 fF, as much as 40 register clock pins, and the tree builder would give them a macro tree of its own. The branch starts on the root net of the ungated register tree and is built from BUFx24 cells: a head buffer halfway to the bank row, a trunk buffer below the middle of the row, one column buffer below each channel and one buffer beside each bank's clock pins. The banks block M1 to M4, so these buffers stand below the bank row or in the channels, and each net runs up a channel. The banks are clocked about 100 ps ahead of the registers at SS. Their inputs need 50 ps of hold, which the early clock meets without hold buffers in the channels, and their read and write paths keep hundreds of ps of setup slack. With the banks at the registers' depth, 3,900 hold buffers went in (1,600 of them in the channels), against 1,300 with the early branch.
+
+The stage then sets `::clock_tree_built`, reads the SDC again, so the clock is propagated and the port budgets count from the registers' mean arrival, repairs setup at SS and hold at FF to 10 ps beyond the 8 ps uncertainty, and legalizes. The margin also covers hold inside the lane reading a few ps worse in flat timing than alone.
 
 Scan
 ----

@@ -100,7 +100,37 @@ $(eval $(call flow_stage,$(LANE),pdn,$(FLOW_COMMON)/pdn.tcl,$(LANE_DIR)/swap/$(L
 $(eval $(call flow_stage,$(LANE),pins,$(FLOW_COMMON)/pins.tcl,$(LANE_DIR)/pdn/$(LANE).odb,$(LANE_SDC) flow/rpt_lane/pins.tcl,$(LANE_ENV) FLOW_PINS_TCL=flow/rpt_lane/pins.tcl))
 $(eval $(call flow_stage,$(LANE),gplace,$(FLOW_COMMON)/global_place.tcl,$(LANE_DIR)/pins/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
 $(eval $(call flow_stage,$(LANE),scan,$(FLOW_COMMON)/scan_stitch.tcl,$(LANE_DIR)/gplace/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
-$(eval $(call flow_stage,$(LANE),place,$(FLOW_COMMON)/place.tcl,$(LANE_DIR)/scan/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
+$(eval $(call flow_stage,$(LANE),place,$(FLOW_COMMON)/place.tcl,$(LANE_DIR)/scan/$(LANE).odb,$(LANE_SDC),$(LANE_ENV) FLOW_PLACE_HOLD_REPAIR=0))
+
+# CLOCK TREE, ROUTING AND FINISH
+# These stages read the SDC with the tree built, so the clock is propagated from then on.
+LANE_TREE_ENV := $(LANE_ENV) $(LANE_TREE_SETTINGS)
+LANE_TREE_INPUTS := $(LANE_SDC) $(FLOW_COMMON)/reports.tcl
+$(eval $(call flow_stage,$(LANE),cts,$(FLOW_COMMON)/cts.tcl,$(LANE_DIR)/place/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
+$(eval $(call flow_stage,$(LANE),groute,$(FLOW_COMMON)/global_route.tcl,$(LANE_DIR)/cts/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
+$(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DIR)/groute/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
+$(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
+
+# GDS
+# The DEF is streamed with the kit's cell layouts. The banks have no layout and stay empty cells, which
+# GDS_ALLOW_EMPTY lets through. The technology file names every LEF by its full path, so the DEF's folder
+# does not matter.
+FLOW_UTIL := $(FLOW_HOME)/util
+FLOW_CELL_GDS := $(foreach vt,L R SL,$(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) design, $(2) LEF files
+define flow_gds
+$(FLOW_BUILD)/$(1)/final/$(1).gds: $(FLOW_BUILD)/$(1)/final/$(1).odb $(FLOW_UTIL)/def2stream.py
+	$(PYTHON_EXE) $(FLOW_UTIL)/generate_klayout_tech.py --template $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$(@D)/klayout.lyt --lef-files $(2) --reference-dir $$(@D) > $$(@D)/gds.log 2>&1
+	rm -f $$@
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_UTIL)/def2stream.py >> $$(@D)/gds.log 2>&1 || { tail -n 20 $$(@D)/gds.log; exit 1; }
+	@if grep -q '^\[ERROR\]' $$(@D)/gds.log; then grep '^\[ERROR\]' $$(@D)/gds.log | head; rm -f $$@; exit 1; fi
+	@grep -E 'WARNING|All LEF cells|orphan' $$(@D)/gds.log | sort | uniq -c
+endef
+$(eval $(call flow_gds,$(LANE),$(LANE_LEFS)))
 
 # CHECKS ON THE STITCHED GLOBAL PLACEMENT
 $(eval $(call flow_stage,$(LANE),check,$(FLOW_COMMON)/checks.tcl,$(LANE_DIR)/scan/$(LANE).odb,$(LANE_SDC),$(LANE_ENV),checks.txt))
@@ -114,6 +144,12 @@ $(LANE_DIR)/check/layout.txt: $(LANE_DIR)/check/checks.txt scripts/check_layout.
 $(LANE_DIR)/place/layout.txt: $(LANE_DIR)/place/$(LANE).odb scripts/check_layout.py flow/rpt_lane/settings.mk
 	$(PYTHON_EXE) scripts/check_layout.py --design $(LANE) --settings flow/rpt_lane/settings.mk \
 	  --odb $(LANE_DIR)/place/$(LANE).odb --legalized --dump $(LANE_DIR)/place/layout.json \
+	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@; cat $@
+
+$(LANE_DIR)/final/layout.txt: $(LANE_DIR)/final/$(LANE).odb scripts/check_layout.py flow/rpt_lane/settings.mk
+	$(PYTHON_EXE) scripts/check_layout.py --design $(LANE) --settings flow/rpt_lane/settings.mk \
+	  --odb $(LANE_DIR)/final/$(LANE).odb --legalized --dump $(LANE_DIR)/final/layout.json \
 	  > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@; cat $@
 
@@ -135,12 +171,17 @@ $(FLOW_BUILD)/$(1)/abstract/$(3): $(FLOW_BUILD)/$(1)/abstract/$(2).sha256
 	@echo $$@
 endef
 
-$(eval $(call flow_view,$(LANE),lef,$(LANE).lef,$(LANE_DIR)/place/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
-$(eval $(call flow_view,$(LANE),ss,$(LANE)_ss.lib,$(LANE_DIR)/place/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
-$(eval $(call flow_view,$(LANE),ff,$(LANE)_ff.lib,$(LANE_DIR)/place/$(LANE).odb,$(LANE_SDC),$(LANE_ENV)))
+# The views come from the placed database with ideal clocks unless LANE_ABSTRACT_FROM = final, so that
+# the checks on every landing never wait for routing. The hand-off build names the final database.
+LANE_ABSTRACT_FROM ?= place
+LANE_ABSTRACT_DB := $(LANE_DIR)/$(LANE_ABSTRACT_FROM)/$(LANE).odb
+LANE_ABSTRACT_ENV := $(LANE_ENV) FLOW_CLOCK_TREE_BUILT=$(if $(filter place,$(LANE_ABSTRACT_FROM)),0,1)
+$(eval $(call flow_view,$(LANE),lef,$(LANE).lef,$(LANE_ABSTRACT_DB),$(LANE_SDC),$(LANE_ABSTRACT_ENV)))
+$(eval $(call flow_view,$(LANE),ss,$(LANE)_ss.lib,$(LANE_ABSTRACT_DB),$(LANE_SDC),$(LANE_ABSTRACT_ENV)))
+$(eval $(call flow_view,$(LANE),ff,$(LANE)_ff.lib,$(LANE_ABSTRACT_DB),$(LANE_SDC),$(LANE_ABSTRACT_ENV)))
 
 # The typical view takes the TT cells in the slow corner's place, for the top's typical corner.
-$(eval $(call flow_view,$(LANE),tt,$(LANE)_tt.lib,$(LANE_DIR)/place/$(LANE).odb,$(LANE_SDC),$(LANE_ENV) FLOW_LIBS_SLOW="$(call asap7_libs,TT) $(LANE_MACRO_LIB)"))
+$(eval $(call flow_view,$(LANE),tt,$(LANE)_tt.lib,$(LANE_ABSTRACT_DB),$(LANE_SDC),$(LANE_ABSTRACT_ENV) FLOW_LIBS_SLOW="$(call asap7_libs,TT) $(LANE_MACRO_LIB)"))
 
 # EARLY SIGN-OFF ON THE STITCHED GLOBAL PLACEMENT
 $(LANE_DIR)/early/verdict.txt: $(LANE_DIR)/scan/$(LANE).odb signoff/rpt_lane.toml flow/rpt_lane/func.sdc flow/rpt_lane/shift.sdc
@@ -152,7 +193,8 @@ $(LANE_DIR)/early/verdict.txt: $(LANE_DIR)/scan/$(LANE).odb signoff/rpt_lane.tom
 
 # TARGETS
 .PHONY: lane-synth lane-floorplan lane-pdn lane-pins lane-gplace lane-scan lane-place lane-abstract \
-  lane-check lane-early lane-ci layout-check-selftest lane-layout-check lane-env
+  lane-check lane-early lane-ci layout-check-selftest lane-layout-check lane-env \
+  lane-cts lane-groute lane-route lane-final lane-gds lane-final-check
 
 lane-synth: $(LANE_DIR)/synth/1_synth.v
 lane-floorplan: $(LANE_DIR)/swap/$(LANE).odb
@@ -162,6 +204,12 @@ lane-gplace: $(LANE_DIR)/gplace/$(LANE).odb
 lane-scan: $(LANE_DIR)/scan/$(LANE).odb
 lane-place: $(LANE_DIR)/place/$(LANE).odb
 lane-layout-check: $(LANE_DIR)/place/layout.txt
+lane-cts: $(LANE_DIR)/cts/$(LANE).odb
+lane-groute: $(LANE_DIR)/groute/$(LANE).odb
+lane-route: $(LANE_DIR)/route/$(LANE).odb
+lane-final: $(LANE_DIR)/final/$(LANE).odb
+lane-gds: $(LANE_DIR)/final/$(LANE).gds
+lane-final-check: $(LANE_DIR)/final/layout.txt
 lane-abstract: $(LANE_DIR)/abstract/$(LANE).lef $(LANE_DIR)/abstract/$(LANE)_ss.lib $(LANE_DIR)/abstract/$(LANE)_ff.lib $(LANE_DIR)/abstract/$(LANE)_tt.lib
 lane-check: $(LANE_DIR)/check/layout.txt
 lane-early: $(LANE_DIR)/early/verdict.txt

@@ -10,12 +10,15 @@ include flow/enza_rpt/settings.mk
 TOP := enza_rpt
 TOP_DIR := $(FLOW_BUILD)/$(TOP)
 TOP_FLOW := flow/enza_rpt
-TOP_LANE_VIEWS := $(LANE_DIR)/abstract/$(LANE).lef $(LANE_DIR)/abstract/$(LANE)_ss.lib $(LANE_DIR)/abstract/$(LANE)_ff.lib
+# The lane's views come from its abstract stage. TOP_LANE_VIEW_DIR can name another folder with the same
+# three files, such as views written from the lane's clock tree stage while the lane is not yet routed.
+TOP_LANE_VIEW_DIR ?= $(LANE_DIR)/abstract
+TOP_LANE_VIEWS := $(TOP_LANE_VIEW_DIR)/$(LANE).lef $(TOP_LANE_VIEW_DIR)/$(LANE)_ss.lib $(TOP_LANE_VIEW_DIR)/$(LANE)_ff.lib
 TOP_SRAM_LEFS := $(FLOW_PLATFORM_DIR)/lef/fakeram7_256x256.lef $(FLOW_PLATFORM_DIR)/lef/fakeram7_256x32.lef
 TOP_SRAM_LIBS := $(asap7_lib_dir)/fakeram7_256x256.lib $(asap7_lib_dir)/fakeram7_256x32.lib
-TOP_LEFS := $(FLOW_CELL_LEFS) $(TOP_SRAM_LEFS) $(LANE_DIR)/abstract/$(LANE).lef
-TOP_LIBS_SLOW := $(call asap7_libs,SS) $(TOP_SRAM_LIBS) $(LANE_DIR)/abstract/$(LANE)_ss.lib
-TOP_LIBS_FAST := $(call asap7_libs,FF) $(TOP_SRAM_LIBS) $(LANE_DIR)/abstract/$(LANE)_ff.lib
+TOP_LEFS := $(FLOW_CELL_LEFS) $(TOP_SRAM_LEFS) $(TOP_LANE_VIEW_DIR)/$(LANE).lef
+TOP_LIBS_SLOW := $(call asap7_libs,SS) $(TOP_SRAM_LIBS) $(TOP_LANE_VIEW_DIR)/$(LANE)_ss.lib
+TOP_LIBS_FAST := $(call asap7_libs,FF) $(TOP_SRAM_LIBS) $(TOP_LANE_VIEW_DIR)/$(LANE)_ff.lib
 TOP_ENV := $(call flow_environment,$(TOP_LEFS),$(TOP_LIBS_SLOW),$(TOP_LIBS_FAST),$(TOP_FLOW)/func.sdc) \
   $(TOP_SETTINGS)
 
@@ -66,6 +69,33 @@ $(eval $(call flow_stage,$(TOP),gplace,$(FLOW_COMMON)/global_place.tcl,$(TOP_DIR
 $(eval $(call flow_stage,$(TOP),scan,$(FLOW_COMMON)/scan_stitch.tcl,$(TOP_DIR)/gplace/$(TOP).odb,,$(TOP_ENV)))
 $(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$(TOP).odb,,$(TOP_ENV)))
 
+# CLOCK TREE, ROUTING AND FINISH
+# The top builds its own trunk and lane taps and has its own detailed route, and global routing and fill
+# use the common scripts. These stages read the SDC with the tree built.
+TOP_TREE_ENV := $(TOP_ENV) $(TOP_TREE_SETTINGS)
+TOP_TREE_INPUTS := $(TOP_FLOW)/func.sdc $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/supply_checks.tcl
+$(eval $(call flow_stage,$(TOP),cts,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/place/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_TREE_ENV)))
+TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
+$(eval $(call flow_stage,$(TOP),groute,$(FLOW_COMMON)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
+$(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/groute/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
+$(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
+
+# GDS
+# The lanes stream from the lane's own GDS once it exists. Until then they stay empty cells, as the SRAMs
+# always do, and GDS_ALLOW_EMPTY lets both through.
+TOP_LANE_GDS := $(wildcard $(LANE_DIR)/final/$(LANE).gds)
+TOP_EMPTY_CELLS := fake.*$(if $(TOP_LANE_GDS),,|$(LANE))
+
+$(TOP_DIR)/final/$(TOP).gds: $(TOP_DIR)/final/$(TOP).odb $(TOP_LANE_GDS) $(FLOW_UTIL)/def2stream.py
+	$(PYTHON_EXE) $(FLOW_UTIL)/generate_klayout_tech.py --template $(FLOW_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(@D) > $(@D)/gds.log 2>&1
+	rm -f $@
+	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(@D)/$(TOP).def \
+	  -rd in_files="$(FLOW_CELL_GDS) $(TOP_LANE_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_UTIL)/def2stream.py >> $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	@if grep -q '^\[ERROR\]' $(@D)/gds.log; then grep '^\[ERROR\]' $(@D)/gds.log | head; rm -f $@; exit 1; fi
+	@grep -E 'WARNING|All LEF cells|orphan' $(@D)/gds.log | sort | uniq -c
+
 # BUMP SOURCES
 # Source points for the static drop check, as the [power] table of the sign-off configuration takes them.
 $(TOP_DIR)/pdn/power_sources.toml: $(TOP_DIR)/pdn/$(TOP).odb $(TOP_FLOW)/bumps.tcl
@@ -83,7 +113,8 @@ $(TOP_DIR)/early/verdict.txt: $(TOP_DIR)/synth/1_synth.v signoff/enza_rpt.toml s
 	@tail -n 1 $(@D)/early.log > $@; cat $@
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-pdn top-pins top-gplace top-scan top-place top-bumps top-early
+.PHONY: top-synth top-floorplan top-pdn top-pins top-gplace top-scan top-place top-bumps top-early \
+  top-cts top-groute top-route top-final top-gds
 
 top-synth: $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/synth/stat.txt
 top-floorplan: $(TOP_DIR)/pins/$(TOP).odb $(TOP_DIR)/pdn/power_sources.toml
@@ -94,3 +125,15 @@ top-gplace: $(TOP_DIR)/gplace/$(TOP).odb
 top-scan: $(TOP_DIR)/scan/$(TOP).odb
 top-place: $(TOP_DIR)/place/$(TOP).odb
 top-early: $(TOP_DIR)/early/verdict.txt
+top-cts: $(TOP_DIR)/cts/$(TOP).odb
+top-groute: $(TOP_DIR)/groute/$(TOP).odb
+top-route: $(TOP_DIR)/route/$(TOP).odb
+top-final: $(TOP_DIR)/final/$(TOP).odb
+top-gds: $(TOP_DIR)/final/$(TOP).gds
+
+# The stages' environment, for an interactive session: source $(TOP_DIR)/env.sh
+.PHONY: top-env
+top-env:
+	@mkdir -p $(TOP_DIR)
+	$(file >$(TOP_DIR)/env.sh,export $(TOP_ROUTE_ENV) FLOW_DESIGN=$(TOP))
+	@echo $(TOP_DIR)/env.sh

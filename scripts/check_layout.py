@@ -33,7 +33,7 @@ def dump_layout(odb_path, dump_path):
                 "status": inst.getPlacementStatus(),
                 "box": box_um(inst.getBBox()),
             })
-        else:
+        elif master.getType() != "CORE_SPACER":
             cells.append({"master": master.getName(), "box": box_um(inst.getBBox())})
 
     pins, supply_wire_layers, signal_wire_layers = [], set(), set()

@@ -1,3 +1,6 @@
+# A view of the routed block is timed with its tree and extracted wires, one of the placed block with ideal
+# clocks and estimated wires.
+set ::clock_tree_built [expr {[info exists ::env(FLOW_CLOCK_TREE_BUILT)] && $::env(FLOW_CLOCK_TREE_BUILT)}]
 source [file join [file dirname [info script]] setup.tcl]
 
 # VIEWS
@@ -5,6 +8,10 @@ source [file join [file dirname [info script]] setup.tcl]
 if {$::env(FLOW_VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)
 } else {
-  estimate_parasitics -placement
+  if {$::clock_tree_built} {
+    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${design}_$::env(FLOW_VIEW) -cell_name $design $::env(FLOW_OUTPUT)
 }

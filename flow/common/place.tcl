@@ -9,8 +9,12 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Setup is repaired to the slow corner and hold to the fast one, with a margin beyond the uncertainty.
+# A level whose tree advances its macros' clocks leaves hold to the tree stage (FLOW_PLACE_HOLD_REPAIR = 0),
+# since hold buffers put in with ideal clocks would stay on paths that no longer need them.
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+if {![info exists ::env(FLOW_PLACE_HOLD_REPAIR)] || $::env(FLOW_PLACE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+}
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

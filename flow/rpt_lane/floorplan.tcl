@@ -33,3 +33,19 @@ for {set index 7} {$index >= 0} {incr index -1} {
   place_macro_at [$block findInst [lindex $banks $index]] $x $bank_y $orient
   set right_edge [expr {$index % 2 ? $x - $channel : $x}]
 }
+
+# CHANNEL DENSITY
+# The banks block M1 to M4, so a net that joins two channels must run below the bank row. The placer would
+# fill the channels with the write multiplexers of every bank, whose shared inputs then cross the banks. A
+# partial blockage keeps each channel to the tie cells and the few cells beside the bank pins.
+set bank_boxes [lsort -integer -index 0 [lmap name $banks {
+  set box [[$block findInst $name] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set halo [um_to_dbu $::env(LANE_MACRO_HALO)]
+foreach left [lrange $bank_boxes 0 end-1] right [lrange $bank_boxes 1 end] {
+  if {[lindex $right 0] - [lindex $left 2] < $channel || $::env(LANE_CHANNEL_DENSITY) >= 100} continue
+  set blockage [odb::dbBlockage_create $block [expr {[lindex $left 2] + $halo}] [lindex $left 1] \
+    [expr {[lindex $right 0] - $halo}] [lindex $left 3]]
+  $blockage setMaxDensity $::env(LANE_CHANNEL_DENSITY)
+}

@@ -8,6 +8,8 @@ LANE_UTILIZATION_TOLERANCE = 4
 # Channel between the pin edges of a facing bank pair, and the keep-out around every bank, in um.
 LANE_BANK_CHANNEL = 8.1
 LANE_MACRO_HALO = 1.08
+# Largest placement density in percent in the channels between facing banks, 100 for none.
+LANE_CHANNEL_DENSITY = 100
 
 # PLACEMENT
 LANE_PLACE_DENSITY = 0.62
@@ -24,9 +26,36 @@ LANE_MAX_LAYER = M5
 LANE_MAX_SUPPLY_LAYER = M5
 
 LANE_SETTINGS = LANE_WIDTH=$(LANE_WIDTH) LANE_HEIGHT=$(LANE_HEIGHT) \
-  LANE_BANK_CHANNEL=$(LANE_BANK_CHANNEL) LANE_MACRO_HALO=$(LANE_MACRO_HALO) \
+  LANE_BANK_CHANNEL=$(LANE_BANK_CHANNEL) LANE_MACRO_HALO=$(LANE_MACRO_HALO) LANE_CHANNEL_DENSITY=$(LANE_CHANNEL_DENSITY) \
   FLOW_SITE=asap7sc7p5t FLOW_TAP_CELL=TAPCELL_ASAP7_75t_L \
   FLOW_TIE_CELLS="TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L" \
   FLOW_PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
   FLOW_SCAN_CHAINS=$(LANE_SCAN_CHAINS) FLOW_CHAIN_LIMIT=$(LANE_CHAIN_LIMIT) \
   FLOW_MIN_LAYER=$(LANE_MIN_LAYER) FLOW_MAX_LAYER=$(LANE_MAX_LAYER) FLOW_SUPPLY_PIN_LAYERS=M5
+
+# CLOCK TREE
+# The tree is built to this clock pin slew (ps) at the slow corner, below sign-off's 60 ps at typical.
+LANE_CLOCK_SLEW = 50
+LANE_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+LANE_CLOCK_CLUSTER_SIZE = 16
+LANE_CLOCK_CLUSTER_DIAMETER = 10
+# Each bank's two clock pins take 50 fF, so the bank buffers and their trunk are stronger than the tree's.
+LANE_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
+# Clock pins of two banks facing across a channel (8.1 um and the pin depth) share one column buffer.
+LANE_MACRO_CLOCK_COLUMN = 10
+# Clock nets route on M4 and M5, which the tree's wire estimate assumes.
+LANE_CLOCK_MIN_LAYER = M4
+
+# GLOBAL ROUTE
+# Share of each layer's tracks that global routing leaves free for detailed routing.
+LANE_ROUTING_ADJUSTMENTS = M2-M3 0.15 M4-M5 0.10
+
+# FILL
+LANE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+
+# Settings of the stages from the clock tree on, kept apart so that earlier stages keep their records.
+LANE_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(LANE_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(LANE_CLOCK_BUFFERS)" \
+  FLOW_CLOCK_CLUSTER_SIZE=$(LANE_CLOCK_CLUSTER_SIZE) FLOW_CLOCK_CLUSTER_DIAMETER=$(LANE_CLOCK_CLUSTER_DIAMETER) \
+  FLOW_MACRO_CLOCK_BUFFER=$(LANE_MACRO_CLOCK_BUFFER) FLOW_MACRO_CLOCK_COLUMN=$(LANE_MACRO_CLOCK_COLUMN) \
+  FLOW_CLOCK_MIN_LAYER=$(LANE_CLOCK_MIN_LAYER) FLOW_ROUTING_ADJUSTMENTS="$(LANE_ROUTING_ADJUSTMENTS)" \
+  FLOW_FILL_CELLS="$(LANE_FILL_CELLS)"
