@@ -66,3 +66,33 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 
      - 89,708
      - 98559e9
+   * - r10 (record)
+     - lane
+     - clock tree, early bank branch
+     - +19.8
+     - 0
+     - +9.1
+     - 
+     - 
+     - 11,906
+     - 111bfe0
+   * - r11
+     - lane
+     - global route, before repair
+     - -104.4
+     - -8,740
+     - -32.2
+     - 1,389
+     - 
+     - 11,906
+     - 111bfe0
+   * - r20 (record)
+     - top
+     - clock tree with lane taps
+     - -15.6
+     - -258
+     - -5.5
+     - 
+     - 
+     - 89,708
+     - 111bfe0

@@ -4,7 +4,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Placed top level with the four lanes as abstracts](runs/enza_rpt_place.png)
 
-The design is **not signed off**. It is placed at both levels at full size and 1.0 GHz. Clock trees, routing, GDS and the whole sign-off run are the next stage.
+The design is **not signed off**. It is placed at both levels at full size and 1.0 GHz, and both levels have a clock tree. The lane's global route still overflows, so routing, GDS and the whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -34,8 +34,13 @@ Closed:
 - Constraints by mode and level; synthesis, floorplan, power grid, pins, placement with timing repair and scan stitching at both levels; the lane's abstract.
 - Own checks: four-state reset simulation, latency at the lane pins, scan shift through every lane chain, floorplan and scan targets of the placed lane.
 
+In progress (scripts and records are in; the runs have not converged):
+- Lane clock tree (runs/r10_lane_cts.rst): the banks have a clock branch of their own, clocked about 100 ps early so that their inputs meet hold from the clock. Setup +19.8 ps at SS, hold +9.1 ps at FF, clock slew 52 ps, estimated wires.
+- Lane global route (run r11 in the run table): 1,389 overflows, most on M2 and M4, and setup at -104 ps before repair. The cause is not diagnosed yet.
+- Top clock tree (runs/r20_top_clock.rst): a trunk along the spine with one tap buffer per lane, padded so that each lane's clock meets its link registers' mean. Setup -15.6 ps at SS and hold -5.5 ps at FF on the input register, clock slew 144 ps at one leaf buffer against 60 ps. The lane taps lie within 5 ps of the link registers on the mean of SS and FF, but 13 to 19 ps off at FF alone, beyond the plan's 15 ps for two lanes, because the lane's insertion and the top's tree scale differently between corners.
+
 Open (each also in `signoff/pending` once the whole sign-off runs):
-- Clock trees (the lane clock pins on hand-balanced trunk taps), routing, fill and GDS at both levels.
+- Routing, fill and GDS at both levels, and the lane's abstract from its routed database.
 - The whole `signoff run` at each level, flat timing across both levels, static IR drop, DRC and LVS.
 - Scan shift simulation of the top's own chains, and the reset and latency checks on netlists.
 - RTL freeze. Coverage already runs in CI: 99.7% of lines and 99.3% of branches at the top, 100% of both in the lane (signoff run --only coverage at commit ccff584).
