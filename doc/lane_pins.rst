@@ -8,7 +8,7 @@ The die is 206.064 x 57.78 um with its origin at the lower left corner. Coordina
 Zones
 -----
 
-The slice link enters in the west quarter, where the classification logic stands, and the line link leaves over the east half, under the banks that hold the lines. Pins within a group follow bit order from west to east, and bit 0 is the westmost.
+The slice link enters in the west quarter, where the classification logic stands, and the line link leaves under the bank row, which runs from the west edge of channel 0 (x = 87.264) to the east edge. Pins within a group follow bit order from west to east, and bit 0 is the westmost.
 
 .. list-table::
    :header-rows: 1
@@ -23,22 +23,22 @@ The slice link enters in the west quarter, where the classification logic stands
      - west quarter (0 to 51.5)
    * - `scan_en`, then `scan_in[c]` and `scan_out[c]` in pairs for c = 0 to 19
      - 41
-     - 53.052 to 100.476
-     - second quarter
+     - 52.860 to 81.996
+     - from 52.5 to 4.5 um west of the line link
    * - `clk`
      - 1
-     - 103.020
-     - middle
+     - 103.068
+     - middle, among the `ln_data` pins
    * - `ln_credit`, `ln_valid`, `ln_token`, `ln_range`, `ln_mask`
      - 16
-     - 104.172 to 106.620
-     - east half, west of the banks
+     - 83.388 to 86.940
+     - the 4 um west of `ln_data`
    * - `ln_data`
      - 512
-     - 106.764 to 205.788
-     - east half, under the banks
+     - 87.372 to 205.740
+     - channel 0 to the east edge
 
-Entry p of `ln_data` (bits 64p to 64p+63) lies under bank p, which stands p-th from the west in the bank row. So the drain's output registers for entry p sit between that bank's read pins and its line pins.
+Every bank is placed R0 with its pins on its west edge, which faces a channel of its own (channel p west of bank p, 6.48 um wide, without rows). Entry p of `ln_data` (bits 64p to 64p+63) lies under channel p and bank p, the p-th from the west, to within about 1 um at either end, because the pins are spread evenly along the row. The drain's output registers for entry p therefore stand in the band below that bank, between its read pins and its line pins.
 
 Pitch and tracks
 ----------------
@@ -51,18 +51,18 @@ Pins sit on M5 tracks (0.048 um pitch), are 0.024 um wide and 0.288 um long, and
    * - group
      - spacing between neighbours (um)
    * - slice link
-     - 0.48 to 0.53
+     - 0.48 at least, 0.53 on average
    * - scan
-     - 1.2 on average
+     - 0.67 at least, 0.73 on average
    * - line link
-     - 0.144 at least, 0.194 on average
+     - 0.192 at least, 0.232 on average
 
 Supply pins
 -----------
 
-VDD and VSS are the M5 straps, 38 of each, 0.12 um wide and 5.4 um apart, running over the core's height (y = 0.25 to 57.53). The westmost VSS strap starts at x = 1.14 and the westmost VDD strap at x = 1.332. The top joins them from its M6 straps over the lane.
+VDD and VSS are the M5 straps, 38 of each, 0.12 um wide and 5.4 um apart, running over the core's height (y = 0.25 to 57.52). The westmost VSS strap starts at x = 1.14 and the westmost VDD strap at x = 1.332. The top joins them from its M6 straps over the lane.
 
 Source
 ------
 
-The assignment is made by `flow/rpt_lane/pins.tcl` and held by `scripts/check_layout.py` (bottom edge, M5 and the three zones). Moving a zone or changing the outline changes the positions above, which are read from the placed database.
+The assignment is made by `flow/rpt_lane/pins.tcl` and held by `scripts/check_layout.py`, which checks the bottom edge, M5, the slice pins in the west quarter, `ln_data` east of channel 0, the line control pins within 5 um west of `ln_data`, and `clk` within 1% of the width from the middle. The positions above were read from the placed lane database of this floorplan. Moving a zone or changing the outline changes them.

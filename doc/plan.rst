@@ -140,7 +140,7 @@ The top is a 2:1 rectangle. The stream enters on the west edge, and the line and
    |  u_lane2 (MX)             |  u_lane3 (MX)                    |
    +--------------------------------------------------------------+
 
-- Lane. The core is sized to 54% utilization after trial synthesis (cells with scan flops plus the banks, over the core). The eight banks stand in one row along the outer edge in the east half, in facing pairs whose pin edges share a channel. Classification fills the west half. Every lane pin is on the spine edge, on M5: slice pins in the west quarter, line pins over the east half and `clk` in the middle. The pin assignment is in the lane pin note.
+- Lane. The core is sized to 54% utilization after trial synthesis (cells with scan flops plus the banks, over the core). The eight banks stand in one row along the outer edge in the east half, each R0 with a 6.48 um channel of its own in front of its pin edge. The channels hold no rows, and every bank's registers stand in the band below it. Classification fills the west part. Every lane pin is on the spine edge, on M5: slice pins in the west quarter, line pins under the bank row with entry p below bank p, the line control pins just west of them and `clk` in the middle. The first plan put the banks in facing pairs around four shared channels, which did not route (lane routing run record). The pin assignment is in the lane pin note.
 - Spine. It is set by the 84 um zone-map SRAMs plus halos. The zone-map and splitter SRAMs stand west of the middle with their pins facing the logic, each slicer stage sits next to its lane's slice pins, and the merge unit at the east end. The spine's utilization is not capped.
 - Layers. Lanes route signals and power on M1 to M5. The top routes signals up to M7, over the lanes on M6 and M7. M8 and M9 carry power only.
 - Power. Lane grid: M1 and M2 rails with M4 and M5 straps, the M5 straps being the lane's power pins. Top grid: M5 and M6 in the spine, M6 over the lanes joined to the lane straps, then M7, M8 and M9. The supply is modelled as flip-chip bump sites on a 50 um grid per rail, given to the IR check as source points on the M9 straps under each 16 um pad.

@@ -141,13 +141,15 @@ def trace_chains(block):
 
 
 # SETTINGS
+# Continued lines are joined first, so that a setting named inside another one's value is not read as its own.
 def read_settings(path):
     settings = {}
     with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match and not line.lstrip().startswith("#"):
-                settings[match.group(1)] = match.group(2)
+        text = re.sub(r"\\\n", " ", handle.read())
+    for line in text.splitlines():
+        match = re.match(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+        if match and not line.lstrip().startswith("#"):
+            settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -219,37 +221,65 @@ def check_lane(layout, settings, legalized):
            else f"no cell or row within {halo} um of a bank")
 
     # ORIENTATION AND ROW
+    # The row is packed from the east edge, so a channel wider than its own width and a halo means a bank has
+    # drifted west. Rows may not enter a channel, because a cell there would join two channels across a bank.
+    channel = float(settings["LANE_BANK_CHANNEL"])
     faults = []
     for index, bank in enumerate(banks):
-        wanted = "MY" if index % 2 == 0 else "R0"
-        if bank["orient"] != wanted:
-            faults.append(f"bank {index} from the west is {bank['orient']}, not {wanted}")
-        if bank["box"][0] < die[0] + width / 2 - tolerance:
-            faults.append(f"bank {index} from the west lies outside the east half")
+        if bank["orient"] != "R0":
+            faults.append(f"bank {index} from the west is {bank['orient']}, not R0")
         if core[3] - bank["box"][3] > 2.16 + tolerance:
             faults.append(f"bank {index} from the west is not along the top edge")
-    for index in range(0, len(banks) - 1, 2):
-        channel = banks[index + 1]["box"][0] - banks[index]["box"][2]
-        if channel < 2 * halo:
-            faults.append(f"pair {index // 2} shares a channel of {channel:.2f} um")
+        if abs(bank["box"][1] - banks[0]["box"][1]) > tolerance:
+            faults.append(f"bank {index} from the west is out of the row of bank 0")
+    if banks and core[2] - banks[-1]["box"][2] > 0.1:
+        faults.append(f"the eastmost bank ends {core[2] - banks[-1]['box'][2]:.3f} um short of the east edge")
+    channels = []
+    for index, bank in enumerate(banks):
+        west_neighbour = banks[index - 1]["box"][2] if index > 0 else core[0]
+        free = bank["box"][0] - west_neighbour
+        if free < channel - tolerance:
+            faults.append(f"bank {index} from the west has {free:.3f} um free west of it")
+        elif index > 0 and free > channel + halo:
+            faults.append(f"bank {index} from the west has {free:.3f} um free west of it, so the row is not packed")
+        channels.append([bank["box"][0] - channel, bank["box"][1], bank["box"][0], core[3]])
+    for index, zone in enumerate(channels):
+        crossing = [row for row in layout["rows"] if overlap(zone, row)]
+        if crossing:
+            faults.append(f"{len(crossing)} rows in channel {index}")
     record("macro orientation", not faults,
-           "; ".join(faults) or "banks in one row along the top edge, in facing pairs MY | channel | R0")
+           "; ".join(faults[:5]) + (f" and {len(faults) - 5} more" if len(faults) > 5 else "")
+           if faults else "banks R0 in one row from the east edge along the top, each with a free channel west of it")
 
     # PINS
     faults = []
     signal_pins = [p for p in layout["pins"] if not p["supply"]]
     names = {p["name"] for p in signal_pins}
+
+    def middle_of(pin):
+        return (pin["box"][0] + pin["box"][2]) / 2 - die[0]
+
+    data_west = channels[0][0] - die[0] if channels else None
+    data_middles = [middle_of(p) for p in signal_pins if p["name"].startswith("ln_data")]
+    first_data = min(data_middles, default=None)
+    if data_west is None:
+        faults.append("no bank row to place the line link against")
+    if first_data is None:
+        faults.append("ln_data has no pins")
     for pin in signal_pins:
         name, box = pin["name"], pin["box"]
-        middle = (box[0] + box[2]) / 2 - die[0]
+        middle = middle_of(pin)
         if pin["layer"] != "M5":
             faults.append(f"{name} is on {pin['layer']}")
         if abs(box[1] - die[1]) > tolerance:
             faults.append(f"{name} is off the bottom edge")
         if (name.startswith("sl_") or name == "rst_n") and middle > width / 4:
             faults.append(f"{name} lies outside the west quarter")
-        if name.startswith("ln_") and middle < width / 2:
-            faults.append(f"{name} lies outside the east half")
+        if name.startswith("ln_data") and data_west is not None and middle < data_west - 0.05:
+            faults.append(f"{name} lies {data_west - middle:.3f} um west of channel 0")
+        if name.startswith("ln_") and not name.startswith("ln_data") and first_data is not None \
+                and not first_data - 5.0 <= middle < first_data:
+            faults.append(f"{name} is not within 5 um west of the first ln_data pin")
         if name == "clk" and abs(middle - width / 2) > 0.01 * width:
             faults.append(f"clk is {middle - width / 2:.2f} um from the middle")
     if "clk" not in names:

@@ -44,11 +44,10 @@ foreach clock [all_clocks] {
 }
 
 # MACRO CLOCK BRANCH
-# A bank clock pin loads as much as 40 register clock pins, so each macro gets a strong buffer of its own
-# beside its clock pins. These hang on a short trunk that the root net of the ungated register tree feeds,
-# so the banks are clocked about two stages ahead of the registers. Every bank
-# input needs 50 ps of hold, which the early clock meets without hold buffers in the bank channels, and the
-# banks' read and write paths have hundreds of ps to spare.
+# A bank clock pin loads as much as 20 register clock pins, so each one gets a strong buffer of its own. These
+# hang on a short trunk that the root net of the ungated register tree feeds, so the banks are clocked about
+# two stages ahead of the registers. Every bank input needs 50 ps of hold, which the early clock meets without
+# hold buffers, and the banks' read and write paths have hundreds of ps to spare.
 proc input_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -98,10 +97,10 @@ if {$root eq "NULL"} {
 }
 
 # The trunk is two buffers, one halfway from the root net's driver and one below the middle of the macros,
-# since a single wire of 100 um or more on M5 breaks the slew limit. The macros block M1 to M4, so the trunk
-# stands below them and feeds one column buffer below each group of clock pins that share a channel. Each
-# column buffer's net runs up the channel to the macro buffers, which stand beside the clock pins because a
-# 30 um wire into 50 fF of pins breaks the slew limit.
+# since a single wire of 100 um or more on M5 breaks the slew limit. The macros block M1 to M4 and their
+# channels hold no rows, so the trunk, one column buffer for each channel and the clock pins' own buffers all
+# stand in the band below the macros. Each pin buffer's net runs up the channel alone, since one 34 um wire
+# into both pins of a bank, 50 fF, breaks the slew limit.
 set pin_xs [lmap iterm $macro_clock_pins {lindex [$iterm getAvgXY] 1}]
 set macro_bottom [tcl::mathfunc::min {*}[lmap iterm $macro_clock_pins {[[$iterm getInst] getBBox] yMin}]]
 set below [expr {$macro_bottom - [um_to_dbu 2.0]}]
@@ -141,19 +140,15 @@ foreach column $columns {
     [clock_buffer column_[llength $column_nets] $trunk_net [list $x $below]]]
 }
 
-set macro_insts [lsort -unique [lmap iterm $macro_clock_pins {$iterm getInst}]]
-foreach inst $macro_insts {
-  set pins [lmap iterm $macro_clock_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
-  lassign [[lindex $pins 0] getAvgXY] found x y
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found x y
   foreach column $column_nets {
     lassign $column first last column_net
     if {$x >= $first && $x <= $last} break
   }
-  set net [clock_buffer [lsearch $macro_insts $inst] $column_net [list $x $y]]
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  puts "cts: [$inst getName] clocked by clkbuf_macro_[lsearch $macro_insts $inst] on [$column_net getName]"
+  set name [string map {/ _ [ _ ] _ . _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+  $iterm connect [clock_buffer $name $column_net [list $x $below]]
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$column_net getName]"
 }
 detailed_placement
 

@@ -19,6 +19,9 @@ tapcell \
 foreach tie $::env(FLOW_TIE_CELLS) {
   repair_tie_fanout -separation 0 $tie
 }
+if {[llength [info procs regroup_ties]]} {
+  regroup_ties
+}
 
 check_macros_legal
 write_db $::env(FLOW_OUTPUT)

@@ -10,8 +10,8 @@ source $::env(FLOW_PLATFORM_DIR)/openRoad/make_tracks.tcl
 set macro_halo [list $::env(LANE_MACRO_HALO) $::env(LANE_MACRO_HALO)]
 
 # BANKS
-# One row along the top edge, from the east edge westwards: bank 7 (R0) back to the east edge, then each facing
-# pair with its pin edges across one channel (MY on the west, R0 on the east), pairs back to back.
+# One row along the top edge, from the east edge westwards, every bank R0 with its pin edge facing west into a
+# channel of its own. A channel carries the 146 signals of one bank only, so no net has to join two channels.
 set block [ord::get_db_block]
 set banks [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "fakeregfile_128x64" ? [$inst getName] : [continue]}
@@ -29,23 +29,58 @@ set channel [um_to_dbu $::env(LANE_BANK_CHANNEL)]
 set right_edge [um_to_dbu $width]
 for {set index 7} {$index >= 0} {incr index -1} {
   set x [snap_down [expr {$right_edge - $bank_width}] $site_width]
-  set orient [expr {$index % 2 ? "R0" : "MY"}]
-  place_macro_at [$block findInst [lindex $banks $index]] $x $bank_y $orient
-  set right_edge [expr {$index % 2 ? $x - $channel : $x}]
+  place_macro_at [$block findInst [lindex $banks $index]] $x $bank_y R0
+  set right_edge [snap_down [expr {$x - $channel}] $site_width]
 }
 
-# CHANNEL DENSITY
-# The banks block M1 to M4, so a net that joins two channels must run below the bank row. The placer would
-# fill the channels with the write multiplexers of every bank, whose shared inputs then cross the banks. A
-# partial blockage keeps each channel to the tie cells and the few cells beside the bank pins.
-set bank_boxes [lsort -integer -index 0 [lmap name $banks {
-  set box [[$block findInst $name] getBBox]
-  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
-set halo [um_to_dbu $::env(LANE_MACRO_HALO)]
-foreach left [lrange $bank_boxes 0 end-1] right [lrange $bank_boxes 1 end] {
-  if {[lindex $right 0] - [lindex $left 2] < $channel || $::env(LANE_CHANNEL_DENSITY) >= 100} continue
-  set blockage [odb::dbBlockage_create $block [expr {[lindex $left 2] + $halo}] [lindex $left 1] \
-    [expr {[lindex $right 0] - $halo}] [lindex $left 3]]
-  $blockage setMaxDensity $::env(LANE_CHANNEL_DENSITY)
+# CHANNELS
+# The banks block M1 to M4, so a cell in a channel whose net reaches another channel would be joined to it
+# across a bank. Rows therefore stop west of the bank row from a halo below the banks up, and the channels
+# hold wires only. Every bank's registers stand in the band below it.
+set row_cut [expr {$right_edge - [um_to_dbu $::env(LANE_MACRO_HALO)]}]
+set band_top [expr {$bank_y - [um_to_dbu $::env(LANE_MACRO_HALO)]}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $band_top || [$box xMax] <= $row_cut} continue
+  set sites [expr {($row_cut - [$box xMin]) / $site_width}]
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $site_width
+  }
+}
+
+# WRITE MASK TIES
+# The banks' write masks are tied high. One tie cell per pin would put 64 more nets into each channel, so the
+# mask pins share one tie cell per group of eight, 40 fF of pins.
+proc regroup_ties {} {
+  set block [ord::get_db_block]
+  set merged 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+    for {set group 0} {$group < 64} {incr group 8} {
+      set keeper NULL
+      for {set bit $group} {$bit < $group + 8} {incr bit} {
+        set iterm [$inst findITerm "wmask_in\[$bit\]"]
+        set net [$iterm getNet]
+        set ties [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}]
+        if {[llength [$net getITerms]] != 2 || [llength $ties] != 1 || ![string match TIEHI* [[[lindex $ties 0] getMaster] getName]]} {
+          error "regroup_ties: [$inst getName] wmask_in\[$bit\] is not on a tie of its own"
+        }
+        if {$keeper eq "NULL"} {
+          set keeper $net
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $keeper
+        odb::dbInst_destroy [lindex $ties 0]
+        odb::dbNet_destroy $net
+        incr merged
+      }
+    }
+  }
+  puts "regroup_ties: $merged tie cells merged into the write mask groups"
 }

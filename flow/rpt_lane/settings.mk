@@ -5,11 +5,10 @@ LANE_HEIGHT = 57.78
 # Utilization target in percent, and how far the placed lane may stray from it.
 LANE_UTILIZATION = 54
 LANE_UTILIZATION_TOLERANCE = 4
-# Channel between the pin edges of a facing bank pair, and the keep-out around every bank, in um.
-LANE_BANK_CHANNEL = 8.1
+# Channel west of each bank's pin edge, which holds no rows, and the keep-out around every bank, in um.
+# A channel carries one bank's 146 signals on 315 vertical M3 and M5 tracks.
+LANE_BANK_CHANNEL = 6.48
 LANE_MACRO_HALO = 1.08
-# Largest placement density in percent in the channels between facing banks, 100 for none.
-LANE_CHANNEL_DENSITY = 100
 
 # PLACEMENT
 LANE_PLACE_DENSITY = 0.62
@@ -26,7 +25,7 @@ LANE_MAX_LAYER = M5
 LANE_MAX_SUPPLY_LAYER = M5
 
 LANE_SETTINGS = LANE_WIDTH=$(LANE_WIDTH) LANE_HEIGHT=$(LANE_HEIGHT) \
-  LANE_BANK_CHANNEL=$(LANE_BANK_CHANNEL) LANE_MACRO_HALO=$(LANE_MACRO_HALO) LANE_CHANNEL_DENSITY=$(LANE_CHANNEL_DENSITY) \
+  LANE_BANK_CHANNEL=$(LANE_BANK_CHANNEL) LANE_MACRO_HALO=$(LANE_MACRO_HALO) \
   FLOW_SITE=asap7sc7p5t FLOW_TAP_CELL=TAPCELL_ASAP7_75t_L \
   FLOW_TIE_CELLS="TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L" \
   FLOW_PLACE_DENSITY=$(LANE_PLACE_DENSITY) FLOW_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
@@ -41,7 +40,7 @@ LANE_CLOCK_CLUSTER_SIZE = 16
 LANE_CLOCK_CLUSTER_DIAMETER = 10
 # Each bank's two clock pins take 50 fF, so the bank buffers and their trunk are stronger than the tree's.
 LANE_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
-# Clock pins of two banks facing across a channel (8.1 um and the pin depth) share one column buffer.
+# Clock pins within this distance share a column buffer, so every bank's channel has one of its own.
 LANE_MACRO_CLOCK_COLUMN = 10
 # Clock nets route on M4 and M5, which the tree's wire estimate assumes.
 LANE_CLOCK_MIN_LAYER = M4
@@ -50,7 +49,13 @@ LANE_CLOCK_MIN_LAYER = M4
 # Share of each layer's tracks that global routing leaves free for detailed routing.
 LANE_ROUTING_ADJUSTMENTS = M2-M3 0.15 M4-M5 0.10
 
+# DETAILED ROUTE
+# Iterations of the detailed router. Its count of violations fell from 23,426 to 1,788 in the first nine and
+# then by about 10% an iteration, at 3 to 5 minutes each on eight threads.
+LANE_ROUTE_ITERATIONS = 14
+
 # FILL
+# The finish stage adds each cell's twins of the other flavours.
 LANE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 
 # Settings of the stages from the clock tree on, kept apart so that earlier stages keep their records.

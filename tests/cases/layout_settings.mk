@@ -1,9 +1,9 @@
-# Settings that the hand-made layout cases were drawn for.
+# Settings that make_layout_cases.py draws the layout cases for.
 LANE_WIDTH = 206.064
-LANE_HEIGHT = 53.46
+LANE_HEIGHT = 57.78
 LANE_UTILIZATION = 54
 LANE_UTILIZATION_TOLERANCE = 4
-LANE_BANK_CHANNEL = 8.1
+LANE_BANK_CHANNEL = 6.48
 LANE_MACRO_HALO = 1.08
 LANE_SCAN_CHAINS = 20
 LANE_CHAIN_LIMIT = 350
