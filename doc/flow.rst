@@ -55,11 +55,11 @@ Stages
      - `cts/rpt_lane.odb`, `cts/summary.txt`, `cts/clock.rpt`, `cts/timing.rpt`
    * - groute
      - `global_route.tcl`
-     - global route, repair on routed wires, antenna repair
+     - global route, timing on its wires, antenna repair
      - `groute/rpt_lane.odb`, `groute/summary.txt`, `groute/congestion.rpt`
    * - route
      - `detail_route.tcl`
-     - detailed route on M1 to M5, antenna check, violation and open-net checks, reports on extracted wires
+     - detailed route up to M5, antenna check, open-net check, violation count, reports on extracted wires
      - `route/rpt_lane.odb`, `route/summary.txt`, `route/drc.rpt`
    * - final
      - `finish.tcl`
@@ -145,9 +145,11 @@ Floorplan
 
 The core is sized to 54% utilization by the cells with scan flops and the banks. The eight banks take 8 x 8.36 x 33.6 = 2,247.2 um2, so the core needs (4,086.1 + 2,247.2) / 0.54 = 11,728 um2. The width is set by the top: two lanes and a channel of at most 12 um fit across its 430 um, so the lane is 206.064 um wide (3,816 sites). The core height is then 11,728 / 206.064 = 56.9 um, or 211 rows. We take 212 rows (57.24 um, 53.7% at synthesis), because the bank row must stand on a multiple of 2.16 um and with 212 rows it ends 0.15 um below the core's top edge instead of 2.04 um. The die adds one row height (0.27 um) below and above the core, since a rail on the die edge loses its vias to M5. The lane is therefore 206.064 x 57.78 um. These figures follow the RTL, so they are derived again from the synthesis at RTL freeze, when the outline is fixed.
 
-The banks stand in one row along the top edge of the east half. The row is built from the east edge westwards: bank 7 (R0) with its back to the east edge, then pairs back to back, each pair with bank 2k (MY) and bank 2k+1 (R0) facing across one channel. A pair takes 2 x 8.36 + 8.1 = 24.82 um, so the row spans 99.3 um of the 103 um east half and starts at x = 106.70. The channel of 8.1 um leaves 5.94 um of rows between the keep-outs for the hold buffers on the bank inputs (about 50 ps of hold each) and the tie cells of the 512 write-mask pins. The banks stand at y = 23.76 um, a multiple of 2.16 um, which is on the row grid and puts their M4 pins on M4 tracks. Their tops lie 0.15 um below the core's top edge, too little for a row.
+The banks stand in one row along the top edge. The row is built from the east edge westwards: bank 7 with its back to the east edge, then a channel of 6.48 um in front of its pin edge, then bank 6, and so on down to bank 0 and its channel. Every bank is R0, with its pins on the west edge. A bank and its channel take 14.84 um, so the row spans 118.8 um and its first channel starts at x = 87.26. The banks stand at y = 23.76 um, a multiple of 2.16 um, which is on the row grid and puts their M4 pins on M4 tracks. Their tops lie 0.15 um below the core's top edge, too little for a row.
 
-Every bank has a keep-out of 1.08 um (four rows) on all sides, where rows are cut. Tap cells, which also serve as end caps, stand at both ends of every row and 25 um apart along it, within the kit's 30 um. The short rows in the channels are covered by their end caps. The logic band under the banks is 22.41 um (83 rows) tall.
+The channels hold no rows. The banks block M1 to M4, so a cell in a channel whose net also reached another channel would be joined to it straight across a bank, where no layer can carry the wire. Rows therefore stop at x = 86.18 from a keep-out below the banks up to the core's top, and every bank's input registers, its write-mask ties and the drain registers for its entry stand in the band below it. Each channel then carries the 146 signals of one bank on its 315 vertical M3 and M5 tracks. The lane RTL keeps a copy of the read request registers for every bank, so that no register drives the pins of two banks. The 512 write-mask pins share one tie cell per group of eight (40 fF), since one tie per pin would put 64 more nets into each channel.
+
+Every bank has a keep-out of 1.08 um (four rows) on all sides, where rows are cut. Tap cells, which also serve as end caps, stand at both ends of every row and 25 um apart along it, within the kit's 30 um. The logic band under the banks is 22.41 um (83 rows) tall.
 
 Power grid
 ----------
@@ -173,41 +175,46 @@ Results on the placed lane (ideal clocks, OCV and uncertainty in, estimated wire
    * - figure
      - value
    * - setup WNS, TNS at SS
-     - +5.2 ps, 0
-   * - hold WNS, TNS at FF
-     - +8.3 ps, 0
+     - +76.1 ps, 0
+   * - hold WNS at FF, before any hold repair
+     - -12.2 ps
    * - cells (banks and taps aside)
-     - 29,108
+     - 27,422
    * - tap cells and end caps
      - 2,056
    * - utilization (cells, taps and banks over the core)
-     - 56.1%
+     - 55%
    * - SLVT share
-     - 8.9%
+     - 10.2%
 
-The worst setup paths start at `rst_n`, which arrives 550 ps into the cycle and reaches the synchronous resets through a buffer tree (for example `rst_n` to `u_ingress.sl_empty`, five cells, +5.2 ps). The worst path between registers, `u_alloc.hold` to `u_banks.bank_write_data[159]`, has 19 cells (five of them buffers) and +44 ps. The worst hold endpoints are the banks' write data inputs.
+The worst setup path is the slice FIFO's write from `sl_valid` (+76.1 ps). The worst hold endpoints are the banks' inputs, which the early bank clock of the tree stage covers.
 
-Run times on 4 threads, from a clean build:
+Run times of the last build (seconds), with the thread count of each:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
+     - threads
      - seconds
-   * - synth
-     - 72
    * - floorplan, swap, pdn, pins
-     - 13, 14, 13, 14
-   * - gplace
-     - 186
-   * - scan
-     - 14
-   * - check, with `check_layout.py`
-     - 20, and about 60
-   * - early sign-off
-     - about 60
-   * - place
-     - 88
+     - 8
+     - 13, 13, 14, 12
+   * - gplace, scan, place
+     - 8
+     - 148, 11, 54
+   * - cts
+     - 8
+     - 76
+   * - groute
+     - 4
+     - 358
+   * - route
+     - 8
+     - 5,445 (14 iterations)
+   * - final, gds
+     - 8
+     - 55, about 10
 
 Clock tree
 ----------
@@ -217,6 +224,18 @@ The tree is built by `clock_tree_synthesis` with buffers of the LVT flavour (BUF
 The banks are taken off the clock net before the tree is built and get a branch of their own afterwards. A bank's two clock pins load 50 fF, as much as 40 register clock pins, and the tree builder would give them a macro tree of its own. The branch starts on the root net of the ungated register tree and is built from BUFx24 cells: a head buffer halfway to the bank row, a trunk buffer below the middle of the row, one column buffer below each channel and one buffer beside each bank's clock pins. The banks block M1 to M4, so these buffers stand below the bank row or in the channels, and each net runs up a channel. The banks are clocked about 100 ps ahead of the registers at SS. Their inputs need 50 ps of hold, which the early clock meets without hold buffers in the channels, and their read and write paths keep hundreds of ps of setup slack. With the banks at the registers' depth, 3,900 hold buffers went in (1,600 of them in the channels), against 1,300 with the early branch.
 
 The stage then sets `::clock_tree_built`, reads the SDC again, so the clock is propagated and the port budgets count from the registers' mean arrival, repairs setup at SS and hold at FF to 10 ps beyond the 8 ps uncertainty, and legalizes. The margin also covers hold inside the lane reading a few ps worse in flat timing than alone.
+
+Routing
+-------
+
+Signals route on M2 to M5 and the clock on M4 and M5. Global routing leaves 15% of the M2 and M3 tracks and 10% of the M4 and M5 tracks free for detailed routing, where the stock 25% left twice the overflow after 30 iterations. The groute stage runs 30 iterations and records the overflow that remains (`routing_overflow` in `groute/summary.txt`, places in `groute/congestion.rpt`). The route stage runs `detailed_route` for up to 64 iterations, checks antennas (the kit's LEF has no antenna rules, so there is nothing to repair on ASAP7), stops if any net is unrouted, and counts the violations that remain (`router_violations`, places in `route/drc.rpt`). The database is written before the parasitics are extracted for the stage's reports.
+
+The lane's routing is bound by its floorplan. The banks block M1 to M4 over the top 33.6 um of the east half, and only M5, a vertical layer, crosses them. Every horizontal wire of the east half therefore runs in the 22.4 um band below the banks, and a net with pins in two channels must go down one channel, along the band and up the other. The global router keeps each branch of a net's tree within that branch's own box, so such a branch runs straight across a bank, on no track. Most of the overflow that remains is of this kind. Limiting the cell density in the channels (a partial blockage of 20% or 50%) moved the channels' logic into the band and doubled the overflow there, and buffering every such net below the bank row did not change the router's choice, so neither is in the flow.
+
+Finish and GDS
+--------------
+
+The finish stage fills every row with FILLER and FILLERxp5 cells of all three flavours, since the legalizer fills a gap only with its neighbours' flavour (no decap cells, which can break spacing to routed wires), runs `global_connect`, checks the supplies again, and writes `final/rpt_lane.odb` and `final/rpt_lane.def`. The GDS is streamed by KLayout with the flow's `def2stream.py` and a technology file generated beside the DEF, since KLayout finds its LEFs relative to the DEF's folder. The kit's cell GDS of all three flavours are merged in. The banks have no layout and stay empty cells, which `GDS_ALLOW_EMPTY = fake.*` lets through. The stream fails on any other cell without layout and on an orphan cell.
 
 Scan
 ----
@@ -228,7 +247,9 @@ After global placement the scan cells are cut into 20 strips of equal count from
 Abstract
 --------
 
-The LEF comes from `write_abstract_lef -bloat_occupied_layers`, so the top sees M1 to M5 blocked over the lane and routes above it. Each Liberty view is written by `write_timing_model` in a session with only its corner loaded, since with both loaded a view takes the slow corner's clock to output. The views are written from the flow's func SDC without drivers on any port (`FLOW_VIEW` is set), because `write_timing_model` counts a port's driver into every arc. They come from the placed database with ideal clocks for now, and are estimates until the routed lane replaces them.
+The LEF comes from `write_abstract_lef -bloat_occupied_layers`, so the top sees M1 to M5 blocked over the lane and routes above it. Each Liberty view is written by `write_timing_model` in a session with only its corner loaded, since with both loaded a view takes the slow corner's clock to output. The views are written from the flow's func SDC without drivers on any port (`FLOW_VIEW` is set), because `write_timing_model` counts a port's driver into every arc.
+
+`make lane-abstract LANE_ABSTRACT_FROM=final` writes the views from the final database, with the tree built (`FLOW_CLOCK_TREE_BUILT=1`, so the clock is propagated and the port budgets count from the mean arrival) and the wires extracted with the platform's rules. Without the variable the views come from the placed database with ideal clocks and estimated wires. That is what the checks on every landing use, since they must not wait for routing, and such views are estimates. The views of either source replace each other at the same paths, and their records (`abstract/*.sha256`) hold the source database, so a change of source writes them again.
 
 Checks in CI
 ------------
@@ -247,7 +268,7 @@ Each of the first four was shown to stop the check stage on a copy of the stitch
 Reuse by the top
 ----------------
 
-`flow/flow.mk` provides `flow_stage` (design, stage, script, input, further inputs to hash, environment, and an output other than the stage's database), `flow_environment`, `asap7_libs`, `FLOW_CELL_LEFS` and `FLOW_DONT_USE`. The further inputs must include the level's SDC, since every stage reads it. The common scripts read these variables:
+`flow/flow.mk` provides `flow_stage` (design, stage, script, input, further inputs to hash, environment, and an output other than the stage's database), `flow_gds` (design and LEF files, streaming `final/DESIGN.def`), `flow_environment`, `asap7_libs`, `FLOW_CELL_LEFS` and `FLOW_DONT_USE`. The further inputs must include the level's SDC, since every stage reads it. The common scripts read these variables:
 
 .. list-table::
    :header-rows: 1
@@ -272,12 +293,26 @@ Reuse by the top
      - global placement density, hold margin in ps
    * - `FLOW_SCAN_CHAINS`, `FLOW_CHAIN_LIMIT`, `FLOW_SCAN_EXCLUDE`
      - chain count, longest chain, instances kept out of scan (a regular expression)
-   * - `FLOW_VIEW`
-     - `lef`, `ss` or `ff` in the abstract stage
+   * - `FLOW_VIEW`, `FLOW_CLOCK_TREE_BUILT`
+     - `lef`, `ss`, `ff` or `tt` in the abstract stage, and whether its database has the tree and routing
+   * - `FLOW_PLACE_HOLD_REPAIR`
+     - 0 to leave hold repair from placement to the tree stage (default 1)
+   * - `FLOW_CLOCK_SLEW`, `FLOW_CLOCK_BUFFERS`, `FLOW_CLOCK_CLUSTER_SIZE`, `FLOW_CLOCK_CLUSTER_DIAMETER`
+     - clock slew target in ps, tree buffers (the last is the root), sink clusters
+   * - `FLOW_MACRO_CLOCK_BUFFER`, `FLOW_MACRO_CLOCK_COLUMN`
+     - buffer of the macro clock branch, and how far apart (um) macro clock pins may be and share a column buffer
+   * - `FLOW_CLOCK_MIN_LAYER`, `FLOW_ROUTING_ADJUSTMENTS`
+     - lowest clock routing layer, and pairs of layer range and global routing adjustment
+   * - `FLOW_FILL_CELLS`
+     - fill cells of the finish stage
+
+Every stage from `cts` on sets `::clock_tree_built` before it reads the SDC. The stages `cts`, `groute`, `route` and `final` take the settings above in `LANE_TREE_SETTINGS`, apart from the earlier stages' settings, so that adding one does not run the earlier stages again.
 
 Open items
 ----------
 
-- The lane has been placed, not routed, and timing is with ideal clocks and estimated wires. The clock tree, routing and the routed abstract are still to come.
+- The lane does not route clean. Global routing leaves branches drawn straight across the banks, which no layer can carry, and the detailed router cannot clear all of them within its iterations. The figures are in the lane routing run record. The cause lies in the floorplan and placement: the write multiplexers of every bank sit in the channels and share their inputs across channels, and only the band below the banks carries horizontal wires.
+- The groute stage does not repair timing, because `repair_design` and `repair_timing` stalled on the congested global routes. Setup and hold stand as the tree stage repaired them on placement estimates.
+- The common `cts.tcl` expects at least one macro clock pin and an ungated register tree. The top has a tree script of its own.
 - The kit's FF Liberty of a few XOR, XNOR and half-adder cells describes their arcs differently from the SS one (STA-1111 while both load), so hold at FF in the flow may miss those arcs. Sign-off reads one corner at a time.
 - Static IR drop inside the lane (limit 0.5%) has not been analysed in the flow.

@@ -108,13 +108,15 @@ LANE_TREE_ENV := $(LANE_ENV) $(LANE_TREE_SETTINGS)
 LANE_TREE_INPUTS := $(LANE_SDC) $(FLOW_COMMON)/reports.tcl
 $(eval $(call flow_stage,$(LANE),cts,$(FLOW_COMMON)/cts.tcl,$(LANE_DIR)/place/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 $(eval $(call flow_stage,$(LANE),groute,$(FLOW_COMMON)/global_route.tcl,$(LANE_DIR)/cts/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
-$(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DIR)/groute/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
-$(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
+$(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DIR)/groute/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS)))
+# The ECO stage repairs timing on extracted wires and routes again only the nets it changed.
+$(eval $(call flow_stage,$(LANE),eco,$(FLOW_COMMON)/eco.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS)))
+$(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 
 # GDS
 # The DEF is streamed with the kit's cell layouts. The banks have no layout and stay empty cells, which
-# GDS_ALLOW_EMPTY lets through. The technology file names every LEF by its full path, so the DEF's folder
-# does not matter.
+# GDS_ALLOW_EMPTY lets through. KLayout finds the technology file's LEFs relative to the DEF's folder, so
+# the file is generated there; a DEF streamed from elsewhere loses its vias with only a warning.
 FLOW_UTIL := $(FLOW_HOME)/util
 FLOW_CELL_GDS := $(foreach vt,L R SL,$(FLOW_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -194,7 +196,7 @@ $(LANE_DIR)/early/verdict.txt: $(LANE_DIR)/scan/$(LANE).odb signoff/rpt_lane.tom
 # TARGETS
 .PHONY: lane-synth lane-floorplan lane-pdn lane-pins lane-gplace lane-scan lane-place lane-abstract \
   lane-check lane-early lane-ci layout-check-selftest lane-layout-check lane-env \
-  lane-cts lane-groute lane-route lane-final lane-gds lane-final-check
+  lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-final-check
 
 lane-synth: $(LANE_DIR)/synth/1_synth.v
 lane-floorplan: $(LANE_DIR)/swap/$(LANE).odb
@@ -207,6 +209,7 @@ lane-layout-check: $(LANE_DIR)/place/layout.txt
 lane-cts: $(LANE_DIR)/cts/$(LANE).odb
 lane-groute: $(LANE_DIR)/groute/$(LANE).odb
 lane-route: $(LANE_DIR)/route/$(LANE).odb
+lane-eco: $(LANE_DIR)/eco/$(LANE).odb
 lane-final: $(LANE_DIR)/final/$(LANE).odb
 lane-gds: $(LANE_DIR)/final/$(LANE).gds
 lane-final-check: $(LANE_DIR)/final/layout.txt

@@ -9,6 +9,7 @@ if {$::env(FLOW_VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)
 } else {
   if {$::clock_tree_built} {
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
   } else {
     estimate_parasitics -placement

@@ -39,74 +39,28 @@ foreach clock [all_clocks] {
     set location [list [dbu_to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell [lindex $::env(FLOW_CLOCK_BUFFERS) end] \
       -location $location -buffer_name clkbuf_port -net_name clknet_port]
-    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    set port_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+    $port_net setSigType CLOCK
   }
 }
 
 # MACRO CLOCK BRANCH
-# A bank clock pin loads as much as 20 register clock pins, so each one gets a strong buffer of its own. These
-# hang on a short trunk that the root net of the ungated register tree feeds, so the banks are clocked about
-# two stages ahead of the registers. Every bank input needs 50 ps of hold, which the early clock meets without
-# hold buffers, and the banks' read and write paths have hundreds of ps to spare.
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
+# A bank clock pin loads as much as 20 register clock pins, so each one gets a strong buffer of its own. The
+# branch starts at the clock input buffer, so the banks are clocked ahead of the registers. Every bank input
+# needs 50 ps of hold, which the early clock meets without hold buffers, and the banks' read and write paths
+# have hundreds of ps to spare.
+set root $port_net
 
-# The net just below the clock input buffer on the way to a register clock pin, or NULL behind a clock gate.
-proc root_net {iterm} {
-  set net [$iterm getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match {*BUF*} [[[$driver getInst] getMaster] getName]]} {
-      return NULL
-    }
-    set upper [input_net [$driver getInst]]
-    set upper_driver [$upper getFirstOutput]
-    if {$upper_driver eq "NULL" || [llength [[input_net [$upper_driver getInst]] getBTerms]]} {
-      return $net
-    }
-    set net $upper
-  }
-}
-
-# Clock gates drive clock nets and are no registers.
-set root NULL
-foreach inst [$block getInsts] {
-  set clock_pin NULL
-  set gate 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL"} continue
-    if {[$iterm isClocked]} {
-      set clock_pin $iterm
-    } elseif {[$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set gate 1
-    }
-  }
-  if {$clock_pin ne "NULL" && !$gate && ![[$inst getMaster] isBlock]} {
-    set root [root_net $clock_pin]
-  }
-  if {$root ne "NULL"} break
-}
-if {$root eq "NULL"} {
-  error "cts: no ungated register tree found"
-}
-
-# The trunk is two buffers, one halfway from the root net's driver and one below the middle of the macros,
-# since a single wire of 100 um or more on M5 breaks the slew limit. The macros block M1 to M4 and their
-# channels hold no rows, so the trunk, one column buffer for each channel and the clock pins' own buffers all
-# stand in the band below the macros. Each pin buffer's net runs up the channel alone, since one 34 um wire
-# into both pins of a bank, 50 fF, breaks the slew limit.
+# The macros block M1 to M4 and their channels hold no rows, so the branch stands in the band below them: a
+# head buffer halfway from the input buffer, a trunk buffer for each half of the bank row, one column buffer
+# below each channel and the clock pins' own buffers. Each pin buffer's net runs up its channel alone, since
+# one 34 um wire into both pins of a bank, 50 fF, breaks the slew limit.
 set pin_xs [lmap iterm $macro_clock_pins {lindex [$iterm getAvgXY] 1}]
 set macro_bottom [tcl::mathfunc::min {*}[lmap iterm $macro_clock_pins {[[$iterm getInst] getBBox] yMin}]]
 set below [expr {$macro_bottom - [um_to_dbu 2.0]}]
-set centre [list [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}] $below]
+set centre [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
 lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
-set halfway [list [expr {($root_x + [lindex $centre 0]) / 2}] [expr {($root_y + $below) / 2}]]
+set halfway [list [expr {($root_x + $centre) / 2}] [expr {($root_y + $below) / 2}]]
 
 proc clock_buffer {name input location} {
   set block [ord::get_db_block]
@@ -121,8 +75,7 @@ proc clock_buffer {name input location} {
 }
 
 set head_net [clock_buffer head $root $halfway]
-set trunk_net [clock_buffer trunk $head_net $centre]
-puts "cts: macro clock trunk fed from [$root getName]"
+puts "cts: macro clock branch fed from [$root getName]"
 
 # Clock pins at most FLOW_MACRO_CLOCK_COLUMN um apart share a column.
 set columns {}
@@ -133,11 +86,17 @@ foreach x [lsort -integer -unique $pin_xs] {
     lappend columns [list $x]
   }
 }
+set half [expr {([llength $columns] + 1) / 2}]
 set column_nets {}
-foreach column $columns {
-  set x [expr {([lindex $column 0] + [lindex $column end]) / 2}]
-  lappend column_nets [list [lindex $column 0] [lindex $column end] \
-    [clock_buffer column_[llength $column_nets] $trunk_net [list $x $below]]]
+foreach side {west east} group [list [lrange $columns 0 $half-1] [lrange $columns $half end]] {
+  set xs [concat {*}$group]
+  set trunk_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set trunk_net [clock_buffer trunk_$side $head_net [list $trunk_x $below]]
+  foreach column $group {
+    set x [expr {([lindex $column 0] + [lindex $column end]) / 2}]
+    set column_net [clock_buffer column_[llength $column_nets] $trunk_net [list $x $below]]
+    lappend column_nets [list [lindex $column 0] [lindex $column end] $column_net]
+  }
 }
 
 foreach iterm $macro_clock_pins {
@@ -146,11 +105,29 @@ foreach iterm $macro_clock_pins {
     lassign $column first last column_net
     if {$x >= $first && $x <= $last} break
   }
-  set name [string map {/ _ [ _ ] _ . _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
-  $iterm connect [clock_buffer $name $column_net [list $x $below]]
+  set name [string map {/ _ [ _ ] _ . _ \\ {}} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+  set pin_net [clock_buffer $name $column_net [list $x $below]]
+  $iterm connect $pin_net
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$column_net getName]"
 }
 detailed_placement
+
+# WIDE CLOCK WIRES
+# The global router kept these nets off M4 and M5 as often as not, and the M2 and M3 detours it drew put the
+# banks' clock 50 ps late and moved the register tree by tens of ps between two routes. Every clock net that
+# drives buffers or clock gates, and every net of the macro branch, gets twice the width and spacing.
+create_ndr -name clock_wide -width {M2:M5 *2} -spacing {M2:M5 *2}
+set rule [$block findNonDefaultRule clock_wide]
+set wide 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] || [$iterm isClocked] ? $iterm : [continue]}}]
+  set leaf [llength [lmap iterm $sinks {expr {[$iterm isClocked] && ![string match *ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]]
+  if {$leaf && ![string match clknet_macro_* [$net getName]]} continue
+  $net setNonDefaultRule $rule
+  incr wide
+}
+puts "cts: $wide clock nets with the wide rule"
 
 # CONSTRAINTS WITH THE TREE
 # The SDC is read again with the tree built, so the clock is propagated and every port budget counts from

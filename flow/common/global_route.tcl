@@ -17,20 +17,22 @@ file delete [file join $output_dir congestion.rpt]
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $output_dir congestion.rpt] \
   -verbose
 set ::routing_overflow [routing_overflow [file join $output_dir congestion.rpt]]
+
 estimate_parasitics -global_routing
 write_stage_summary [file join $output_dir before_repair.txt]
 
 # TIMING REPAIR ON ROUTED WIRES
-# Only the nets that repair and legalization change are routed again.
-global_route -start_incremental
+# The design is routed again from scratch after repair. An incremental route of the nets that repair and
+# legalization touched drew some of them, clock nets among them, with long detours (lane: -48.8 ps of setup
+# and -26.2 ps of hold after a repair that had reached +0.8 and +10 ps).
 repair_design
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement
-file delete [file join $output_dir congestion_repair.rpt]
-global_route -end_incremental -congestion_report_file [file join $output_dir congestion_repair.rpt]
-set ::routing_overflow [routing_overflow [file join $output_dir congestion_repair.rpt]]
 check_placement -verbose
+file delete [file join $output_dir congestion_repair.rpt]
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $output_dir congestion_repair.rpt]
+set ::routing_overflow [routing_overflow [file join $output_dir congestion_repair.rpt]]
 estimate_parasitics -global_routing
 
 # ANTENNAS

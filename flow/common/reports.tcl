@@ -49,6 +49,9 @@ proc write_stage_summary {summary} {
       puts $channel [format "%s_tns_%s_ps %.1f" $check $scene [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
     }
   }
+  if {[info exists ::router_violations]} {
+    puts $channel "router_violations $::router_violations"
+  }
   if {[info exists ::routing_overflow]} {
     puts $channel "routing_overflow $::routing_overflow"
   }
