@@ -221,16 +221,18 @@ Clock tree
 
 The tree is built by `clock_tree_synthesis` with buffers of the LVT flavour (BUFx4, BUFx8 and BUFx12, BUFx12 at the root), sink clusters of at most 16 registers within 10 um, and no wider routing rule. Clock wires are estimated with M5's resistance, and clock nets route on M4 and M5 only. The session sets a clock slew limit of 50 ps, below sign-off's 60 ps at typical, so the tree is built to it at the slow corner. A BUFx12 beside the `clk` pin drives the tree's roots, which the tree builder leaves tens of um from the pin.
 
-The banks are taken off the clock net before the tree is built and get a branch of their own afterwards. A bank's two clock pins load 50 fF, as much as 40 register clock pins, and the tree builder would give them a macro tree of its own. The branch starts on the root net of the ungated register tree and is built from BUFx24 cells: a head buffer halfway to the bank row, a trunk buffer below the middle of the row, one column buffer below each channel and one buffer beside each bank's clock pins. The banks block M1 to M4, so these buffers stand below the bank row or in the channels, and each net runs up a channel. The banks are clocked about 100 ps ahead of the registers at SS. Their inputs need 50 ps of hold, which the early clock meets without hold buffers in the channels, and their read and write paths keep hundreds of ps of setup slack. With the banks at the registers' depth, 3,900 hold buffers went in (1,600 of them in the channels), against 1,300 with the early branch.
+The banks are taken off the clock net before the tree is built and get a branch of their own afterwards. A bank's clock pin loads 25 fF, as much as 20 register clock pins, and the tree builder would give the banks a macro tree of its own. The branch starts at the clock input buffer and is built from BUFx24 cells: a head buffer halfway to the bank row, a trunk buffer below each half of the row, one column buffer below each channel and one buffer for each clock pin. The channels hold no rows, so all of them stand in the band below the banks, and each pin buffer's net runs up its channel alone (34 um into 25 fF). The banks are clocked ahead of the registers, so their inputs, which need 50 ps of hold, meet it from the clock without hold buffers, and their read and write paths keep hundreds of ps of setup slack. Starting the branch at the clock input buffer rather than below the tree's first delay stages, and splitting its trunk, took 50 ps off the bank clock at FF on global-route wires (lane floorplan run record).
 
-The stage then sets `::clock_tree_built`, reads the SDC again, so the clock is propagated and the port budgets count from the registers' mean arrival, repairs setup at SS and hold at FF to 10 ps beyond the 8 ps uncertainty, and legalizes. The margin also covers hold inside the lane reading a few ps worse in flat timing than alone.
+The stage then sets `::clock_tree_built`, propagates the clock, estimates the wires and reads the SDC again, so that the port budgets count from the register nearest the mean arrival (without wires that choice was 30 to 40 ps off at the top), repairs setup at SS and hold at FF to 10 ps beyond the 8 ps uncertainty, and legalizes. The margin also covers hold inside the lane reading a few ps worse in flat timing than alone.
 
 Routing
 -------
 
-Signals route on M2 to M5 and the clock on M4 and M5. Global routing leaves 15% of the M2 and M3 tracks and 10% of the M4 and M5 tracks free for detailed routing, where the stock 25% left twice the overflow after 30 iterations. The groute stage runs 30 iterations and records the overflow that remains (`routing_overflow` in `groute/summary.txt`, places in `groute/congestion.rpt`). The route stage runs `detailed_route` for up to 64 iterations, checks antennas (the kit's LEF has no antenna rules, so there is nothing to repair on ASAP7), stops if any net is unrouted, and counts the violations that remain (`router_violations`, places in `route/drc.rpt`). The database is written before the parasitics are extracted for the stage's reports.
+Signals route on M2 to M5 and the clock on M4 and M5. Global routing leaves 35% of the M2 tracks, 30% of M3, 15% of M4 and 10% of M5 free for detailed routing, since M2 and M3 carry the cells' pin access and M5 was 10% used with 15% on M2 and M3. The groute stage runs 30 iterations, records the overflow that remains (`routing_overflow` in `groute/summary.txt`, places in `groute/congestion.rpt`), repairs slew, capacitance, setup and hold on the routed wires, legalizes and routes the whole design again. An incremental route of only the changed nets drew some of them, clock nets among them, with long detours. The route stage runs `detailed_route` for at most `LANE_ROUTE_ITERATIONS` iterations, checks antennas (the kit's LEF has no antenna rules, so there is nothing to repair on ASAP7), stops if any net is unrouted, and counts the violations that remain (`router_violations`, places in `route/drc.rpt`). The database is written before the parasitics are extracted for the stage's reports.
 
-The lane's routing is bound by its floorplan. The banks block M1 to M4 over the top 33.6 um of the east half, and only M5, a vertical layer, crosses them. Every horizontal wire of the east half therefore runs in the 22.4 um band below the banks, and a net with pins in two channels must go down one channel, along the band and up the other. The global router keeps each branch of a net's tree within that branch's own box, so such a branch runs straight across a bank, on no track. Most of the overflow that remains is of this kind. Limiting the cell density in the channels (a partial blockage of 20% or 50%) moved the channels' logic into the band and doubled the overflow there, and buffering every such net below the bank row did not change the router's choice, so neither is in the flow.
+The eco stage repairs timing once more on extracted wires, since setup moves by tens of ps between two global routes of the same placement. It records every net's pins with their cells, places and masters, repairs and legalizes inside an incremental global route, removes the wires of every net whose record changed, and runs the detailed router again.
+
+The banks block M1 to M4 over the top 33.6 um of the bank row, and only M5, a vertical layer, crosses them. Every horizontal wire of that part therefore runs in the 22.4 um band below the banks. With one channel per bank and no rows in the channels, no net has pins in two channels, so none has to cross a bank.
 
 Finish and GDS
 --------------
@@ -306,13 +308,12 @@ Reuse by the top
    * - `FLOW_FILL_CELLS`
      - fill cells of the finish stage
 
-Every stage from `cts` on sets `::clock_tree_built` before it reads the SDC. The stages `cts`, `groute`, `route` and `final` take the settings above in `LANE_TREE_SETTINGS`, apart from the earlier stages' settings, so that adding one does not run the earlier stages again.
+Every stage from `cts` on sets `::clock_tree_built` before it reads the SDC. The stages `cts`, `groute`, `route`, `eco` and `final` take the settings above in `LANE_TREE_SETTINGS`, apart from the earlier stages' settings, so that adding one does not run the earlier stages again.
 
 Open items
 ----------
 
-- The lane does not route clean. Global routing leaves branches drawn straight across the banks, which no layer can carry, and the detailed router cannot clear all of them within its iterations. The figures are in the lane routing run record. The cause lies in the floorplan and placement: the write multiplexers of every bank sit in the channels and share their inputs across channels, and only the band below the banks carries horizontal wires.
-- The groute stage does not repair timing, because `repair_design` and `repair_timing` stalled on the congested global routes. Setup and hold stand as the tree stage repaired them on placement estimates.
+- The global router routes some clock nets, those of the bank branch among them, on M2 and M3 although clock nets are limited to M4 and M5. A rule of twice the width and spacing on those nets kept them up but left 1,500 rectangle-only violations in the detailed route (ASAP7 does not let wide wires bend), so it is not in the flow.
 - The common `cts.tcl` expects at least one macro clock pin and an ungated register tree. The top has a tree script of its own.
 - The kit's FF Liberty of a few XOR, XNOR and half-adder cells describes their arcs differently from the SS one (STA-1111 while both load), so hold at FF in the flow may miss those arcs. Sign-off reads one corner at a time.
 - Static IR drop inside the lane (limit 0.5%) has not been analysed in the flow.

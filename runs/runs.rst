@@ -96,3 +96,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 
      - 89,708
      - 111bfe0
+   * - r12 (record)
+     - lane
+     - global route, one channel per bank, wide clock rule, after repair
+     - -70.6
+     - -12,140
+     - +7.2
+     - 8
+     - 
+     - 11,906
+     - d662433

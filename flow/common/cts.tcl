@@ -112,28 +112,13 @@ foreach iterm $macro_clock_pins {
 }
 detailed_placement
 
-# WIDE CLOCK WIRES
-# The global router kept these nets off M4 and M5 as often as not, and the M2 and M3 detours it drew put the
-# banks' clock 50 ps late and moved the register tree by tens of ps between two routes. Every clock net that
-# drives buffers or clock gates, and every net of the macro branch, gets twice the width and spacing.
-create_ndr -name clock_wide -width {M2:M5 *2} -spacing {M2:M5 *2}
-set rule [$block findNonDefaultRule clock_wide]
-set wide 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] || [$iterm isClocked] ? $iterm : [continue]}}]
-  set leaf [llength [lmap iterm $sinks {expr {[$iterm isClocked] && ![string match *ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]]
-  if {$leaf && ![string match clknet_macro_* [$net getName]]} continue
-  $net setNonDefaultRule $rule
-  incr wide
-}
-puts "cts: $wide clock nets with the wide rule"
-
 # CONSTRAINTS WITH THE TREE
-# The SDC is read again with the tree built, so the clock is propagated and every port budget counts from
-# the registers' mean arrival.
+# The SDC is read again with the tree built and its wires estimated, so every port budget counts from the
+# register nearest the mean arrival.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # TIMING REPAIR

@@ -44,14 +44,25 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 
 # CONSTRAINTS
 # A warning while the SDC is read (a name that matches nothing, for one) stops the stage.
-if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+proc read_constraints {sdc} {
   utl::teeStringBegin
-  set failed [catch {read_sdc $::env(FLOW_SDC)} message]
+  set failed [catch {read_sdc $sdc} message]
   set sdc_log [utl::teeStringEnd]
   if {$failed} {
-    error "setup: $::env(FLOW_SDC) failed: $message"
+    error "setup: $sdc failed: $message"
   }
   if {[regexp -line {^.*\[(WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $sdc_log line]} {
-    error "setup: $::env(FLOW_SDC) gave a warning: $line"
+    error "setup: $sdc gave a warning: $line"
+  }
+}
+if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
+  read_constraints $::env(FLOW_SDC)
+  # The port budgets count from the register nearest the clock's mean arrival, which the SDC picks as it is
+  # read. Without wires that choice was 30 to 40 ps off the mean, so with a tree the clock is propagated,
+  # the wires are estimated and the SDC is read again.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    read_constraints $::env(FLOW_SDC)
   }
 }

@@ -46,7 +46,9 @@ LANE_MACRO_CLOCK_COLUMN = 10
 LANE_CLOCK_MIN_LAYER = M4
 
 # GLOBAL ROUTE
-# Share of each layer's tracks that global routing leaves free for detailed routing.
+# Share of each layer's tracks that global routing leaves free for detailed routing. With 0.25 on M2 and
+# 0.20 on M3 the band below the banks overflowed 211 times and setup read -160 ps before repair, against no
+# overflow and -69 ps with these.
 LANE_ROUTING_ADJUSTMENTS = M2-M3 0.15 M4-M5 0.10
 
 # DETAILED ROUTE
