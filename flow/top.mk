@@ -70,13 +70,14 @@ $(eval $(call flow_stage,$(TOP),scan,$(FLOW_COMMON)/scan_stitch.tcl,$(TOP_DIR)/g
 $(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$(TOP).odb,,$(TOP_ENV)))
 
 # CLOCK TREE, ROUTING AND FINISH
-# The top builds its own trunk and lane taps and has its own detailed route, and global routing and fill
-# use the common scripts. These stages read the SDC with the tree built.
+# The top builds its own trunk and lane taps, reads its constraints with the tree only once the wires
+# are estimated (its port budgets count from the register nearest the mean arrival) and fails a detailed
+# route that is not clean, so those three stages are its own. Fill uses the common script.
 TOP_TREE_ENV := $(TOP_ENV) $(TOP_TREE_SETTINGS)
 TOP_TREE_INPUTS := $(TOP_FLOW)/func.sdc $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/supply_checks.tcl
 $(eval $(call flow_stage,$(TOP),cts,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/place/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_TREE_ENV)))
 TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
-$(eval $(call flow_stage,$(TOP),groute,$(FLOW_COMMON)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
+$(eval $(call flow_stage,$(TOP),groute,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/groute/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 

@@ -137,46 +137,154 @@ detailed_placement
 # REGISTER TREE
 # Clock wires are estimated on the trunk's layer, whose resistance is far below the platform's default.
 # The slew limit applies to this session only, so the tree is built to it at the slow corner.
+# The tree builder takes the clock gates for macros and, by default, clusters them across the whole
+# spine, which left one net of 240 um to three gates. Gates are clustered only within
+# TOP_GATE_CLUSTER_DIAMETER instead. The builder's own long-wire repair is left out, since the leaf
+# nets below are cut to length anyway and its buffers added unbalanced stages.
 set_wire_rc -clock -layer $::env(TOP_CLOCK_RC_LAYER)
 set_max_transition $::env(FLOW_CLOCK_SLEW) -clock_path [all_clocks]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable \
   -buf_list $::env(FLOW_CLOCK_BUFFERS) -root_buf [lindex $::env(FLOW_CLOCK_BUFFERS) end] \
-  -sink_clustering_size $::env(FLOW_CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(FLOW_CLOCK_CLUSTER_DIAMETER)
+  -sink_clustering_size $::env(FLOW_CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(FLOW_CLOCK_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(TOP_GATE_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(TOP_GATE_CLUSTER_DIAMETER)
 foreach net [lrange $trunk_nets 0 end-1] loads $trunk_loads {
   if {[lmap iterm [$net getITerms] {$iterm getName}] ne $loads} {
     error "cts: the tree builder changed the trunk net [$net getName]"
   }
 }
 
+# LEAF NETS
+# The tree builder ends its H-tree once a region holds fewer than 15 sink clusters, and joins them with
+# one unbuffered net. In the spine such a net spans up to 70 by 45 um around the SRAMs, and its far leaf
+# buffers saw 144 ps of slew at SS. Every net into leaf buffers or clock gates is therefore cut into
+# groups no wider than TOP_CLOCK_LEAF_SPAN (half perimeter), each with a buffer of its own, so every
+# register gains the same one stage. A group's buffer stands between the group's centre and the
+# driver, where the longer of its two wires is shortest.
+proc split_loads {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || $width + $height <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 $half-1] $span] [split_loads [lrange $sorted $half end] $span]]
+}
+
+# The site on the way from x y to the driver at which the farther of the driver and the loads is
+# nearest, moved out of any SRAM keep-out.
+proc between_site {x y driver_x driver_y loads} {
+  set best ""
+  foreach share {0.0 0.1 0.2 0.3 0.4 0.5 0.6} {
+    set site_x [expr {round($x + $share * ($driver_x - $x))}]
+    set site_y [expr {round($y + $share * ($driver_y - $y))}]
+    set reach [expr {abs($driver_x - $site_x) + abs($driver_y - $site_y)}]
+    foreach load $loads {
+      set reach [expr {max($reach, abs([lindex $load 1] - $site_x) + abs([lindex $load 2] - $site_y))}]
+    }
+    if {$best eq "" || $reach < $best} {
+      set best $reach
+      set best_site [list $site_x $site_y]
+    }
+  }
+  lassign $best_site x y
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - [um_to_dbu 1.0] : $x1 + [um_to_dbu 1.0]}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? [list [$iterm getName] {*}[lrange [$iterm getAvgXY] 1 2]] : [continue]}
+  }]
+}
+
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net in $trunk_nets} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([string match clkbuf_leaf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]])} {
+      lappend leaf_nets $net
+      break
+    }
+  }
+}
+set group_count 0
+foreach net $leaf_nets {
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  foreach group [split_loads [input_loads $net] [um_to_dbu $::env(TOP_CLOCK_LEAF_SPAN)]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
+    lassign [between_site $x $y $driver_x $driver_y $group] x y
+    set buffer [insert_buffer -load_pins [lmap load $group {get_pins [lindex $load 0]}] \
+      -buffer_cell [lindex $::env(FLOW_CLOCK_BUFFERS) end] -location [list [dbu_to_um $x] [dbu_to_um $y]] \
+      -buffer_name clkbuf_group]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    incr group_count
+  }
+}
+puts "cts: [llength $leaf_nets] nets into leaf buffers and gates cut into $group_count groups"
+
+# GATED TREE ROOTS
+# A gate stands near its enable logic and the root buffer of its tree at the centre of its registers,
+# up to 40 um apart, which a gate alone drives with up to 60 ps of slew. The root buffer moves towards
+# the gate, on the same rule as a group's buffer.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set roots [input_loads $gated_net]
+  if {[llength $roots] != 1} continue
+  set root [[$block findITerm [lindex $roots 0 0]] getInst]
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  lassign [between_site {*}[lrange [lindex $roots 0] 1 2] $gate_x $gate_y [input_loads [[$root findITerm Y] getNet]]] x y
+  $root setLocation $x $y
+}
+detailed_placement
+
 # LANE BRANCHES
-# Each side's branch runs from the centre along the spine's centre line towards the lanes' clock pins,
-# and its last buffer feeds a tap buffer beside each lane's pin.
+# Each side's branch starts beside the centre buffer and runs along the spine's centre line towards the
+# lanes' clock pins. Its last buffer feeds one buffer for each lane, halfway to the tap buffer beside the
+# lane's pin. With the branches on the centre net and both taps on the last buffer, those two nets spanned
+# 140 and 130 um and reached 53 and 73 ps of slew at SS.
 set lane_taps {}
-foreach side {west east} {
+foreach side {west east} offset {-3.0 6.0} {
   set side_lanes [lmap lane $lanes {
     set pin_x [lindex [[$lane findITerm clk] getAvgXY] 1]
     expr {($side eq "west") == ($pin_x < $centre_x) ? $lane : [continue]}
   }]
   set pin_x [lindex [[[lindex $side_lanes 0] findITerm clk] getAvgXY] 1]
-  set net $centre_net
+  set last_x [expr {$centre_x + [um_to_dbu $offset]}]
+  set net [clock_buffer ${side}_start $trunk_cell $centre_net $last_x $centre_y]
   set index 0
   foreach site [run_sites $centre_x $pin_x $centre_y] {
     set net [clock_buffer ${side}_$index $trunk_cell $net {*}$site]
+    set last_x [lindex $site 0]
     incr index
   }
   foreach lane $side_lanes {
     lassign [[$lane findITerm clk] getAvgXY] found x y
     set tap_y [expr {$y > $centre_y ? $spine_top - [um_to_dbu 1.0] : $spine_bottom + [um_to_dbu 0.5]}]
-    set tap_net [clock_buffer tap_[$lane getName] $trunk_cell $net $x $tap_y]
+    set feed_site [between_site $x $tap_y $last_x $centre_y [list [list clk $x $tap_y]]]
+    set feed_net [clock_buffer feed_[$lane getName] $trunk_cell $net {*}$feed_site]
+    set tap_net [clock_buffer tap_[$lane getName] $trunk_cell $feed_net $x $tap_y]
     [$lane findITerm clk] connect $tap_net
     dict set lane_taps [$lane getName] $tap_net
   }
 }
 
 # TRUNK RULE
-# The kit's deck forbids a wire of an even multiple of the minimum width (M4.W.3 to M7.W.3), so the trunk
-# and the branches take three times the width where twice is usual, and twice the spacing.
-create_ndr -name trunk -width {M4:M7 *3} -spacing {M4:M7 *2}
+# The kit's deck forbids a wire of an even multiple of the minimum width (M6.W.3, M7.W.3), so the trunk
+# and the branches take three times the width where twice is usual, and twice the spacing. The wider
+# wire is kept to M6 and M7, since on M4 and M5 the router left its joins to vias not rectangular
+# (Rect Only).
+create_ndr -name trunk -width {M6:M7 *3} -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr trunk -net [$net getName]
 }
@@ -240,11 +348,9 @@ foreach iterm $sram_clock_pins {
 }
 detailed_placement
 
-# CONSTRAINTS WITH THE TREE
-# The SDC is read again with the tree built, so the clock is propagated and every port budget counts
-# from the registers' mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+# PROPAGATED CLOCK
+# The constraints are read again only once the tree is balanced below, with its wires estimated.
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # LINK REGISTERS
@@ -338,7 +444,7 @@ proc offset {kind name} {
   foreach corner {slow fast} {
     switch $kind {
       lane { set value [lane_offset $name $corner] }
-      gate { set value [expr {[mean_arrival $::gated($name) $corner] - [mean_arrival $::free_registers $corner]}] }
+      group { set value [expr {[mean_arrival $::gated($name) $corner] - [mean_arrival $::all_registers $corner]}] }
       registers { set value [expr {-[tcl::mathfunc::max {*}[lmap lane [dict keys $::lane_taps] {lane_offset $lane $corner}]]}] }
     }
     set total [expr {$total + $value}]
@@ -423,18 +529,34 @@ proc tree_registers {net through_gates} {
 }
 
 # GATE BALANCE
-# The tree builder balances the gated trees against the free registers only coarsely. A gate whose
-# registers arrive early on the free registers' mean gets delay stages in front of its clock pin, which
-# also gives its enable that much more of the cycle.
+# The tree builder balances the gated trees against the free registers only coarsely, and the port
+# budgets count from the mean of all registers, which the gated ones outnumber six to one. A gated group
+# whose registers arrive early on that mean gets delay stages in front of its gate's clock pin, which
+# also gives its enable that much more of the cycle. The free registers, among them the port handshake
+# flops, get theirs in front of their own tree below the register tap.
+proc free_tree_pin {register} {
+  set pin $register
+  set net [[$::block findITerm $register] getNet]
+  while {$net ne $::register_net} {
+    set driver [[$net getFirstOutput] getInst]
+    set pin [$driver getName]/A
+    set net [input_net $driver]
+  }
+  return $pin
+}
+
 set free_registers [tree_registers $register_net 0]
-set gates {}
+set gated(free) $free_registers
+set groups [dict create free [lsort -unique [lmap register $free_registers {free_tree_pin $register}]]]
+set all_registers $free_registers
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated([$inst getName]) [tree_registers [[$inst findITerm GCLK] getNet] 1]
-    dict set gates [$inst getName] [list [$inst getName]/CLK]
+    dict set groups [$inst getName] [list [$inst getName]/CLK]
+    lappend all_registers {*}$gated([$inst getName])
   }
 }
-balance gate $gates
+balance group $groups
 
 # TAP BALANCE
 # Where the lanes arrive late, the register tap gets the stages, which moves every register. A lane that
@@ -448,6 +570,13 @@ if {$insertion(slow) > 0.0} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# CONSTRAINTS WITH THE TREE
+# The SDC is read again with the tree built and balanced and its wires estimated, so every port budget
+# counts from the register nearest the registers' mean arrival, as at sign-off. Read before the wires
+# were estimated, it took a register 42 ps before the mean at SS and 29 ps at FF.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
 # TAP REPORT
 set channel [open [file join $output_dir taps.rpt] w]
@@ -465,8 +594,9 @@ dict for {lane net} $lane_taps {
   puts $channel [format "%-8s %6d %10.1f %10.1f %8.1f %10.1f %10.1f %8.1f" {*}$row]
 }
 puts $channel [format "%-40s %10s %10s" group "SS mean" "FF mean"]
-foreach {name pins} [list "free registers" $free_registers {*}[concat {*}[lmap gate [dict keys $gates] {list $gate $gated($gate)}]]] {
-  puts $channel [format "%-40s %10.1f %10.1f" $name [expr {[mean_arrival $pins slow] * 1e12}] [expr {[mean_arrival $pins fast] * 1e12}]]
+set gated(all) $all_registers
+foreach name [list all {*}[dict keys $groups]] {
+  puts $channel [format "%-40s %10.1f %10.1f" $name [expr {[mean_arrival $gated($name) slow] * 1e12}] [expr {[mean_arrival $gated($name) fast] * 1e12}]]
 }
 close $channel
 

@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common reports.tcl]
+
+# ROUTING LAYERS
+# Clock nets keep to the upper layers, whose resistance the tree was built for.
+set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
+  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
+foreach {layers adjustment} $::env(FLOW_ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# GLOBAL ROUTE
+# Overflow that the router leaves is reported in congestion.rpt and counted in the summary.
+pin_access
+file delete [file join $output_dir congestion.rpt]
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $output_dir congestion.rpt] \
+  -verbose
+set ::routing_overflow [routing_overflow [file join $output_dir congestion.rpt]]
+
+# CONSTRAINTS ON ROUTED WIRES
+# The session started with ideal clocks. The SDC is read with the tree only now that its wires are
+# estimated, since the port budgets count from the register that sits nearest the mean arrival, and
+# without wires that choice was 30 to 40 ps off the mean. The estimate skips the nets of an ideal clock,
+# so the clock is propagated first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+write_stage_summary [file join $output_dir before_repair.txt]
+
+# TIMING REPAIR ON ROUTED WIRES
+# Only the nets that repair and legalization change are routed again.
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 40 -verbose
+detailed_placement
+file delete [file join $output_dir congestion_repair.rpt]
+global_route -end_incremental -congestion_report_file [file join $output_dir congestion_repair.rpt]
+set ::routing_overflow [routing_overflow [file join $output_dir congestion_repair.rpt]]
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# REPORTS
+report_stage_timing [file join $output_dir timing.rpt]
+report_clock_tree [file join $output_dir clock.rpt]
+write_stage_summary [file join $output_dir summary.txt]
+
+# SUPPLY
+global_connect
+set supply_check_placed 1
+source [file join [file dirname [info script]] .. common supply_checks.tcl]
+write_db $::env(FLOW_OUTPUT)
