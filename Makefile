@@ -8,7 +8,7 @@ include flow/top.mk
 include scripts/sim_checks.mk
 include scripts/own_targets.mk
 
-.PHONY: help ci signoff bench cases-check model pictures
+.PHONY: help ci signoff bench cases-check model pictures final-pictures
 
 help:
 	@echo "make ci              the landing checks (the test command)"
@@ -47,12 +47,13 @@ model:
 	$(MAKE) -C model model
 
 # LAYOUT PICTURES
+# $(1) level, $(2) stage
 define layout_picture
-runs/$(1)_place.png: build/$(1)/place/$(1).odb scripts/layout_picture.tcl scripts/layout_picture_view.tcl
+runs/$(1)_$(2).png: build/$(1)/$(2)/$(1).odb scripts/layout_picture.tcl scripts/layout_picture_view.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DB=$$< PICTURE_PNG=$$@ openroad -no_splash -exit scripts/layout_picture.tcl \
 	  > build/$(1)/picture.log 2>&1 || { tail -n 20 build/$(1)/picture.log; exit 1; }
 endef
-$(eval $(call layout_picture,rpt_lane))
-$(eval $(call layout_picture,enza_rpt))
+$(foreach level,rpt_lane enza_rpt,$(foreach stage,place final,$(eval $(call layout_picture,$(level),$(stage)))))
 
 pictures: runs/rpt_lane_place.png runs/enza_rpt_place.png
+final-pictures: runs/rpt_lane_final.png runs/enza_rpt_final.png

@@ -48,7 +48,7 @@ dict for {name pins} [net_signatures] {
   incr changed
 }
 puts "eco: $changed nets changed and are routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # DETAILED ROUTE
 set drc_report [file join $output_dir drc.rpt]
