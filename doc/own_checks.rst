@@ -21,6 +21,12 @@ Three properties of Enza-RPT are not judged by the sign-off command's bench, gat
    * - `sim-checks-selftest`
      - broken copies made in `build/simchecks/selftest`
      - every check fails on its broken input, for that reason
+   * - `reset-xcheck-netlist`, `latency-check-netlist`
+     - Icarus 13, the two benches on lane and top netlists with the kit's cell models
+     - each run passes as its RTL target does
+   * - `sim-checks-netlist-selftest`
+     - faulty copies of the netlists in use
+     - every netlist run fails on its fault, for that reason
 
 Four-state reset
 ----------------
@@ -53,6 +59,39 @@ Scan shift
 The bench holds `scan_en` high and `rst_n` high, leaves the functional inputs open, and shifts at 100 MHz for twice the longest chain plus 33 cycles (547 for the lane): into each chain an alternating lead-in, a walking one at an offset of the chain's own, and bits from a generator seeded by the chain index. The output sampled before edge m must equal input bit m minus L, inverted where the trace predicts it, for every m from the chain length L on. A chain that fails is searched for the length and polarity that it does show, for the message. The kit's models cover only RVT cells, so `scan_cell_models.sh` repeats them under the LVT and SLVT names. They have no delays, so a race between a flop and a gated clock would show as a chain one flop short, and never as a pass.
 
 It checks shift only: capture, the clock gates' enable in capture, and hold timing in shift are left to timing sign-off.
+
+Netlist runs
+------------
+
+The reset and latency benches also run on gate-level netlists, with their pass lines unchanged. Each target makes two runs. In `lanes` the top stays RTL and all four lane instances take the lane netlist (`LANE_NETLIST`), and in `top` the top's netlist (`TOP_NETLIST`) takes the same lane netlist. `NETLIST_RUNS` selects the runs. Either netlist can be any Verilog file, such as a routed `final.v`. By default each is written by `scan_netlist.sh` from the placed database in `LANE_DB` or `TOP_DB`, again on every call. The SRAM and register file models are those in `sim/`, and the kit's cell models, repeated for each flavour, also supply the clock gate. Both benches hold `scan_en` and `scan_in` at 0 throughout.
+
+The cell models have no delays, so a flop on a buffered or gated clock would sample in the same time step as its driver switches. `netlist_cell_models.sh` therefore gives every flop and latch output a delay of 20 ps (`NETLIST_CLOCK_TO_Q`) in a copy of the models. No other timing is simulated. With `SE` at 0 the kit's scan flop model loads `D` exactly, whatever `SI` holds, and passes an unknown `D` on as unknown, so an X on the chain can neither hide nor invent a fault. An unknown `SE` gives X whenever `D` and `SI` differ.
+
+A run also fails when Icarus warns that a port's width differs from the RTL's, because it would otherwise pad or cut the port and go on. A missing netlist stops make before the run. The time-out is `NETLIST_SIM_TIMEOUT` (1,800 s).
+
+`sim-checks-netlist-selftest` makes its faults with `netlist_fault.py` in copies of the netlists in use, so it also tests the routed netlists. The fault follows a port or an instance pin back through buffers and inverters to its flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fault
+     - required failure
+   * - reset, lanes
+     - no lane netlist
+     - make finds no netlist
+   * - latency, lanes
+     - a time-out of 5 s
+     - `time-out`
+   * - reset and latency, lanes
+     - the lane's `sl_credit` flop loads its own value, so reset never clears it
+     - `XCHECK FAIL`, and `sl_valid or sl_credit unknown`
+   * - reset, top
+     - the top's `out_desc_valid` flop loses its asynchronous clear
+     - `out_desc_valid x` just after `rst_n` falls
+   * - latency, top
+     - the top's flop driving `u_lane0` `sl_valid` loads its own value
+     - `lane 0: sl_valid or sl_credit unknown`
 
 Self-test
 ---------
@@ -101,6 +140,25 @@ Last run on the current RTL and the lane database placed from the committed lane
    * - `sim-checks-selftest`
      - pass, all four faults found
      - 68 s
+   * - `reset-xcheck-netlist`, lanes
+     - pass, with the same 64 beats, 136 lines and 3 descriptors as the RTL
+     - 39 s
+   * - `reset-xcheck-netlist`, top
+     - fail, unknown bits in the row IDs of lines and in the beat count of descriptors, from the first descriptor on
+     - 40 s
+   * - `latency-check-netlist`, lanes
+     - pass, with the same report as the RTL, block by block
+     - 166 s
+   * - `latency-check-netlist`, top
+     - pass, with the same report as the RTL, block by block
+     - 210 s
+   * - `sim-checks-netlist-selftest`
+     - pass, all five faults found
+     - 297 s
+
+The netlist runs used the placed lane and top databases of the current RTL, written by OpenROAD as the scan check does, with one simulation at a time. The lane runs also pass on an earlier routed lane netlist (`final.v` of the lane's sign-off layout) in 42 s and 171 s. Nothing was reduced, since the whole top with four netlist lanes takes under four minutes.
+
+The top's reset run fails on gate-level X pessimism, not on a fault of the design. The slicer's beat counter `u_slicer.beat` has no reset, and it is loaded with 1 on each block's first beat. In the netlist the next state of each upper bit reaches the flop on two paths from the old value, which cancel on a load. With an unknown old value the load stays unknown, while the RTL's conditional operator with a known select gives 1. Forcing the nine flops' inputs to 0 from 50 to 100 ns, between the reset and the first data beat, makes the run pass with every other register left as it was, so the counter is the only cause.
 
 Icarus 13 reads the RTL only with two rewrites, both proved equivalent to the original with Yosys: in `rpt_lane_alloc` the waiting bits of a range are indexed through a local vector, because Icarus cannot index a packed array by two variables, and in `rpt_lane_ingress` the splitter load opcode is decoded outside the generate loop, because Icarus reads a package constant in a port expression as zero. The second one silently left the lane splitters unknown, so every key classified as X, until it was found by this check. Its `$isunknown` is also wrong on a concatenation, so the benches test a reduction XOR against X instead.
 
@@ -108,4 +166,5 @@ Open items
 ----------
 
 - The top level (`SCAN_LEVEL=enza_rpt`) fails today. The trace cannot yet pass through the hardened lanes, and the top's netlist needs the lane netlist among `SCAN_MACRO_MODELS`.
-- The reset and latency checks have not been run on a netlist yet.
+- `reset-xcheck-netlist` fails on the top's netlist until `u_slicer.beat` is reset (nine flops) in the RTL.
+- The netlist runs have not yet been run on routed netlists of the current databases, nor on a routed top.

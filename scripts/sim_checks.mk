@@ -145,3 +145,138 @@ sim-checks-selftest: scan-netlist $(SCAN_CELLS)
 	@grep -q 'SCAN FAIL chain 3' $(SELFTEST_DIR)/scan_cut.log && [ $$(grep -c 'SCAN FAIL chain ' $(SELFTEST_DIR)/scan_cut.log) -eq 1 ] \
 	  || { cat $(SELFTEST_DIR)/scan_cut.log; echo "selftest: the scan simulation failed for another reason"; exit 1; }
 	@echo "selftest: scan trace and simulation fail on chain 3 cut at its 100th cell, as they must"
+
+# ==============================================================================
+# NETLIST RUNS
+# ==============================================================================
+# The reset and latency benches run on the top's RTL with the lane netlist in all four lane positions
+# (lanes), and on the top's netlist with the same lane netlist (top). A netlist can be any Verilog file.
+# By default it is written from the level's placed database.
+.PHONY: reset-xcheck-netlist latency-check-netlist sim-checks-netlist sim-checks-netlist-selftest netlist-sim-force \
+  reset-xcheck-netlist-lanes reset-xcheck-netlist-top latency-check-netlist-lanes latency-check-netlist-top
+
+NETLIST_DIR := $(SIM_BUILD)/netlists
+LANE_DB ?= build/rpt_lane/place/rpt_lane.odb
+TOP_DB ?= build/enza_rpt/place/enza_rpt.odb
+LANE_NETLIST ?= $(NETLIST_DIR)/rpt_lane.v
+TOP_NETLIST ?= $(NETLIST_DIR)/enza_rpt.v
+NETLIST_RUNS ?= lanes top
+NETLIST_SIM_TIMEOUT ?= 1800
+NETLIST_RUN_PREFIX ?=
+NETLIST_CLOCK_TO_Q ?= 0.02
+NETLIST_CELLS := $(SIM_BUILD)/cells/asap7_cells_delayed.v
+NETLIST_MACRO_MODELS := sim/fakeram7_256x256.sv sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv
+
+# The kit's clock gate model replaces the one in sim/, since the cell models define it too.
+NETLIST_FILES_lanes = rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv rtl/rpt_lane%,$(sort $(wildcard rtl/*.sv))) \
+  $(NETLIST_MACRO_MODELS) $(LANE_NETLIST) $(NETLIST_CELLS)
+NETLIST_FILES_top = rtl/rpt_pkg.sv $(TOP_NETLIST) $(LANE_NETLIST) $(NETLIST_MACRO_MODELS) $(NETLIST_CELLS)
+
+sim-checks-netlist: reset-xcheck-netlist latency-check-netlist
+
+reset-xcheck-netlist: $(addprefix reset-xcheck-netlist-,$(NETLIST_RUNS))
+
+latency-check-netlist: $(addprefix latency-check-netlist-,$(NETLIST_RUNS))
+
+$(NETLIST_CELLS): $(SCAN_CELLS) scripts/netlist_cell_models.sh
+	@bash scripts/netlist_cell_models.sh $(SCAN_CELLS) $@ $(NETLIST_CLOCK_TO_Q) > /dev/null
+
+# Written again on every call, so that a rebuilt database is never missed.
+$(NETLIST_DIR)/rpt_lane.v: netlist-sim-force
+	@mkdir -p $(@D)
+	@OPENROAD=$(OPENROAD) bash scripts/scan_netlist.sh $(LANE_DB) $@ $(SIM_THREADS) > $(@D)/rpt_lane.out \
+	  || { cat $(@D)/rpt_lane.out; echo "netlist: FAIL, no lane netlist from $(LANE_DB)"; exit 1; }
+
+$(NETLIST_DIR)/enza_rpt.v: netlist-sim-force
+	@mkdir -p $(@D)
+	@OPENROAD=$(OPENROAD) bash scripts/scan_netlist.sh $(TOP_DB) $@ $(SIM_THREADS) > $(@D)/enza_rpt.out \
+	  || { cat $(@D)/enza_rpt.out; echo "netlist: FAIL, no top netlist from $(TOP_DB)"; exit 1; }
+
+# A netlist step: $(1) name, $(2) bench top, $(3) files, $(4) plusargs, $(5) pass line.
+# Icarus only warns when a port's width differs from the RTL's, so that warning fails the step too.
+define netlist_run
+	@command -v $(IVERILOG) > /dev/null && command -v $(VVP) > /dev/null \
+	  || { echo "$(1): FAIL, $(IVERILOG) or $(VVP) not found"; exit 1; }
+	@for file in $(3); do [ -s $$file ] || { echo "$(1): FAIL, no file $$file"; exit 1; }; done
+	@mkdir -p $(SIM_BUILD)/$(1)
+	@start=$$(date +%s); \
+	$(IVERILOG) -g2012 -o $(SIM_BUILD)/$(1)/sim.vvp -s $(2) $(3) > $(SIM_BUILD)/$(1)/compile.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(SIM_BUILD)/$(1)/compile.log | head -n 20; echo "$(1): FAIL, compile error"; exit 1; }; \
+	if grep -q 'warning: Port .* expects' $(SIM_BUILD)/$(1)/compile.log; then \
+	  grep -A1 'warning: Port .* expects' $(SIM_BUILD)/$(1)/compile.log | head -n 20; echo "$(1): FAIL, port width differs"; exit 1; \
+	fi; \
+	timeout $(NETLIST_SIM_TIMEOUT) $(VVP) -n $(SIM_BUILD)/$(1)/sim.vvp $(4) > $(SIM_BUILD)/$(1)/run.log 2>&1; status=$$?; \
+	grep -E '(FAIL|FATAL|ERROR|PASS|largest)' $(SIM_BUILD)/$(1)/run.log | head -n 40; \
+	if [ $$status -ne 0 ] || ! grep -v '\$$finish called' $(SIM_BUILD)/$(1)/run.log | tail -n 1 | grep -q '^$(5)'; then \
+	  echo "$(1): FAIL (exit $$status$$([ $$status -eq 124 ] && echo ', time-out')), log in $(SIM_BUILD)/$(1)/run.log"; exit 1; \
+	fi; \
+	echo "$(1): PASS in $$(( $$(date +%s) - start )) s" | tee $(SIM_BUILD)/$(1)/result.txt
+endef
+
+reset-xcheck-netlist-lanes latency-check-netlist-lanes: $(NETLIST_CELLS) $(LANE_NETLIST)
+reset-xcheck-netlist-top latency-check-netlist-top: $(NETLIST_CELLS) $(TOP_NETLIST) $(LANE_NETLIST)
+
+reset-xcheck-netlist-lanes reset-xcheck-netlist-top: reset-xcheck-netlist-%:
+	$(call netlist_run,$(NETLIST_RUN_PREFIX)reset_xcheck_$*,reset_xcheck_tb,$(NETLIST_FILES_$*) tb/checks/reset_xcheck_tb.sv,,XCHECK PASS)
+
+latency-check-netlist-lanes latency-check-netlist-top: latency-check-netlist-%:
+	$(call netlist_run,$(NETLIST_RUN_PREFIX)latency_check_$*,latency_check_tb,$(NETLIST_FILES_$*) tb/checks/latency_check_tb.sv,$(LATENCY_PLUSARGS),LATENCY PASS)
+
+# ==============================================================================
+# NETLIST SELF-TEST
+# ==============================================================================
+# Faults are made in copies of the netlists in use, so the final netlists are tested the same way.
+NETLIST_SELFTEST_DIR := $(SIM_BUILD)/selftest_netlist
+NETLIST_FAULT_RUN = $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) NETLIST_RUN_PREFIX=selftest_netlist/
+
+sim-checks-netlist-selftest: $(NETLIST_CELLS) $(LANE_NETLIST) $(if $(filter top,$(NETLIST_RUNS)),$(TOP_NETLIST))
+	@rm -rf $(NETLIST_SELFTEST_DIR) && mkdir -p $(NETLIST_SELFTEST_DIR)
+
+	@if $(NETLIST_FAULT_RUN) reset-xcheck-netlist-lanes LANE_NETLIST=$(NETLIST_SELFTEST_DIR)/missing.v \
+	    > $(NETLIST_SELFTEST_DIR)/missing.log 2>&1; then \
+	  echo "selftest: the netlist reset check passed without a lane netlist"; exit 1; fi
+	@grep -q 'No rule to make target .*missing.v' $(NETLIST_SELFTEST_DIR)/missing.log \
+	  || { cat $(NETLIST_SELFTEST_DIR)/missing.log; echo "selftest: the netlist reset check failed for another reason"; exit 1; }
+	@echo "selftest: netlist reset check fails without a lane netlist, as it must"
+
+	@if $(NETLIST_FAULT_RUN) latency-check-netlist-lanes NETLIST_SIM_TIMEOUT=5 > $(NETLIST_SELFTEST_DIR)/timeout.log 2>&1; then \
+	  echo "selftest: the netlist latency check passed in 5 s"; exit 1; fi
+	@grep -q 'FAIL (exit 124, time-out)' $(NETLIST_SELFTEST_DIR)/timeout.log \
+	  || { cat $(NETLIST_SELFTEST_DIR)/timeout.log; echo "selftest: the netlist latency check failed for another reason"; exit 1; }
+	@echo "selftest: netlist latency check fails on a time-out of 5 s, as it must"
+
+	@# The lane's sl_credit flop keeps its unknown start value through reset.
+	@$(PYTHON_EXE) scripts/netlist_fault.py --netlist $(LANE_NETLIST) --module rpt_lane --hold sl_credit \
+	  --out $(NETLIST_SELFTEST_DIR)/lane_hold.v > $(NETLIST_SELFTEST_DIR)/lane_hold.txt \
+	  || { cat $(NETLIST_SELFTEST_DIR)/lane_hold.txt; echo "selftest: no lane fault made"; exit 1; }
+	@if $(NETLIST_FAULT_RUN) reset-xcheck-netlist-lanes LANE_NETLIST=$(NETLIST_SELFTEST_DIR)/lane_hold.v \
+	    > $(NETLIST_SELFTEST_DIR)/reset_lanes.log 2>&1; then \
+	  echo "selftest: the netlist reset check passed lanes whose sl_credit has no reset"; exit 1; fi
+	@grep -q 'XCHECK FAIL' $(NETLIST_SELFTEST_DIR)/reset_lanes.log \
+	  || { cat $(NETLIST_SELFTEST_DIR)/reset_lanes.log; echo "selftest: the netlist reset check failed for another reason"; exit 1; }
+	@if $(NETLIST_FAULT_RUN) latency-check-netlist-lanes LANE_NETLIST=$(NETLIST_SELFTEST_DIR)/lane_hold.v \
+	    > $(NETLIST_SELFTEST_DIR)/latency_lanes.log 2>&1; then \
+	  echo "selftest: the netlist latency check passed lanes whose sl_credit has no reset"; exit 1; fi
+	@grep -q 'LATENCY FAIL lane [0-3]: sl_valid or sl_credit unknown' $(NETLIST_SELFTEST_DIR)/latency_lanes.log \
+	  || { cat $(NETLIST_SELFTEST_DIR)/latency_lanes.log; echo "selftest: the netlist latency check failed for another reason"; exit 1; }
+	@echo "selftest: netlist reset and latency checks fail on lanes whose sl_credit has no reset, as they must"
+
+	@# The top's out_desc_valid flop loses its asynchronous clear, and its u_lane0 sl_valid flop its reset.
+	@case " $(NETLIST_RUNS) " in *" top "*) ;; *) echo "selftest: top netlist faults not run (NETLIST_RUNS=$(NETLIST_RUNS))"; exit 0;; esac; \
+	$(PYTHON_EXE) scripts/netlist_fault.py --netlist $(TOP_NETLIST) --module enza_rpt --no-clear out_desc_valid \
+	  --out $(NETLIST_SELFTEST_DIR)/top_no_clear.v > $(NETLIST_SELFTEST_DIR)/top_no_clear.txt \
+	  || { cat $(NETLIST_SELFTEST_DIR)/top_no_clear.txt; echo "selftest: no top fault made"; exit 1; }; \
+	if $(NETLIST_FAULT_RUN) reset-xcheck-netlist-top TOP_NETLIST=$(NETLIST_SELFTEST_DIR)/top_no_clear.v \
+	    > $(NETLIST_SELFTEST_DIR)/reset_top.log 2>&1; then \
+	  echo "selftest: the netlist reset check passed a top whose out_desc_valid has no clear"; exit 1; fi; \
+	grep -q 'XCHECK FAIL .*just after rst_n fell: .*out_desc_valid x' $(NETLIST_SELFTEST_DIR)/reset_top.log \
+	  || { cat $(NETLIST_SELFTEST_DIR)/reset_top.log; echo "selftest: the netlist reset check failed for another reason"; exit 1; }; \
+	$(PYTHON_EXE) scripts/netlist_fault.py --netlist $(TOP_NETLIST) --module enza_rpt --hold u_lane0/sl_valid \
+	  --out $(NETLIST_SELFTEST_DIR)/top_hold.v > $(NETLIST_SELFTEST_DIR)/top_hold.txt \
+	  || { cat $(NETLIST_SELFTEST_DIR)/top_hold.txt; echo "selftest: no top fault made"; exit 1; }; \
+	if $(NETLIST_FAULT_RUN) latency-check-netlist-top TOP_NETLIST=$(NETLIST_SELFTEST_DIR)/top_hold.v \
+	    > $(NETLIST_SELFTEST_DIR)/latency_top.log 2>&1; then \
+	  echo "selftest: the netlist latency check passed a top whose lane 0 sl_valid has no reset"; exit 1; fi; \
+	grep -q 'LATENCY FAIL lane 0: sl_valid or sl_credit unknown' $(NETLIST_SELFTEST_DIR)/latency_top.log \
+	  || { cat $(NETLIST_SELFTEST_DIR)/latency_top.log; echo "selftest: the netlist latency check failed for another reason"; exit 1; }; \
+	echo "selftest: netlist reset check fails on out_desc_valid without clear, latency check on lane 0 sl_valid without reset, as they must"
