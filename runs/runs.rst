@@ -106,3 +106,43 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 
      - 11,906
      - d662433
+   * - r13 (record)
+     - lane
+     - GDS and whole sign-off run
+     - -114.8
+     - -27,890
+     - -21.8
+     - 0
+     - 48 router markers, kit DRC clean
+     - 11,906
+     - e8a2822
+   * - r20b (record r21)
+     - top
+     - global route with tree-stage lane views, after repair
+     - -21.0
+     - -49.6
+     - -50.6
+     - 0
+     - 
+     - 89,708
+     - 111bfe0
+   * - r22 (record)
+     - top
+     - clock tree, new lane's views
+     - -1.6
+     - -2.2
+     - +2.5
+     - 
+     - 
+     - 89,708
+     - a0bc470
+   * - r23 (record)
+     - top
+     - GDS and whole sign-off run
+     - -58.6
+     - -97
+     - -46.1
+     - 0
+     - 0 router markers
+     - 89,708
+     - a0bc470

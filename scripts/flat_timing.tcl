@@ -59,12 +59,34 @@ read_spef $::env(FLAT_TOP_SPEF)
 foreach lane $lanes {
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
+# The tree builder's dummy loads drive no net, so extraction writes nothing for them. Every other driver
+# must have parasitics.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "flat_timing: nets without parasitics:\n[string range $annotation 0 2000]"
+set missing {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    lappend missing $name
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+      && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+    incr unloaded
+    continue
+  }
+  lappend missing $name
 }
+if {[llength $missing] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  error "flat_timing: nets without parasitics: [llength $missing], first [lrange $missing 0 9]\n[string range $annotation 0 500]"
+}
+puts "flat_timing: every loaded net has parasitics, $unloaded drivers without loads left out"
+
 
 # CONSTRAINTS
 # The top's SDC is read as it stands. With a built tree, at_mean_arrival propagates the clock and

@@ -52,10 +52,10 @@ FLAT_DIR := $(OWN_BUILD)/flat/$(FLAT_SOURCE)
 ifeq ($(FLAT_SOURCE),signoff)
 FLAT_TOP_NETLIST ?= build/signoff/$(TOP)/layout/final.v
 FLAT_LANE_NETLIST ?= build/signoff/$(LANE)/layout/final.v
-FLAT_TOP_SPEF_ss ?= build/signoff/$(TOP)/parasitics/slow.spef
-FLAT_TOP_SPEF_ff ?= build/signoff/$(TOP)/parasitics/fast.spef
-FLAT_LANE_SPEF_ss ?= build/signoff/$(LANE)/parasitics/slow.spef
-FLAT_LANE_SPEF_ff ?= build/signoff/$(LANE)/parasitics/fast.spef
+FLAT_TOP_SPEF_ss ?= build/signoff/$(TOP)/parasitics/SS.spef
+FLAT_TOP_SPEF_ff ?= build/signoff/$(TOP)/parasitics/FF.spef
+FLAT_LANE_SPEF_ss ?= build/signoff/$(LANE)/parasitics/SS.spef
+FLAT_LANE_SPEF_ff ?= build/signoff/$(LANE)/parasitics/FF.spef
 FLAT_CLOCKS ?= propagated
 else
 # The kit has one set of extraction rules, so both corners read the same SPEF.

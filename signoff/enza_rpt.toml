@@ -24,6 +24,17 @@ lef = "build/rpt_lane/abstract/rpt_lane.lef"
 gds = "build/rpt_lane/final/rpt_lane.gds"
 lib = { slow = "build/rpt_lane/abstract/rpt_lane_ss.lib", typical = "build/rpt_lane/abstract/rpt_lane_tt.lib", fast = "build/rpt_lane/abstract/rpt_lane_ff.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["out_desc_data[29]", "out_desc_data[30]", "out_desc_data[31]", "out_desc_data[32]", "out_desc_data[33]",
+  "out_desc_data[34]", "out_desc_data[35]", "out_desc_data[36]", "out_desc_data[37]", "out_desc_data[38]",
+  "out_desc_data[39]", "out_desc_data[40]", "out_desc_data[41]", "out_desc_data[42]", "out_desc_data[43]",
+  "out_desc_data[44]", "out_desc_data[45]", "out_desc_data[46]", "out_desc_data[47]", "out_desc_data[48]",
+  "out_desc_data[49]", "out_desc_data[50]", "out_desc_data[51]", "out_desc_data[52]", "out_desc_data[53]",
+  "out_desc_data[54]", "out_desc_data[55]", "out_desc_data[56]", "out_desc_data[57]", "out_desc_data[58]",
+  "out_desc_data[59]", "out_desc_data[60]", "out_desc_data[61]", "out_desc_data[62]", "out_desc_data[63]"]
+reason = "bits 63 to 29 of a bypass descriptor are zero by the interface specification (Bypass port)"
+
 [[mode]]
 name = "func"
 sdc = ["flow/enza_rpt/func.sdc"]

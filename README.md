@@ -2,48 +2,52 @@
 
 Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline. It takes a 256-bit valid/ready stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and reads each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit descriptor on the bypass port. The keys of every other block are sliced across four identical hardened lanes, which classify them against the active job's splitters and pack (key, row ID) entries into 512-bit lines. A merge unit sends one line per cycle to the DMA writer and keeps each range's output in block order. The design is ASAP7 at 1.0 GHz: a top `enza_rpt` with three SRAMs and four lanes `rpt_lane` with eight register-file banks each, 35 macros in all.
 
-![Placed top level with the four lanes as abstracts](runs/enza_rpt_place.png)
+![Routed top level with the four lanes as abstracts](runs/enza_rpt_final.png)
 
-The design is **not signed off**. It is placed at both levels at full size and 1.0 GHz, and both levels have a clock tree. The lane's global route still overflows, so routing, GDS and the whole sign-off run are not done yet.
+![Routed lane](runs/rpt_lane_final.png)
+
+The design is **not signed off**. Both levels are routed, filled and streamed to GDS at full size and 1.0 GHz, and `signoff run` has run whole at both levels. The lane fails six checks and the top fails several, each listed in `signoff/pending` with its figure. The RTL is not frozen yet (see Status).
 
 ## Targets and results
 
-Figures come from commit `98559e9` (RTL and flow as they stand there), from the runs named in the last column. Placed timing uses ideal clocks and estimated wires, at SS for setup and FF for hold, with OCV, uncertainty, scan flops and clock gates in.
+Layout figures come from the lane built at commit `e8a2822` (record r13, `signoff run signoff/rpt_lane.toml`, whole) and the top built at commit `a0bc470` on that lane's views (record r23, `signoff run signoff/enza_rpt.toml`, whole). Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| sustained throughput (`keys_per_cycle`) | at least 7.0 | 7.79 | bench `+test=workload`, `signoff run --only bench` at both levels |
-| block latency (`block_latency_cycles`) | at most 9 | 7 | bench, and `make latency-check` at the lane pins |
-| clock | 1.0 GHz at SS with OCV | lane +76.1 ps, top +42.2 ps worst setup slack, placed | r02, r03 |
-| hold at FF | no violation | lane +8.1 ps, top +9.9 ps, placed | r02, r03 |
-| lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 27,088 synthesized, 29,013 placed | r01, r02 |
-| top's own size (estimate 16,000 cells) | 32,100 (1.5 x 21,400) | 27,397 synthesized (25,742 without buffers and ties), 30,489 placed | r03 |
-| lane utilization | 54% | 56% placed | r02 |
-| scan chains | at most 350 flops | lane 20 chains, longest 257; top 32 chains | r02, r03 |
-| SLVT share | at most 35% per level | lane 9.6%, top 6.6%, placed | r02, r03 |
-| static IR drop | 0.5% lane, 2.0% top | not run | |
-| DRC, LVS, routing, antennas | clean | not run | |
+| sustained throughput (`keys_per_cycle`) | at least 7.0 | 7.79 | bench, in both whole runs |
+| block latency (`block_latency_cycles`) | at most 9 | 7 | bench; `make latency-check` on RTL and `latency-check-netlist` on both placed netlists |
+| setup at 1.0 GHz, lane | no violation | -114.8 ps, 751 endpoints | r13 |
+| hold, lane | no violation | -21.8 ps at FF, 61 endpoints | r13 |
+| setup at 1.0 GHz, top | no violation | -0.7 ps (`in_data` to `u_ingress.a_data`), and -58.6 ps on the scan outputs' feed-through in func | r23 |
+| hold, top | no violation | -46.1 ps at FF on `scan_in` feed-throughs into the lanes | r23 |
+| clock pin slew | at most 60 ps | lane 51.6 ps, top passes | r13, r23 |
+| port skew | at most 50 ps | lane 52.9 ps; top passes | r13, r23 |
+| routing, DRC | clean | lane 48 router markers, kit DRC clean; top routing clean | r13, r23 |
+| LVS | clean | lane 6 shorts; top clean | r13, r23 |
+| static IR drop | 0.5% lane, 2.0% top | lane 0.513% (VDD); top passes | r13, r23 |
+| lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 26,861 synthesized, 30,594 placed | r13 |
+| lane utilization | 54% at the start | 55.4% placed | r12 |
+| scan chains | at most 350 flops | lane 20 chains, longest 260 | r12 |
+| flat timing across both levels | budgets met, link registers within 15 ps of each lane's mean | budgets met in all four placements; link registers up to 146 ps early at SS; lane setup and hold as above | `make flat-timing FLAT_SOURCE=signoff` |
 
-`NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (runs/r01_lane_sizing.rst).
+`NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (runs/r01_lane_sizing.rst). The top die is 423.792 x 211.680 um (89,708 um2, 2.0:1), the lane 206.064 x 57.78 um.
 
 ## Status
 
 Closed:
 - Interface specification, plan and review table (`doc/`), reference model and ordering models.
-- Full RTL of both levels. The bench passes on the RTL at both levels, with mutants caught at both levels, and its outputs in case mode agree with the reference model.
-- Constraints by mode and level; synthesis, floorplan, power grid, pins, placement with timing repair and scan stitching at both levels; the lane's abstract.
-- Own checks: four-state reset simulation, latency at the lane pins, scan shift through every lane chain, floorplan and scan targets of the placed lane.
+- Full RTL of both levels. The bench passes on the RTL and on the netlists at both levels, mutants are caught at both levels, and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
+- Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement, scan stitching, clock trees (the lane's bank branch, the top's trunk with hand-balanced lane taps), global and detailed routing, fill and GDS, and the lane's views from its routed database.
+- The lane floorplan with one channel per bank (record r12), after the facing pairs of the first plan did not route (record r11).
+- Own checks: four-state reset simulation, latency at the lane pins, scan shift through every lane chain, floorplan and scan targets of the placed lane, flat timing across both levels, and the reset and latency checks on gate-level netlists.
 
-In progress (scripts and records are in; the runs have not converged):
-- Lane clock tree (runs/r10_lane_cts.rst): the banks have a clock branch of their own, clocked about 100 ps early so that their inputs meet hold from the clock. Setup +19.8 ps at SS, hold +9.1 ps at FF, clock slew 52 ps, estimated wires.
-- Lane global route (run r11 in the run table): 1,389 overflows, most on M2 and M4, and setup at -104 ps before repair. The cause is not diagnosed yet.
-- Top clock tree (runs/r20_top_clock.rst): a trunk along the spine with one tap buffer per lane, padded so that each lane's clock meets its link registers' mean. Setup -15.6 ps at SS and hold -5.5 ps at FF on the input register, clock slew 144 ps at one leaf buffer against 60 ps. The lane taps lie within 5 ps of the link registers on the mean of SS and FF, but 13 to 19 ps off at FF alone, beyond the plan's 15 ps for two lanes, because the lane's insertion and the top's tree scale differently between corners.
-
-Open (each also in `signoff/pending` once the whole sign-off runs):
-- Routing, fill and GDS at both levels, and the lane's abstract from its routed database.
-- The whole `signoff run` at each level, flat timing across both levels, static IR drop, DRC and LVS.
-- Scan shift simulation of the top's own chains, and the reset and latency checks on netlists.
-- RTL freeze. Coverage already runs in CI: 99.7% of lines and 99.3% of branches at the top, 100% of both in the lane (signoff run --only coverage at commit ccff584).
+Open (each failing sign-off item is in `signoff/pending` with its figure):
+- Lane timing: setup -114.8 ps at SS on the paths from `u_alloc.hold` to the fill state and the east banks, hold -21.8 ps on scan paths, 109 pins over the slew limit. The ECO stage that would repair them on extracted wires stops in its detailed route (record r13).
+- Lane routing: 48 markers in one column under channel 4, which give the 6 LVS shorts. Lane IR drop 0.513% against 0.5%.
+- Top: the scan ports' feed-throughs into and out of the lanes miss setup and hold in func, 34 pins are over the slew limit at SS, and the lane LEF that the top was built with (from the lane's tree stage) differs from the final one in its obstructions. See record r23 for the full list.
+- Flat timing: the top's link registers (the merge unit's receive registers and the slicer's) stand 70 to 146 ps ahead of each lane's mean clock arrival at SS, far outside the plan's 15 ps. The lanes' final insertion came out later than the tree-stage views the top's taps were balanced to.
+- The top's reset check on its gate-level netlist fails: the slicer's beat counter has no reset, and in simulation its netlist keeps an unknown value through the load. The RTL fix (a synchronous reset on nine flops) needs the top rebuilt, so the RTL is not frozen.
+- Scan shift simulation of the top's own chains.
 
 ## Use
 
@@ -54,7 +58,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs, in three groups s
 - the bench in case mode against the reference model, the model checker's self-test, and the reset and latency checks;
 - the lane through global placement (`make lane-ci`: constraints, macros and supplies checked, `signoff run --early`, the layout target check and its self-test), the lane's placement and abstract, the lane's scan shift check and the own checks' self-test, and the top's synthesis with `signoff run --early` on its netlist.
 
-Other targets: `make lane-place`, `make top-place`, `make pictures`, `make cases-check`, `make sim-checks`, `make model`. Build results go to `build/`, which may be a link to a cache folder.
+Other targets: `make lane-place`, `make lane-gds`, `make top-place`, `make top-gds`, `make signoff` (both levels to GDS, the sign-off command and the own checks), `make pictures`, `make final-pictures`, `make flat-timing FLAT_SOURCE=signoff`, `make sim-checks-netlist`, `make cases-check`, `make sim-checks`, `make model`. Build results go to `build/`, which may be a link to a cache folder.
 
 ## Layout of the repository
 
