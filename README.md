@@ -26,9 +26,11 @@ Layout figures come from the lane built at commit `e8a2822` (record r13, `signof
 | LVS | clean | lane 6 shorts; top clean | r13, r23 |
 | static IR drop | 0.5% lane, 2.0% top | lane 0.513% (VDD); top passes | r13, r23 |
 | lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 26,861 synthesized, 30,594 placed | r13 |
-| lane utilization | 54% at the start | 55.4% placed | r12 |
-| scan chains | at most 350 flops | lane 20 chains, longest 260 | r12 |
-| flat timing across both levels | budgets met, link registers within 15 ps of each lane's mean | budgets met in all four placements; link registers up to 146 ps early at SS; lane setup and hold as above | `make flat-timing FLAT_SOURCE=signoff` |
+| lane utilization | 54% at the start | 55.4% placed, 58.0% routed | r12, r13 |
+| SLVT share | at most 35% per level | lane 8.6%, top 4.9%, routed | `make top-layout-check slvt-check OWN_STAGE=final` |
+| top floorplan (2:1, channels, pin sides, chains, layers) | as specified | 41 of 41 checks pass on the routed top; top chains 32, longest 258 | `make top-layout-check OWN_STAGE=final` |
+| scan chains | at most 350 flops | lane 20 chains, longest 260; the lane's eight floorplan checks pass on the routed lane | r12, r13 |
+| flat timing across both levels | budgets met, link registers within 15 ps of each lane's mean | budgets met in all four placements; link registers 121 to 146 ps early at SS; lane setup and hold as above | `make flat-timing FLAT_SOURCE=signoff` |
 
 `NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (runs/r01_lane_sizing.rst). The top die is 423.792 x 211.680 um (89,708 um2, 2.0:1), the lane 206.064 x 57.78 um.
 
@@ -45,7 +47,7 @@ Open (each failing sign-off item is in `signoff/pending` with its figure):
 - Lane timing: setup -114.8 ps at SS on the paths from `u_alloc.hold` to the fill state and the east banks, hold -21.8 ps on scan paths, 109 pins over the slew limit. The ECO stage that would repair them on extracted wires stops in its detailed route (record r13).
 - Lane routing: 48 markers in one column under channel 4, which give the 6 LVS shorts. Lane IR drop 0.513% against 0.5%.
 - Top: the scan ports' feed-throughs into and out of the lanes miss setup and hold in func, 34 pins are over the slew limit at SS, and the lane LEF that the top was built with (from the lane's tree stage) differs from the final one in its obstructions. See record r23 for the full list.
-- Flat timing: the top's link registers (the merge unit's receive registers and the slicer's) stand 70 to 146 ps ahead of each lane's mean clock arrival at SS, far outside the plan's 15 ps. The lanes' final insertion came out later than the tree-stage views the top's taps were balanced to.
+- Flat timing: the top's link registers (the merge unit's receive registers and the slicer's) stand 121 to 146 ps ahead of each lane's mean clock arrival at SS and 78 to 90 ps at FF, far outside the plan's 15 ps. The taps were balanced to the lane's tree-stage views, and the top was not rebuilt on the final ones.
 - The top's reset check on its gate-level netlist fails: the slicer's beat counter has no reset, and in simulation its netlist keeps an unknown value through the load. The RTL fix (a synchronous reset on nine flops) needs the top rebuilt, so the RTL is not frozen.
 - Scan shift simulation of the top's own chains.
 
