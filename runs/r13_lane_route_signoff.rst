@@ -1,7 +1,7 @@
 Lane route, GDS and first whole sign-off run
 ============================================
 
-The lane of record r12 (one channel per bank, no wide clock rule, adjustments of 0.15 on M2 and M3 and 0.10 on M4 and M5) was routed with `make lane-route` on eight threads, filled and streamed with `make lane-gds`, and its views were written from the final database, one corner a session (`LANE_ABSTRACT_FROM=final`). The build ran in `build/v2` with the flow of commit e8a2822, and `signoff run signoff/rpt_lane.toml` was run whole on the result, once plain and once with `--record`. The two runs gave the same figures.
+The lane of record r12 (one channel per bank, no wide clock rule, adjustments of 0.15 on M2 and M3 and 0.10 on M4 and M5) was routed with `make lane-route` on eight threads, filled and streamed with `make lane-gds`, and its views were written from the final database, one corner a session (`LANE_ABSTRACT_FROM=final`). The build ran in `build/v2` with the flow of commit e8a2822, and `signoff run signoff/rpt_lane.toml` was run whole on the result, once plain and once with `--record`. The two runs gave the same figures. A third whole run, after the failing checks were written into `signoff/pending`, ended SIGNOFF OPEN with the record check passing.
 
 Detailed route
 --------------

@@ -51,4 +51,6 @@ Sign-off
 
 Flat timing (`make flat-timing FLAT_SOURCE=signoff`, both netlists with sign-off's SPEF of each level, four sessions of about two minutes) meets every lane budget in all four placements, the tightest being 437.5 of 450 ps into `u_lane2/sl_valid` at SS. It fails the link registers' window: the merge unit's receive registers stand 121 to 146 ps ahead of each lane's mean arrival at SS and 78 to 90 ps at FF, against the plan's 15 ps. The taps were balanced to the lane's tree-stage views. The likely cause is that the routed lane's insertion came out later than those views give (sign-off reads the lane's mean arrival as 319 ps at SS), but the views were not compared.
 
+After the lane's pending rows were written, its whole run ended SIGNOFF OPEN, and `signoff run signoff/enza_rpt.toml --only levels,structure` then passed structure (the 35 bits listed) and left levels open on the lane's open run.
+
 Not done: the top was not rebuilt on the final lane views, the taps were not balanced again, and no ECO was run at the top.
