@@ -24,7 +24,7 @@ Layout figures come from the lane built at commit `e8a2822` (record r13, `signof
 | port skew | at most 50 ps | lane 52.9 ps; top passes | r13, r23 |
 | routing, DRC | clean | lane 48 router markers, kit DRC clean; top routing clean | r13, r23 |
 | LVS | clean | lane 6 shorts; top clean | r13, r23 |
-| static IR drop | 0.5% lane, 2.0% top | lane 0.513% (VDD); top passes | r13, r23 |
+| static IR drop | 0.5% lane, 2.0% top | lane 0.513% (VDD); top 3.71% (VDD) and 3.50% (VSS) with each lane at its own run's 72.4 mW | r13, r23 |
 | lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 26,861 synthesized, 30,594 placed | r13 |
 | lane utilization | 54% at the start | 55.4% placed, 58.0% routed | r12, r13 |
 | SLVT share | at most 35% per level | lane 8.6%, top 4.9%, routed | `make top-layout-check slvt-check OWN_STAGE=final` |
@@ -46,7 +46,8 @@ Closed:
 Open (each failing sign-off item is in `signoff/pending` with its figure):
 - Lane timing: setup -114.8 ps at SS on the paths from `u_alloc.hold` to the fill state and the east banks, hold -21.8 ps on scan paths, 109 pins over the slew limit. The ECO stage that would repair them on extracted wires stops in its detailed route (record r13).
 - Lane routing: 48 markers in one column under channel 4, which give the 6 LVS shorts. Lane IR drop 0.513% against 0.5%.
-- Top: the scan ports' feed-throughs into and out of the lanes miss setup and hold in func, 34 pins are over the slew limit at SS, and the lane LEF that the top was built with (from the lane's tree stage) differs from the final one in its obstructions. See record r23 for the full list.
+- Top IR drop: 3.71% on VDD and 3.50% on VSS against 2.0%, worst inside the lane abstracts, once each lane counts with its own run's power (72.4 mW, of which sign-off reports 60.2 mW as macro power). A first top run that did not find the lane's report read 1.22%. Whether the lane's figure holds the banks at the specification's 2.0 mW each was not checked.
+- Top timing and checks: the scan ports' feed-throughs into and out of the lanes miss setup and hold in func, 34 pins are over the slew limit at SS, and the lane LEF that the top was built with (from the lane's tree stage) differs from the final one in its obstructions. See record r23 for the full list.
 - Flat timing: the top's link registers (the merge unit's receive registers and the slicer's) stand 121 to 146 ps ahead of each lane's mean clock arrival at SS and 78 to 90 ps at FF, far outside the plan's 15 ps. The taps were balanced to the lane's tree-stage views, and the top was not rebuilt on the final ones.
 - The top's reset check on its gate-level netlist fails: the slicer's beat counter has no reset, and in simulation its netlist keeps an unknown value through the load. The RTL fix (a synchronous reset on nine flops) needs the top rebuilt, so the RTL is not frozen.
 - Scan shift simulation of the top's own chains.
