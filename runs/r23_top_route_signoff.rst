@@ -54,4 +54,6 @@ Flat timing (`make flat-timing FLAT_SOURCE=signoff`, both netlists with sign-off
 
 After the lane's pending rows were written, its whole run ended SIGNOFF OPEN, and `signoff run signoff/enza_rpt.toml --only levels,structure` then passed structure (the 35 bits listed) and left levels open on the lane's open run.
 
+The second whole run ended `SIGNOFF FAIL enza_rpt (not signed off): 23 passed; failed: ir, record; open: macros, drc, slack, electrical, levels`. The record check failed only on the pending row for the record itself, which that run made void, and the row was removed. IR is listed now.
+
 Not done: the top was not rebuilt on the final lane views, the taps were not balanced again, and no ECO was run at the top.

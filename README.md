@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane](runs/rpt_lane_final.png)
 
-The design is **not signed off**. Both levels are routed, filled and streamed to GDS at full size and 1.0 GHz, and `signoff run` has run whole at both levels. The lane's whole run ends SIGNOFF OPEN: six checks fail, each listed in `signoff/pending` with its figure. The top fails several checks, also listed there. The RTL is not frozen yet (see Status).
+The design is **not signed off**. Both levels are routed, filled and streamed to GDS at full size and 1.0 GHz, and `signoff run` has run whole at both levels. The lane's whole run ends SIGNOFF OPEN: six checks fail, each listed in `signoff/pending` with its figure. The top's second whole run (with `--record`) failed only IR, which was not yet on the list, and a pending row for the record that it wrote; every other failure of the top is listed there too. The RTL is not frozen yet (see Status).
 
 ## Targets and results
 
