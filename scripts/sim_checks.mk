@@ -11,8 +11,10 @@ SIM_TIMEOUT ?= 900
 # Icarus reads the RTL with the project's macro and clock gate models, every register starting unknown.
 SIM_RTL_FILES := rtl/rpt_pkg.sv $(filter-out rtl/rpt_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
 
-# A simulation step: $(1) name, $(2) bench top, $(3) bench and design files, $(4) plusargs, $(5) pass line.
-# It passes only when the compile and the run both succeed and the run's last line is the pass line.
+# A simulation step: $(1) name, $(2) bench top, $(3) bench and design files, $(4) plusargs, $(5) pass line,
+# $(6) time-out in s if not SIM_TIMEOUT. It passes only when the compile and the run both succeed and the run's
+# last line is the pass line. Icarus only warns when a port's width differs from the module's, so that warning
+# fails the step too.
 define sim_run
 	@command -v $(IVERILOG) > /dev/null && command -v $(VVP) > /dev/null \
 	  || { echo "$(1): FAIL, $(IVERILOG) or $(VVP) not found"; exit 1; }
@@ -20,7 +22,10 @@ define sim_run
 	@start=$$(date +%s); \
 	$(IVERILOG) -g2012 -o $(SIM_BUILD)/$(1)/sim.vvp -s $(2) $(3) > $(SIM_BUILD)/$(1)/compile.log 2>&1 \
 	  || { grep -v 'sorry: ifnone' $(SIM_BUILD)/$(1)/compile.log | head -n 20; echo "$(1): FAIL, compile error"; exit 1; }; \
-	timeout $(SIM_TIMEOUT) $(VVP) -n $(SIM_BUILD)/$(1)/sim.vvp $(4) > $(SIM_BUILD)/$(1)/run.log 2>&1; status=$$?; \
+	if grep -q 'warning: Port .* expects' $(SIM_BUILD)/$(1)/compile.log; then \
+	  grep -A1 'warning: Port .* expects' $(SIM_BUILD)/$(1)/compile.log | head -n 20; echo "$(1): FAIL, port width differs"; exit 1; \
+	fi; \
+	timeout $(if $(6),$(6),$(SIM_TIMEOUT)) $(VVP) -n $(SIM_BUILD)/$(1)/sim.vvp $(4) > $(SIM_BUILD)/$(1)/run.log 2>&1; status=$$?; \
 	grep -E '(FAIL|FATAL|ERROR|PASS|largest)' $(SIM_BUILD)/$(1)/run.log | head -n 40; \
 	if [ $$status -ne 0 ] || ! grep -v '\$$finish called' $(SIM_BUILD)/$(1)/run.log | tail -n 1 | grep -q '^$(5)'; then \
 	  echo "$(1): FAIL (exit $$status$$([ $$status -eq 124 ] && echo ', time-out')), log in $(SIM_BUILD)/$(1)/run.log"; exit 1; \
@@ -192,25 +197,10 @@ $(NETLIST_DIR)/enza_rpt.v: netlist-sim-force
 	@OPENROAD=$(OPENROAD) bash scripts/scan_netlist.sh $(TOP_DB) $@ $(SIM_THREADS) > $(@D)/enza_rpt.out \
 	  || { cat $(@D)/enza_rpt.out; echo "netlist: FAIL, no top netlist from $(TOP_DB)"; exit 1; }
 
-# A netlist step: $(1) name, $(2) bench top, $(3) files, $(4) plusargs, $(5) pass line.
-# Icarus only warns when a port's width differs from the RTL's, so that warning fails the step too.
+# A netlist step: the arguments of sim_run, every file checked first, with the netlist runs' time-out.
 define netlist_run
-	@command -v $(IVERILOG) > /dev/null && command -v $(VVP) > /dev/null \
-	  || { echo "$(1): FAIL, $(IVERILOG) or $(VVP) not found"; exit 1; }
 	@for file in $(3); do [ -s $$file ] || { echo "$(1): FAIL, no file $$file"; exit 1; }; done
-	@mkdir -p $(SIM_BUILD)/$(1)
-	@start=$$(date +%s); \
-	$(IVERILOG) -g2012 -o $(SIM_BUILD)/$(1)/sim.vvp -s $(2) $(3) > $(SIM_BUILD)/$(1)/compile.log 2>&1 \
-	  || { grep -v 'sorry: ifnone' $(SIM_BUILD)/$(1)/compile.log | head -n 20; echo "$(1): FAIL, compile error"; exit 1; }; \
-	if grep -q 'warning: Port .* expects' $(SIM_BUILD)/$(1)/compile.log; then \
-	  grep -A1 'warning: Port .* expects' $(SIM_BUILD)/$(1)/compile.log | head -n 20; echo "$(1): FAIL, port width differs"; exit 1; \
-	fi; \
-	timeout $(NETLIST_SIM_TIMEOUT) $(VVP) -n $(SIM_BUILD)/$(1)/sim.vvp $(4) > $(SIM_BUILD)/$(1)/run.log 2>&1; status=$$?; \
-	grep -E '(FAIL|FATAL|ERROR|PASS|largest)' $(SIM_BUILD)/$(1)/run.log | head -n 40; \
-	if [ $$status -ne 0 ] || ! grep -v '\$$finish called' $(SIM_BUILD)/$(1)/run.log | tail -n 1 | grep -q '^$(5)'; then \
-	  echo "$(1): FAIL (exit $$status$$([ $$status -eq 124 ] && echo ', time-out')), log in $(SIM_BUILD)/$(1)/run.log"; exit 1; \
-	fi; \
-	echo "$(1): PASS in $$(( $$(date +%s) - start )) s" | tee $(SIM_BUILD)/$(1)/result.txt
+$(call sim_run,$(1),$(2),$(3),$(4),$(5),$(NETLIST_SIM_TIMEOUT))
 endef
 
 reset-xcheck-netlist-lanes latency-check-netlist-lanes: $(NETLIST_CELLS) $(LANE_NETLIST)
