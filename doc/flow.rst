@@ -314,6 +314,6 @@ Open items
 ----------
 
 - The global router routes some clock nets, those of the bank branch among them, on M2 and M3 although clock nets are limited to M4 and M5. A rule of twice the width and spacing on those nets kept them up but left 1,500 rectangle-only violations in the detailed route (ASAP7 does not let wide wires bend), so it is not in the flow.
-- The common `cts.tcl` expects at least one macro clock pin and an ungated register tree. The top has a tree script of its own.
+- The common `cts.tcl` expects at least one macro clock pin. The top has a tree script of its own.
 - The kit's FF Liberty of a few XOR, XNOR and half-adder cells describes their arcs differently from the SS one (STA-1111 while both load), so hold at FF in the flow may miss those arcs. Sign-off reads one corner at a time.
 - Static IR drop inside the lane (limit 0.5%) has not been analysed in the flow.
