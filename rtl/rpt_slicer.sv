@@ -165,9 +165,19 @@ module rpt_slicer
   always_ff @(posedge clk) begin
     if (data_go) begin
       block <= current_block;
-      beat <= current_beat + 1'b1;
       bypass <= current_bypass;
       range <= current_range;
+    end
+  end
+
+  // The beat count is reset, although a block's first beat never reads it: in the gate-level
+  // netlist the selected zero does not mask an unknown count, so the descriptor and row IDs
+  // stayed unknown in the four-state reset check.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= '0;
+    end else if (data_go) begin
+      beat <= current_beat + 1'b1;
     end
   end
 
