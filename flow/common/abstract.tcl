@@ -9,10 +9,28 @@ if {$::env(FLOW_VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)
 } else {
   if {$::clock_tree_built} {
+    # The extraction is written out and read back, since annotated in the session it leaves out the
+    # coupling capacitance that sign-off's SPEF carries.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(FLOW_OUTPUT)].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
   } else {
     estimate_parasitics -placement
   }
   write_timing_model -library_name ${design}_$::env(FLOW_VIEW) -cell_name $design $::env(FLOW_OUTPUT)
+  # The mean clock arrival of the block's registers (macros left out), which its port budgets count
+  # from, closes the view as a comment. The top balances its link registers to the block's clock pin
+  # plus this figure, since the view's clock tree paths give only the earliest and latest register.
+  if {$::clock_tree_built} {
+    set mean [mean_clock_arrival clk]
+    if {$mean <= 0.0} {
+      error "abstract: no mean clock arrival in a block with a built tree"
+    }
+    set channel [open $::env(FLOW_OUTPUT) a]
+    puts $channel [format "/* mean_register_clock_arrival_ps %.2f */" $mean]
+    close $channel
+  }
 }

@@ -398,8 +398,8 @@ proc link_registers {lane} {
 }
 
 # LANE INSERTION DELAY
-# Midway between the minimum and maximum clock tree path of the lane's view at each corner. A view
-# written with ideal clocks has a minimum of zero, and its arcs carry no insertion at all.
+# The mean clock arrival of the lane's registers from its clock pin, at each corner, as its view gives it.
+# A view written with ideal clocks has a minimum clock tree path of zero, and its arcs carry no insertion.
 proc lane_insertion {corner} {
   set view [lsearch -inline -glob $::env(FLOW_LIBS_[string toupper $corner]) *rpt_lane*.lib]
   set channel [open $view]
@@ -414,7 +414,13 @@ proc lane_insertion {corner} {
   if {$path(min) == 0.0} {
     return 0.0
   }
-  return [expr {($path(min) + $path(max)) / 2.0 * 1e-12}]
+  # A view of the routed lane closes with its registers' mean clock arrival, which the lane's port
+  # budgets count from. On the routed lane the midpoint of its two tree paths stood 38 ps (SS) and
+  # 12 ps (FF) before it.
+  if {![regexp {/\* mean_register_clock_arrival_ps ([0-9.]+) \*/} $text -> mean]} {
+    error "cts: $view has a clock tree but no mean register clock arrival"
+  }
+  return [expr {$mean * 1e-12}]
 }
 
 # ARRIVALS

@@ -31,7 +31,9 @@ write_stage_summary [file join $output_dir before_repair.txt]
 # TIMING REPAIR ON ROUTED WIRES
 # Only the nets that repair and legalization change are routed again.
 global_route -start_incremental
-repair_design
+# Sign-off's extraction read 34 pins over the 320 ps slew limit (worst 476 ps) where this estimate had
+# passed them, so the repair keeps a margin below the limits.
+repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement
