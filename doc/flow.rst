@@ -61,6 +61,10 @@ Stages
      - `detail_route.tcl`
      - detailed route up to M5, antenna check, open-net check, violation count, reports on extracted wires
      - `route/rpt_lane.odb`, `route/summary.txt`, `route/drc.rpt`
+   * - eco
+     - `eco.tcl`
+     - repair of slew, capacitance, setup and hold on extracted wires inside an incremental global route, detailed route again from the guides
+     - `eco/rpt_lane.odb`, `eco/summary.txt`, `eco/drc.rpt`
    * - final
      - `finish.tcl`
      - fill cells, supply connections, final database and DEF
@@ -230,7 +234,7 @@ Routing
 
 Signals route on M2 to M5 and the clock on M4 and M5. Global routing leaves 35% of the M2 tracks, 30% of M3, 15% of M4 and 10% of M5 free for detailed routing, since M2 and M3 carry the cells' pin access and M5 was 10% used with 15% on M2 and M3. The groute stage runs 30 iterations, records the overflow that remains (`routing_overflow` in `groute/summary.txt`, places in `groute/congestion.rpt`), repairs slew, capacitance, setup and hold on the routed wires, legalizes and routes the whole design again. An incremental route of only the changed nets drew some of them, clock nets among them, with long detours. The route stage runs `detailed_route` for at most `LANE_ROUTE_ITERATIONS` iterations, checks antennas (the kit's LEF has no antenna rules, so there is nothing to repair on ASAP7), stops if any net is unrouted, and counts the violations that remain (`router_violations`, places in `route/drc.rpt`). The database is written before the parasitics are extracted for the stage's reports.
 
-The eco stage repairs timing once more on extracted wires, since setup moves by tens of ps between two global routes of the same placement. It records every net's pins with their cells, places and masters, repairs and legalizes inside an incremental global route, removes the wires of every net whose record changed, and runs the detailed router again.
+The eco stage repairs the routed lane on extracted wires, since sign-off read it 76 ps worse in setup than the global route estimate, and 109 pins over the slew limit where the estimate had passed them. It removes any fill, extracts the wires with the platform's rules, writes them as SPEF and reads them back at both corners: annotated in the session, the extraction left out the coupling capacitance, and the lane's first route read +47.1 ps of setup that way against -114.8 ps from its SPEF, which is also sign-off's figure. Inside an incremental global route, which restores every net's guides from the database, it then repairs slew and capacitance with a margin of `LANE_ECO_SLEW_MARGIN` percent, setup to `LANE_ECO_SETUP_MARGIN` ps and hold as the tree stage does, with the port nets left as they are, and legalizes. The nets that repair changes are estimated from their placement and get new guides when the incremental route ends. Every wire is then removed and the detailed router draws the lane again from the guides, for up to `LANE_ECO_ROUTE_ITERATIONS` iterations. Two earlier versions are in the lane ECO run record: one took out only the changed nets' wires, and the router stopped on a port net (`ln_data[172]`); one routed the lane again from a fresh global route with a keep-out column under bank 4, which left overflow and 98 router markers. The top runs the same stage with its own margins (`TOP_ECO_*`).
 
 The banks block M1 to M4 over the top 33.6 um of the bank row, and only M5, a vertical layer, crosses them. Every horizontal wire of that part therefore runs in the 22.4 um band below the banks. With one channel per bank and no rows in the channels, no net has pins in two channels, so none has to cross a bank.
 
@@ -251,7 +255,7 @@ Abstract
 
 The LEF comes from `write_abstract_lef -bloat_occupied_layers`, so the top sees M1 to M5 blocked over the lane and routes above it. Each Liberty view is written by `write_timing_model` in a session with only its corner loaded, since with both loaded a view takes the slow corner's clock to output. The views are written from the flow's func SDC without drivers on any port (`FLOW_VIEW` is set), because `write_timing_model` counts a port's driver into every arc.
 
-`make lane-abstract LANE_ABSTRACT_FROM=final` writes the views from the final database, with the tree built (`FLOW_CLOCK_TREE_BUILT=1`, so the clock is propagated and the port budgets count from the mean arrival) and the wires extracted with the platform's rules. Without the variable the views come from the placed database with ideal clocks and estimated wires. That is what the checks on every landing use, since they must not wait for routing, and such views are estimates. The views of either source replace each other at the same paths, and their records (`abstract/*.sha256`) hold the source database, so a change of source writes them again.
+`make lane-abstract LANE_ABSTRACT_FROM=final` writes the views from the final database, with the tree built (`FLOW_CLOCK_TREE_BUILT=1`, so the clock is propagated and the port budgets count from the mean arrival) and the wires extracted with the platform's rules, written as SPEF and read back. Each view of the routed lane ends with a comment that gives the mean clock arrival of the lane's registers at its corner (`mean_register_clock_arrival_ps`), which the top's tree stage balances the lane taps to. Without the variable the views come from the placed database with ideal clocks and estimated wires. That is what the checks on every landing use, since they must not wait for routing, and such views are estimates. The views of either source replace each other at the same paths, and their records (`abstract/*.sha256`) hold the source database, so a change of source writes them again.
 
 Checks in CI
 ------------

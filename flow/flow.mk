@@ -109,11 +109,10 @@ LANE_TREE_INPUTS := $(LANE_SDC) $(FLOW_COMMON)/reports.tcl
 $(eval $(call flow_stage,$(LANE),cts,$(FLOW_COMMON)/cts.tcl,$(LANE_DIR)/place/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 $(eval $(call flow_stage,$(LANE),groute,$(FLOW_COMMON)/global_route.tcl,$(LANE_DIR)/cts/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 $(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DIR)/groute/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS)))
-# The ECO stage repairs timing on extracted wires and routes again only the nets it changed. It is not in
-# the chain yet: its incremental global route left a port net's guides broken, which stopped the detailed
-# router (checkConnectivity break, ln_data[172]).
-$(eval $(call flow_stage,$(LANE),eco,$(FLOW_COMMON)/eco.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS)))
-$(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
+# The ECO stage repairs timing, slew and capacitance on extracted wires and routes the lane again; the
+# final stage fills its database.
+$(eval $(call flow_stage,$(LANE),eco,$(FLOW_COMMON)/eco.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) $(LANE_ECO_SETTINGS)))
+$(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 
 # GDS
 # The DEF is streamed with the kit's cell layouts. The banks have no layout and stay empty cells, which

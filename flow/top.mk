@@ -72,14 +72,15 @@ $(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$
 # CLOCK TREE, ROUTING AND FINISH
 # The top builds its own trunk and lane taps, reads its constraints with the tree only once the wires
 # are estimated (its port budgets count from the register nearest the mean arrival) and fails a detailed
-# route that is not clean, so those three stages are its own. Fill uses the common script.
+# route that is not clean, so those three stages are its own. The ECO and fill use the common scripts.
 TOP_TREE_ENV := $(TOP_ENV) $(TOP_TREE_SETTINGS)
 TOP_TREE_INPUTS := $(TOP_FLOW)/func.sdc $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/supply_checks.tcl
 $(eval $(call flow_stage,$(TOP),cts,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/place/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_TREE_ENV)))
 TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
 $(eval $(call flow_stage,$(TOP),groute,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/groute/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
-$(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
+$(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) $(TOP_ECO_SETTINGS)))
+$(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 
 # GDS
 # The lanes stream from the lane's own GDS once it exists. Until then they stay empty cells, as the SRAMs
@@ -115,7 +116,7 @@ $(TOP_DIR)/early/verdict.txt: $(TOP_DIR)/synth/1_synth.v signoff/enza_rpt.toml s
 
 # TARGETS
 .PHONY: top-synth top-floorplan top-pdn top-pins top-gplace top-scan top-place top-bumps top-early \
-  top-cts top-groute top-route top-final top-gds
+  top-cts top-groute top-route top-eco top-final top-gds
 
 top-synth: $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/synth/stat.txt
 top-floorplan: $(TOP_DIR)/pins/$(TOP).odb $(TOP_DIR)/pdn/power_sources.toml
@@ -129,6 +130,7 @@ top-early: $(TOP_DIR)/early/verdict.txt
 top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
+top-eco: $(TOP_DIR)/eco/$(TOP).odb
 top-final: $(TOP_DIR)/final/$(TOP).odb
 top-gds: $(TOP_DIR)/final/$(TOP).gds
 

@@ -2,74 +2,99 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
+# ECO ON THE ROUTED DATABASE
+# Timing, slew and capacitance are repaired on extracted wires inside an incremental global route, which
+# keeps the guides of every net that repair leaves alone. Every wire is then taken out and the detailed
+# router draws the design again from those guides. The input may be the routed or the filled database:
+# fill is taken out first and put back by the final stage.
+
 # PARASITICS OF THE ROUTED DESIGN
+# Repair estimates the nets that it changes from their placement, so that estimate is set up first. The
+# extraction is written out and read back at each corner: annotated in the session, it left out the
+# coupling capacitance and read setup +47.1 ps where its SPEF, like sign-off's, reads -114.8 ps (the
+# lane's first route, path from u_alloc.hold).
+remove_fillers
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
-write_stage_summary [file join $output_dir before_eco.txt]
-
-# NET SIGNATURES
-# A net whose pins change or move loses its wires and is routed again. The rest keep theirs.
-proc net_signatures {} {
-  set signatures [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]/[$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
+set routed_spef [file join $output_dir routed.spef]
+write_spef $routed_spef
+foreach corner $corners {
+  read_spef -corner $corner $routed_spef
 }
-set before [net_signatures]
+write_stage_summary [file join $output_dir before_eco.txt]
+report_stage_timing [file join $output_dir before_eco_timing.rpt]
 
-# REPAIR
+# REPAIR ON EXTRACTED WIRES
+# The port nets keep their wires' shape: their drivers and loads are the port registers, which the budgets
+# place beside the pins.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    lappend port_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $port_nets]
 set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
   -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
 foreach {layers adjustment} $::env(FLOW_ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -verbose
+repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN) -cap_margin $::env(FLOW_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 10 -verbose
+unset_dont_touch [get_nets $port_nets]
+
 detailed_placement
 check_placement -verbose
+file delete [file join $output_dir congestion.rpt]
+global_route -end_incremental -allow_congestion -congestion_report_file [file join $output_dir congestion.rpt]
+set ::routing_overflow [routing_overflow [file join $output_dir congestion.rpt]]
+estimate_parasitics -global_routing
+write_stage_summary [file join $output_dir global_route.txt]
 
-# WIRES OF CHANGED NETS
-set changed 0
-dict for {name pins} [net_signatures] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [[ord::get_db_block] findNet $name]
+# ROUTE AGAIN
+# Every wire is taken out and drawn again from the guides. A first version took out only the wires of the
+# nets that repair had changed, and the detailed router stopped on a port net (ln_data[172], checkConnectivity
+# break). A second one routed the whole lane again from a fresh global route, which left overflow, 98 router
+# markers and a clock pin slew of 114.6 ps (lane ECO run record).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr changed
 }
-puts "eco: $changed nets changed and are routed again"
-global_route -end_incremental -allow_congestion
-
-# DETAILED ROUTE
 set drc_report [file join $output_dir drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter $::env(FLOW_ROUTE_ITERATIONS) -verbose 1
 set ::router_violations [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type:} [read [open $drc_report]]] : 0}]
-set open_nets 0
-foreach net [[ord::get_db_block] getNets] {
+set open_nets {}
+foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] eq "NULL"} {
-    incr open_nets
+    lappend open_nets [$net getName]
   }
 }
-if {$open_nets} {
-  error "eco: $open_nets nets have no wires"
+if {[llength $open_nets]} {
+  error "eco: [llength $open_nets] nets have no wires, first [lindex $open_nets 0]"
 }
+puts "eco: every net routed, $::router_violations routing violations left"
+
+# SUPPLY
+global_connect
+set supply_check_placed 1
+source [file join [file dirname [info script]] supply_checks.tcl]
 write_db $::env(FLOW_OUTPUT)
 
 # REPORTS ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file join $output_dir $design.spef]
+foreach corner $corners {
+  read_spef -corner $corner [file join $output_dir $design.spef]
+}
 report_stage_timing [file join $output_dir timing.rpt]
 report_clock_tree [file join $output_dir clock.rpt]
 write_stage_summary [file join $output_dir summary.txt]

@@ -81,3 +81,13 @@ TOP_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(TOP_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(TOP_
 # Global routing derates each layer's capacity by this share, as layer ranges and values.
 TOP_ROUTING_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.10
 TOP_ROUTE_SETTINGS = FLOW_ROUTING_ADJUSTMENTS="$(TOP_ROUTING_ADJUSTMENTS)"
+
+# ECO
+# The routed top is repaired on extracted wires (margins in ps for setup, percent of the limit for slew and
+# capacitance) and routed again from its guides, as the lane is. Sign-off's first look at the routed top
+# read setup -20.5 ps, hold -11.8 ps and two pins over the slew limit.
+TOP_ECO_SETUP_MARGIN = 15
+TOP_ECO_SLEW_MARGIN = 20
+TOP_ECO_ROUTE_ITERATIONS = 20
+TOP_ECO_SETTINGS = FLOW_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FLOW_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  FLOW_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS)

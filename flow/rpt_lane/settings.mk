@@ -56,6 +56,15 @@ LANE_ROUTING_ADJUSTMENTS = M2-M3 0.15 M4-M5 0.10
 # then by about 10% an iteration, at 3 to 5 minutes each on eight threads.
 LANE_ROUTE_ITERATIONS = 14
 
+# ECO
+# The routed lane is repaired on extracted wires with these margins (ps for setup, percent of the limit for
+# slew and capacitance): sign-off read 109 pins over the slew limit where the global route estimate had
+# passed them.
+LANE_ECO_SETUP_MARGIN = 25
+LANE_ECO_SLEW_MARGIN = 20
+# The ECO's detailed route ends later than the first, which still cleared markers at its last iterations.
+LANE_ECO_ROUTE_ITERATIONS = 20
+
 # FILL
 # The finish stage adds each cell's twins of the other flavours.
 LANE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -66,3 +75,5 @@ LANE_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(LANE_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(LA
   FLOW_MACRO_CLOCK_BUFFER=$(LANE_MACRO_CLOCK_BUFFER) FLOW_MACRO_CLOCK_COLUMN=$(LANE_MACRO_CLOCK_COLUMN) \
   FLOW_CLOCK_MIN_LAYER=$(LANE_CLOCK_MIN_LAYER) FLOW_ROUTING_ADJUSTMENTS="$(LANE_ROUTING_ADJUSTMENTS)" \
   FLOW_FILL_CELLS="$(LANE_FILL_CELLS)"
+LANE_ECO_SETTINGS = FLOW_ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) FLOW_ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) \
+  FLOW_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS)
