@@ -60,8 +60,16 @@ LANE_ROUTE_ITERATIONS = 14
 # The routed lane is repaired on extracted wires with these margins (ps for setup, percent of the limit for
 # slew and capacitance): sign-off read 109 pins over the slew limit where the global route estimate had
 # passed them.
-LANE_ECO_SETUP_MARGIN = 25
+LANE_ECO_SETUP_MARGIN = 10
 LANE_ECO_SLEW_MARGIN = 20
+# Placement keep-out boxes (x0 y0 x1 y1, um) cleared of cells before the ECO's route. 41 of the first
+# route's 48 markers stood in one column at x = 152.3 to 153.5 um, over the via stacks of the M5 strap pair
+# at x = 152.34 to 152.65 um beside bank 4's west edge.
+LANE_ECO_KEEPOUT = 152.2 0 153.4 24.0
+# The lane is routed again from a fresh global route: from the restored guides the detailed router still
+# stood at 552 markers after 13 iterations, where a fresh route stood at 166 and ended at 98 (lane ECO
+# run record).
+LANE_ECO_ROUTE = fresh
 # The ECO's detailed route ends later than the first, which still cleared markers at its last iterations.
 LANE_ECO_ROUTE_ITERATIONS = 20
 
@@ -76,4 +84,4 @@ LANE_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(LANE_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(LA
   FLOW_CLOCK_MIN_LAYER=$(LANE_CLOCK_MIN_LAYER) FLOW_ROUTING_ADJUSTMENTS="$(LANE_ROUTING_ADJUSTMENTS)" \
   FLOW_FILL_CELLS="$(LANE_FILL_CELLS)"
 LANE_ECO_SETTINGS = FLOW_ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) FLOW_ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) \
-  FLOW_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS)
+  FLOW_ECO_KEEPOUT="$(LANE_ECO_KEEPOUT)" FLOW_ECO_ROUTE=$(LANE_ECO_ROUTE) FLOW_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS)
