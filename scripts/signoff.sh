@@ -20,16 +20,17 @@ step() {
 }
 
 # LANE
-step lane-layout make lane-gds lane-abstract
+# The top is built on the views of the routed lane.
+step lane-layout make lane-gds lane-abstract LANE_ABSTRACT_FROM=final
 step lane-signoff signoff run signoff/rpt_lane.toml
 
 # TOP
-step top-layout make top-gds
+step top-layout make top-gds LANE_ABSTRACT_FROM=final
 step top-signoff signoff run signoff/enza_rpt.toml
 
 # OWN CHECKS
 step lane-layout-check make lane-layout-check
-step top-layout-check make top-layout-check slvt-check
+step top-layout-check make top-layout-check slvt-check OWN_STAGE=final
 step sim-checks make sim-checks
 step flat-timing make flat-timing FLAT_SOURCE=signoff
 
