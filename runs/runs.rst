@@ -146,3 +146,33 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers
      - 89,708
      - a0bc470
+   * - r14a (record r14)
+     - lane
+     - ECO, fresh route with a keep-out box; GDS and whole sign-off run
+     - -89.1
+     - -21,560
+     - +0.2
+     - 45
+     - 98 router markers, kit DRC clean
+     - 11,906
+     - e8a2822 to route; ECO as 9221b92 sets it
+   * - r14b (record r14)
+     - lane
+     - ECO, route from restored guides, stopped at 13 of 20 router iterations
+     - 
+     - 
+     - 
+     - 0
+     - 552 router markers when stopped
+     - 11,906
+     - 75e5fe2
+   * - r24 (record)
+     - top
+     - rebuilt on the routed lane's views, ECO, GDS and whole sign-off run
+     - +4.8
+     - 0
+     - +3.5
+     - 0
+     - 0 router markers, 4 kit DRC markers
+     - 89,708
+     - c768251 to route; ECO of 75e5fe2
