@@ -88,7 +88,9 @@ The ECO's own report, its extraction read back from SPEF: setup +4.8 ps at SS, h
 Whole sign-off run
 ------------------
 
-The final stage filled the ECO's database and the GDS was streamed with the lane GDS of record r14. `signoff run signoff/enza_rpt.toml -j 12 --record` was run whole twice: the first failed on three pending rows that nothing failed any more (slack, electrical, macros) and on port skew, which was not listed; with the rows changed, the second ended as below.
+The final stage filled the ECO's database and the GDS was streamed with the lane GDS of record r14. `signoff run signoff/enza_rpt.toml -j 12 --record` was run whole twice: the first failed on three pending rows that nothing failed any more (slack, electrical, macros) and on port skew, which was not listed; with the rows changed, the second ended::
+
+  SIGNOFF OPEN enza_rpt (not signed off): 25 passed; open: ir, drc, clocks, levels
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane](runs/rpt_lane_final.png)
 
-The design is **not signed off**. Both levels are routed, repaired by an ECO on extracted wires, filled and streamed to GDS at full size and 1.0 GHz, and `signoff run` has run whole at both levels. The lane's run ends SIGNOFF OPEN with routing, LVS, IR, setup and slew open; the top's run meets setup and hold and ends with port skew, DRC, IR and levels open. Every failing item is listed in `signoff/pending` with its figure. The RTL is frozen (see Status).
+The design is **not signed off**. Both levels are routed, repaired by an ECO on extracted wires, filled and streamed to GDS at full size and 1.0 GHz, and `signoff run` has run whole at both levels. The lane's run ends SIGNOFF OPEN (22 checks passed; routing, LVS, IR, setup and slew open); the top's ends SIGNOFF OPEN (25 passed, setup and hold among them; port skew, DRC, IR and levels open). Every failing item is listed in `signoff/pending` with its figure. The RTL is frozen (see Status).
 
 ## Targets and results
 
