@@ -132,7 +132,7 @@ The final stage filled the ECO's database and the GDS was streamed with the lane
      - 43,088 / 27,085
      - 38,745 / 27,122 (all levels 123,057 placed)
 
-The `u_merge.desc_out` registers' clock passes `clkbuf_group10654` (66.8 ps) and `clkbuf_leaf_57` (62.8 ps) after the register trunk, where other leaves take 30 to 40 ps a stage, so they arrive 67 ps after the port registers' mean at SS. The ECO repairs data paths only.
+The `u_merge.desc_out` registers stand at the east edge, beside their ports. Their clock passes `clkbuf_group10654` (66.8 ps) and `clkbuf_leaf_57` (62.8 ps) after the register trunk, where other leaves take 30 to 40 ps a stage: `clkbuf_3_7_1` at x = 241 um drives the group buffers over a net that spans 85 um, and `clkbuf_group10654` at x = 327 um drives two leaves at x = 411 um over another 85 um. They arrive 67 ps after the port registers' mean at SS. The tree stage bounds only the leaf nets' span (40 um), and the ECO repairs data paths only.
 
 The IR drop counts each lane with its own run's 72.5 mW, whose eight banks count 7.5 mW each (the kit model's 5.5 mW and the limits' `macro_mw` of 2.0 added), where the architecture sets 2.0 mW a bank. With the banks at 2.0 mW, the lanes would draw about 176 mW less; if the drop scaled with the current, it would be about 1.7%. That figure is an estimate by scaling, not a run.
 

@@ -52,7 +52,7 @@ Open (each failing sign-off item is in `signoff/pending` with its figure):
 - Lane setup: -89.1 ps at SS on paths from `u_alloc.hold` through four buffers and fourteen levels of logic to the fill state of all 23 ranges, with its launch clock later than the capture clocks. The ECO took it from -114.8 ps; closing it needs a change to those paths or their clocks.
 - Lane routing and LVS: 98 router markers, 74 around the ECO's keep-out box under bank 4 and the line pins there, and 8 M5 spacings where line pins stand 0.06 um from supply strap ends; 19 LVS shorts at those markers. The pin spacings need the pin or grid stage, and so a lane rebuild through the top.
 - Lane slew: 24 pins over 320 ps at SS.
-- Top port skew: the `u_merge.desc_out` registers arrive 67 ps after the port registers' mean at SS, behind two slow clock stages.
+- Top port skew: the `u_merge.desc_out` registers at the east edge arrive 67 ps after the port registers' mean at SS: their clock crosses two 85 um nets above the leaf level, which the tree stage does not bound.
 - Top DRC: 4 M4 spacing markers in the deck's sampled windows.
 - IR drop, lane 0.549% and top 3.71%: the limits' bank power for IR (`macro_mw` 2.0) is added by sign-off to the kit bank model's own 5.5 mW, so each bank counts 7.5 mW where the architecture sets 2.0 mW. The pending rows start with `limit:` for that reason. With 2.0 mW banks the top's drop would be about 1.7% if it scaled with the current; that is an estimate, not a run.
 - Levels: the top's `levels` check stays open while the lane's run is open.
