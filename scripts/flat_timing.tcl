@@ -345,7 +345,9 @@ foreach lane $lanes {
       dict set link_registers $instance [dict get $arrivals $instance]
     }
   }
-  set top_count [llength [lmap name [dict keys $link_registers] {expr {[string match $lane/* $name] ? [continue] : $name}}]]
+  # The top's side alone: where the lane taps put its link registers against this lane's mean.
+  set top_offsets [lmap {name arrival} $link_registers {expr {[string match $lane/* $name] ? [continue] : $arrival - $mean}}]
+  set top_count [llength $top_offsets]
   set farthest ""
   dict for {name arrival} $link_registers {
     if {$farthest eq "" || abs($arrival - $mean) > abs([lindex $farthest 1])} {
@@ -361,14 +363,12 @@ foreach lane $lanes {
   }
   note [format "clock_arrival %s %d link registers (%d in the top), farthest %s ps from the lane mean at %s" \
     $lane [dict size $link_registers] $top_count [ps [lindex $farthest 1]] [lindex $farthest 0]]
-  # The top's side alone: where the lane taps put its link registers against this lane's mean.
-  set top_offsets [lmap {name arrival} $link_registers {expr {[string match $lane/* $name] ? [continue] : $arrival - $mean}}]
-  if {[llength $top_offsets]} {
+  if {$top_count} {
     set top_over [llength [lmap offset $top_offsets {expr {abs($offset) > $skew_limit ? $offset : [continue]}}]]
     note [format "clock_arrival %s top side: mean offset %s ps, from %s to %s ps, %d of %d over %s ps" $lane \
-      [ps [expr {[tcl::mathop::+ {*}$top_offsets] / [llength $top_offsets]}]] \
+      [ps [expr {[tcl::mathop::+ {*}$top_offsets] / $top_count}]] \
       [ps [tcl::mathfunc::min {*}$top_offsets]] [ps [tcl::mathfunc::max {*}$top_offsets]] \
-      $top_over [llength $top_offsets] $::env(FLAT_LINK_SKEW_PS)]
+      $top_over $top_count $::env(FLAT_LINK_SKEW_PS)]
   }
   set over [dict filter $link_registers script {name arrival} {expr {abs($arrival - $mean) > $skew_limit}}]
   if {[dict size $over]} {
