@@ -9,9 +9,12 @@ ir_drop_pct = 2.0                # the top's share of the 2.5% static drop budge
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Sign-off adds macro_mw to the power that a macro's Liberty gives on the workload. The kit's
+# RAM views charge 1.345 pJ on every clock edge, 2.69 mW at 1.0 GHz, where the specification
+# sets 6 mW for a 256x256 and 1.5 mW for a 256x32 at full load for IR.
 [power]
-macro_mw.fakeram7_256x256 = 6.0
-macro_mw.fakeram7_256x32 = 1.5
+macro_mw.fakeram7_256x256 = 3.31
+macro_mw.fakeram7_256x32 = -1.19
 
 [[timing.clock]]
 name = ["clk"]
@@ -60,3 +63,8 @@ min = 7.0
 [[goal]]
 figure = "bench_block_latency_cycles"
 max = 9
+
+# The outline at RTL freeze: 423.792 x 211.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 89709

@@ -9,8 +9,11 @@ ir_drop_pct = 0.5                # the lane's share of the 2.5% static drop budg
 top_layer = "M5"
 top_supply_layer = "M5"
 
+# Sign-off adds macro_mw to the power that a macro's Liberty gives on the workload. The kit's
+# bank view charges 1.345 pJ on every edge of each of its two clocks, 5.38 mW at 1.0 GHz, where
+# the specification sets 2.0 mW a bank at full load for IR, so the difference is taken off.
 [power]
-macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_128x64 = -3.38
 
 [[timing.clock]]
 name = ["clk"]
