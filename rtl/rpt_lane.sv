@@ -57,6 +57,10 @@ module rpt_lane
   logic                                     same_range;
   logic [ENTRY_W-1:0]                       entry_even;
   logic [ENTRY_W-1:0]                       entry_odd;
+  logic [1:0]                               next_command_op;
+  logic [NUM_RANGES-1:0]                    next_select_even;
+  logic [NUM_RANGES-1:0]                    next_select_odd;
+  logic                                     next_same_range;
 
   logic [LINE_ENTRIES-1:0]                  bank_write;
   logic [LINE_ENTRIES-1:0][BANK_ADDR_W-1:0] bank_write_address;
@@ -126,7 +130,11 @@ module rpt_lane
     .range_odd       (range_odd),
     .same_range      (same_range),
     .entry_even      (entry_even),
-    .entry_odd       (entry_odd)
+    .entry_odd       (entry_odd),
+    .next_op         (next_command_op),
+    .next_select_even(next_select_even),
+    .next_select_odd (next_select_odd),
+    .next_same_range (next_same_range)
   );
 
   rpt_lane_alloc u_alloc (
@@ -141,6 +149,10 @@ module rpt_lane
     .same_range        (same_range),
     .entry_even        (entry_even),
     .entry_odd         (entry_odd),
+    .next_command_op   (next_command_op),
+    .next_select_even  (next_select_even),
+    .next_select_odd   (next_select_odd),
+    .next_same_range   (next_same_range),
     .hold              (hold),
     .fill_empty        (fill_empty),
     .bank_write        (bank_write),

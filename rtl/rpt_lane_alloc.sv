@@ -15,6 +15,10 @@ module rpt_lane_alloc
   input  logic                                     same_range,
   input  logic [ENTRY_W-1:0]                       entry_even,
   input  logic [ENTRY_W-1:0]                       entry_odd,
+  input  logic [1:0]                               next_command_op,       // classify stage's next command
+  input  logic [NUM_RANGES-1:0]                    next_select_even,
+  input  logic [NUM_RANGES-1:0]                    next_select_odd,
+  input  logic                                     next_same_range,
   output logic                                     hold,
   output logic                                     fill_empty,
 
@@ -48,12 +52,8 @@ module rpt_lane_alloc
 
   logic                                       retry_valid;
   logic                                       retry_even_done;  // even key placed, odd key deferred
-  logic [1:0]                                 retry_op;
-  logic [NUM_RANGES-1:0]                      retry_select_even;
-  logic [NUM_RANGES-1:0]                      retry_select_odd;
   logic [RANGE_W-1:0]                         retry_range_even;
   logic [RANGE_W-1:0]                         retry_range_odd;
-  logic                                       retry_same_range;
   logic [ENTRY_W-1:0]                         retry_entry_even;
   logic [ENTRY_W-1:0]                         retry_entry_odd;
   logic                                       failed;
@@ -172,14 +172,23 @@ module rpt_lane_alloc
   endfunction
 
   // CURRENT COMMAND
+  // The op, range selects and same-range flag of the next cycle's command are chosen a cycle ahead and
+  // registered: a failing command keeps its own, a retry that finishes hands over to the held command, and
+  // otherwise the classify stage's next command follows. A multiplexer on retry_valid here headed the
+  // cone to every range's fill state, behind the flop's fan-out buffers.
+  always_ff @(posedge clk) begin
+    if (!failed) begin
+      current_op <= retry_valid ? command_op : next_command_op;
+      current_select_even <= retry_valid ? select_even : next_select_even;
+      current_select_odd <= retry_valid ? select_odd : next_select_odd;
+      current_same_range <= retry_valid ? same_range : next_same_range;
+    end
+  end
+
   assign current_valid = retry_valid || command_valid;
   assign current_even_done = retry_valid && retry_even_done;
-  assign current_op = retry_valid ? retry_op : command_op;
-  assign current_select_even = retry_valid ? retry_select_even : select_even;
-  assign current_select_odd = retry_valid ? retry_select_odd : select_odd;
   assign current_range_even = retry_valid ? retry_range_even : range_even;
   assign current_range_odd = retry_valid ? retry_range_odd : range_odd;
-  assign current_same_range = retry_valid ? retry_same_range : same_range;
   assign current_entry_even = retry_valid ? retry_entry_even : entry_even;
   assign current_entry_odd = retry_valid ? retry_entry_odd : entry_odd;
 
@@ -306,12 +315,8 @@ module rpt_lane_alloc
 
   always_ff @(posedge clk) begin
     if (!retry_valid) begin
-      retry_op <= command_op;
-      retry_select_even <= select_even;
-      retry_select_odd <= select_odd;
       retry_range_even <= range_even;
       retry_range_odd <= range_odd;
-      retry_same_range <= same_range;
       retry_entry_even <= entry_even;
       retry_entry_odd <= entry_odd;
     end

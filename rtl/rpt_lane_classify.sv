@@ -23,7 +23,13 @@ module rpt_lane_classify
   output logic [RANGE_W-1:0]                  range_odd,
   output logic                                same_range,
   output logic [ENTRY_W-1:0]                  entry_even,
-  output logic [ENTRY_W-1:0]                  entry_odd
+  output logic [ENTRY_W-1:0]                  entry_odd,
+
+  // NEXT CLASSIFIED COMMAND, LOADED WHILE HOLD IS LOW
+  output logic [1:0]                          next_op,
+  output logic [NUM_RANGES-1:0]               next_select_even,
+  output logic [NUM_RANGES-1:0]               next_select_odd,
+  output logic                                next_same_range
 );
 
   logic                     compare_valid;
@@ -101,6 +107,10 @@ module rpt_lane_classify
   assign count_odd = count_ones(splitter_le_odd);
   assign next_range_even = (compare_op == SL_KEYS) ? count_even : compare_row[RANGE_W-1:0];
   assign next_range_odd = (compare_op == SL_KEYS) ? count_odd : compare_row[RANGE_W-1:0];
+  assign next_op = compare_op;
+  assign next_select_even = decode(next_range_even);
+  assign next_select_odd = decode(next_range_odd);
+  assign next_same_range = next_range_even == next_range_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,9 +125,9 @@ module rpt_lane_classify
       classified_op <= compare_op;
       range_even <= next_range_even;
       range_odd <= next_range_odd;
-      same_range <= next_range_even == next_range_odd;
-      select_even <= decode(next_range_even);
-      select_odd <= decode(next_range_odd);
+      same_range <= next_same_range;
+      select_even <= next_select_even;
+      select_odd <= next_select_odd;
       key_even <= compare_key_even;
       key_odd <= compare_key_odd;
       row_even <= compare_row;
