@@ -57,3 +57,18 @@ $(foreach level,rpt_lane enza_rpt,$(foreach stage,place final,$(eval $(call layo
 
 pictures: runs/rpt_lane_place.png runs/enza_rpt_place.png
 final-pictures: runs/rpt_lane_final.png runs/enza_rpt_final.png
+
+# WIRE CORRELATION
+# scripts/wire_correlation.tcl compares a stage's estimated slack with a routed table of endpoints. Its
+# self-test gives it a table of endpoints from another design, which it must refuse.
+.PHONY: wire-correlation-selftest
+wire-correlation-selftest:
+	@test -f $(LANE_DIR)/place/$(LANE).odb || { echo "wire-correlation-selftest: FAIL, no placed lane (make lane-place)"; exit 1; }
+	@mkdir -p build/correlation
+	@if env $(LANE_ENV) CORRELATION_DB=$(LANE_DIR)/place/$(LANE).odb CORRELATION_CLOCK=ideal CORRELATION_TSV=build/correlation/selftest.tsv \
+	    CORRELATION_ROUTED=tests/cases/wire_correlation_foreign.tsv openroad -exit -no_init -threads 1 \
+	    scripts/wire_correlation.tcl > build/correlation/selftest.log 2>&1; then \
+	  echo "wire-correlation-selftest: FAIL, a foreign endpoint table was accepted"; exit 1; fi
+	@grep -q 'is not in this database' build/correlation/selftest.log \
+	  || { tail -n 5 build/correlation/selftest.log; echo "wire-correlation-selftest: FAIL, it stopped for another reason"; exit 1; }
+	@echo "wire-correlation-selftest: PASS, the foreign table is refused"

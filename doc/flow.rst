@@ -115,7 +115,7 @@ Make targets
    * - `lane-env`
      - `build/rpt_lane/env.sh`, the stages' environment for a session by hand
 
-`FLOW_THREADS` (default 4) sets the thread count of every OpenROAD session and of synthesis. Results repeat exactly at a fixed count.
+`FLOW_THREADS` (default 8) sets the thread count of every OpenROAD session, of synthesis and of `signoff run` in `make signoff`. Results repeat exactly only at a fixed count, so every recorded stage and sign-off run uses the default.
 
 Synthesis
 ---------
@@ -234,7 +234,9 @@ Routing
 
 Signals route on M2 to M5 and the clock on M4 and M5. Global routing leaves 35% of the M2 tracks, 30% of M3, 15% of M4 and 10% of M5 free for detailed routing, since M2 and M3 carry the cells' pin access and M5 was 10% used with 15% on M2 and M3. The groute stage runs 30 iterations, records the overflow that remains (`routing_overflow` in `groute/summary.txt`, places in `groute/congestion.rpt`), repairs slew, capacitance, setup and hold on the routed wires, legalizes and routes the whole design again. An incremental route of only the changed nets drew some of them, clock nets among them, with long detours. The route stage runs `detailed_route` for at most `LANE_ROUTE_ITERATIONS` iterations, checks antennas (the kit's LEF has no antenna rules, so there is nothing to repair on ASAP7), stops if any net is unrouted, and counts the violations that remain (`router_violations`, places in `route/drc.rpt`). The database is written before the parasitics are extracted for the stage's reports.
 
-The eco stage repairs the routed lane on extracted wires, since sign-off read it 76 ps worse in setup than the global route estimate, and 109 pins over the slew limit where the estimate had passed them. It removes any fill, extracts the wires with the platform's rules, writes them as SPEF and reads them back at both corners: annotated in the session, the extraction left out the coupling capacitance, and the lane's first route read +47.1 ps of setup that way against -114.8 ps from its SPEF, which is also sign-off's figure. Inside an incremental global route, which restores every net's guides from the database, it then repairs slew and capacitance with a margin of `LANE_ECO_SLEW_MARGIN` percent, setup to `LANE_ECO_SETUP_MARGIN` ps and hold as the tree stage does, with the port nets left as they are, and legalizes. The nets that repair changes are estimated from their placement and get new guides when the incremental route ends. Every wire is then removed and the detailed router draws the lane again from the guides, for up to `LANE_ECO_ROUTE_ITERATIONS` iterations. Two earlier versions are in the lane ECO run record: one took out only the changed nets' wires, and the router stopped on a port net (`ln_data[172]`); one routed the lane again from a fresh global route with a keep-out column under bank 4, which left overflow and 98 router markers. The top runs the same stage with its own margins (`TOP_ECO_*`).
+Every stage that reports on extracted wires (route, eco, the abstract of a routed level, and the top's route) calls `read_extraction` from `flow/common/route_procs.tcl`: it extracts the wires with the platform's rules, writes them as SPEF and reads the file back at each corner. Annotated in the session, the extraction leaves out the coupling capacitance that its own SPEF carries, and the lane's first route read +47.1 ps of setup that way against -114.8 ps from the SPEF, which is also sign-off's figure. The same file holds the global route of every net (`global_route_all`), the detailed route with its marker count (`detailed_route_all`) and the open-net check (`check_routed_nets`), which the groute, route and eco stages share. The groute stage repairs slew and capacitance `LANE_ROUTE_SLEW_MARGIN` percent (20) below their limits, since sign-off read 109 pins over the slew limit after the first route, the write data nets that reach all eight banks among them.
+
+The eco stage repairs the routed lane on extracted wires, since sign-off read it 76 ps worse in setup than the global route estimate, and 109 pins over the slew limit where the estimate had passed them. It removes any fill and reads the extraction back as every stage that extracts does (below). It then repairs slew and capacitance with a margin of `LANE_ECO_SLEW_MARGIN` percent, setup to `LANE_ECO_SETUP_MARGIN` ps and hold as the tree stage does, with the port nets left as they are, and legalizes. Every wire is then removed, and the lane is routed again from a fresh global route (`LANE_ECO_ROUTE = fresh`) with the groute stage's settings, for up to `LANE_ECO_ROUTE_ITERATIONS` detailed iterations. With `guides` the repair runs inside an incremental global route, which restores every net's guides, and the detailed router draws the design again from them. The earlier versions are in the lane ECO run record: one took out only the changed nets' wires, and the router stopped on a port net (`ln_data[172]`); one cleared a keep-out column under bank 4 of cells, which moved its markers rather than removing them, so it was taken out again. The top runs the same stage with its own margins (`TOP_ECO_*`).
 
 The banks block M1 to M4 over the top 33.6 um of the bank row, and only M5, a vertical layer, crosses them. Every horizontal wire of that part therefore runs in the 22.4 um band below the banks. With one channel per bank and no rows in the channels, no net has pins in two channels, so none has to cross a bank.
 

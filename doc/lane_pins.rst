@@ -43,7 +43,7 @@ Every bank is placed R0 with its pins on its west edge, which faces a channel of
 Pitch and tracks
 ----------------
 
-Pins sit on M5 tracks (0.048 um pitch), are 0.024 um wide and 0.288 um long, and touch the bottom die edge. The lane's M5 supply straps run down to that edge, so pins keep off every strap by the M5 spacing plus one wire width. Within a zone the free tracks are shared out evenly, which gives these spacings:
+Pins sit on M5 tracks (0.048 um pitch), are 0.024 um wide and 0.288 um long, and touch the bottom die edge. The lane's M5 supply straps run down to that edge, so pins keep off every strap by the spacing that the M5 table gives for the strap's width (0.072 um for a 0.12 um strap, against 0.024 um between minimum wires) plus one wire width. With the plain spacing, eight pins stood 0.06 um from a strap and broke the rule. Within a zone the free tracks are shared out evenly, which gives these spacings:
 
 .. list-table::
    :header-rows: 1

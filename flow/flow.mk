@@ -1,12 +1,15 @@
 # TOOLS AND KIT
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 4
+# Every recorded stage and sign-off run uses this thread count, since the tools repeat a result exactly
+# only at the same count.
+FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 FLOW_BUILD ?= build
 FLOW_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_COMMON := flow/common
-FLOW_COMMON_TCL := $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/floorplan_procs.tcl $(FLOW_COMMON)/supply_checks.tcl
+FLOW_COMMON_TCL := $(FLOW_COMMON)/setup.tcl $(FLOW_COMMON)/route_procs.tcl $(FLOW_COMMON)/floorplan_procs.tcl \
+  $(FLOW_COMMON)/supply_checks.tcl
 
 asap7_lib_dir := $(FLOW_PLATFORM_DIR)/lib/NLDM
 asap7_libs = $(foreach vt,L R SL,\
@@ -105,7 +108,7 @@ $(eval $(call flow_stage,$(LANE),place,$(FLOW_COMMON)/place.tcl,$(LANE_DIR)/scan
 # CLOCK TREE, ROUTING AND FINISH
 # These stages read the SDC with the tree built, so the clock is propagated from then on.
 LANE_TREE_ENV := $(LANE_ENV) $(LANE_TREE_SETTINGS)
-LANE_TREE_INPUTS := $(LANE_SDC) $(FLOW_COMMON)/reports.tcl
+LANE_TREE_INPUTS := $(LANE_SDC) $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/clock_procs.tcl
 $(eval $(call flow_stage,$(LANE),cts,$(FLOW_COMMON)/cts.tcl,$(LANE_DIR)/place/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 $(eval $(call flow_stage,$(LANE),groute,$(FLOW_COMMON)/global_route.tcl,$(LANE_DIR)/cts/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 $(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DIR)/groute/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS)))

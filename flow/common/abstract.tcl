@@ -9,13 +9,8 @@ if {$::env(FLOW_VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)
 } else {
   if {$::clock_tree_built} {
-    # The extraction is written out and read back, since annotated in the session it leaves out the
-    # coupling capacitance that sign-off's SPEF carries.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_PLATFORM_DIR)/rcx_patterns.rules
     set spef [file rootname $::env(FLOW_OUTPUT)].spef
-    write_spef $spef
-    read_spef $spef
+    read_extraction $spef
     file delete $spef
   } else {
     estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] floorplan_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
@@ -28,6 +29,26 @@ set_max_transition $::env(FLOW_CLOCK_SLEW) -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list $::env(FLOW_CLOCK_BUFFERS) -root_buf [lindex $::env(FLOW_CLOCK_BUFFERS) end] \
   -sink_clustering_size $::env(FLOW_CLOCK_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(FLOW_CLOCK_CLUSTER_DIAMETER)
+
+# LEAF NETS
+# The tree builder joins its last sink clusters with one unbuffered net. On the routed lane one such net,
+# a BUFx12 into 18 leaf buffers over 3.9 kohm of wire, reached 114.6 ps of slew at SS, against the 50 ps
+# that the tree is built to. Every net into leaf buffers or clock gates is cut into groups no wider than
+# FLOW_CLOCK_LEAF_SPAN, each with a buffer of its own, so every register gains the same one stage.
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ([string match clkbuf_leaf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]])} {
+      lappend leaf_nets $net
+      break
+    }
+  }
+}
+set group_count [cut_leaf_nets $leaf_nets $::env(FLOW_CLOCK_LEAF_SPAN) [lindex $::env(FLOW_CLOCK_BUFFERS) end]]
+puts "cts: [llength $leaf_nets] nets into leaf buffers and gates cut into $group_count groups"
+detailed_placement
 
 # CLOCK INPUT BUFFER
 # The tree builder leaves its roots tens of um from the clock pin, over the slew limit at the slow corner.

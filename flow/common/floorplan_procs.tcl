@@ -55,11 +55,12 @@ proc check_macros_legal {} {
 }
 
 # PIN PLACEMENT
-# Intervals (dbu) across which supply wires on the layer reach the lowest edge_reach dbu of the die, widened by the layer's spacing.
+# Intervals (dbu) across which supply wires on the layer reach the lowest edge_reach dbu of the die, widened by
+# the spacing that the layer's table gives for the wire's width. The plain spacing of M5 is 0.024 um, but a
+# 0.12 um strap needs 0.072 um, and pins at 0.06 um from a strap broke it.
 proc supply_keepouts {layer_name edge_reach} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set spacing [$layer getSpacing]
   set width [$layer getWidth]
   set bottom [[$block getDieArea] yMin]
   set keepouts {}
@@ -68,6 +69,7 @@ proc supply_keepouts {layer_name edge_reach} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box getTechLayer] ne $layer || [$box yMin] > $bottom + $edge_reach} continue
+        set spacing [$layer getSpacing [$box getDX] 0]
         lappend keepouts [list [expr {[$box xMin] - $spacing - $width}] [expr {[$box xMax] + $spacing + $width}]]
       }
     }

@@ -74,16 +74,3 @@ proc write_stage_summary {summary} {
   puts $channel "utilization_pct $utilization"
   close $channel
 }
-
-# Sum of the overflow in a congestion report of the global router. No report means no overflow.
-proc routing_overflow {report} {
-  set overflow 0
-  if {[file exists $report]} {
-    set channel [open $report]
-    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-      incr overflow $count
-    }
-    close $channel
-  }
-  return $overflow
-}

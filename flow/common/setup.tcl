@@ -33,6 +33,10 @@ if {[file extension $::env(FLOW_INPUT)] eq ".v"} {
 
 set_dont_use $::env(FLOW_DONT_USE)
 source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
+# Signal wires estimated from placement take 52 ohm and 0.217 fF a um, in place of the platform's 32 ohm and
+# 0.173 fF. With the platform's figures the lane's tree stage read setup 102 ps better than its routed
+# extraction on the worst hundred endpoints, and with these 17 ps (wire correlation run record).
+set_wire_rc -signal -resistance 0.052 -capacitance 0.2167
 
 # ROUTING LAYERS
 # Placement's congestion estimate and later routing see only the level's own layers, once tracks exist.
@@ -41,6 +45,8 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $layers -clock $layers
   set_global_routing_layer_adjustment $layers 0.25
 }
+
+source [file join [file dirname [info script]] route_procs.tcl]
 
 # CONSTRAINTS
 # A warning while the SDC is read (a name that matches nothing, for one) stops the stage.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common floorplan_procs.tcl]
+source [file join [file dirname [info script]] .. common clock_procs.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
@@ -160,51 +161,6 @@ foreach net [lrange $trunk_nets 0 end-1] loads $trunk_loads {
 # groups no wider than TOP_CLOCK_LEAF_SPAN (half perimeter), each with a buffer of its own, so every
 # register gains the same one stage. A group's buffer stands between the group's centre and the
 # driver, where the longer of its two wires is shortest.
-proc split_loads {loads span} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] < 2 || $width + $height <= $span} {
-    return [list $loads]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 $half-1] $span] [split_loads [lrange $sorted $half end] $span]]
-}
-
-# The site on the way from x y to the driver at which the farther of the driver and the loads is
-# nearest, moved out of any SRAM keep-out.
-proc between_site {x y driver_x driver_y loads} {
-  set best ""
-  foreach share {0.0 0.1 0.2 0.3 0.4 0.5 0.6} {
-    set site_x [expr {round($x + $share * ($driver_x - $x))}]
-    set site_y [expr {round($y + $share * ($driver_y - $y))}]
-    set reach [expr {abs($driver_x - $site_x) + abs($driver_y - $site_y)}]
-    foreach load $loads {
-      set reach [expr {max($reach, abs([lindex $load 1] - $site_x) + abs([lindex $load 2] - $site_y))}]
-    }
-    if {$best eq "" || $reach < $best} {
-      set best $reach
-      set best_site [list $site_x $site_y]
-    }
-  }
-  lassign $best_site x y
-  foreach box $::keepouts {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      set x [expr {$x - $x0 < $x1 - $x ? $x0 - [um_to_dbu 1.0] : $x1 + [um_to_dbu 1.0]}]
-    }
-  }
-  return [list $x $y]
-}
-
-proc input_loads {net} {
-  return [lmap iterm [$net getITerms] {
-    expr {[$iterm isInputSignal] ? [list [$iterm getName] {*}[lrange [$iterm getAvgXY] 1 2]] : [continue]}
-  }]
-}
-
 set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $net in $trunk_nets} continue
@@ -216,20 +172,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set group_count 0
-foreach net $leaf_nets {
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  foreach group [split_loads [input_loads $net] [um_to_dbu $::env(TOP_CLOCK_LEAF_SPAN)]] {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group])}]
-    lassign [between_site $x $y $driver_x $driver_y $group] x y
-    set buffer [insert_buffer -load_pins [lmap load $group {get_pins [lindex $load 0]}] \
-      -buffer_cell [lindex $::env(FLOW_CLOCK_BUFFERS) end] -location [list [dbu_to_um $x] [dbu_to_um $y]] \
-      -buffer_name clkbuf_group]
-    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-    incr group_count
-  }
-}
+set group_count [cut_leaf_nets $leaf_nets $::env(TOP_CLOCK_LEAF_SPAN) [lindex $::env(FLOW_CLOCK_BUFFERS) end]]
 puts "cts: [llength $leaf_nets] nets into leaf buffers and gates cut into $group_count groups"
 
 # GATED TREE ROOTS
@@ -245,6 +188,65 @@ foreach inst [$block getInsts] {
   lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
   lassign [between_site {*}[lrange [lindex $roots 0] 1 2] $gate_x $gate_y [input_loads [[$root findITerm Y] getNet]]] x y
   $root setLocation $x $y
+}
+detailed_placement
+
+# FAR GROUPS
+# A group of ungated leaves whose clock reaches out more than TOP_FAR_GROUP from its driver is fed from
+# the register tap over a run of trunk buffers instead, and the gate balance below pads the run to the
+# registers' mean. With the group buffer halfway out, the desc_out registers at the east edge took their
+# clock over two 85 um nets, 67 ps after the mean at SS, where sign-off allows 50 ps at a port register.
+proc ungated_net {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+set far_groups [dict create]
+lassign [[$register_net getFirstOutput] getAvgXY] found tap_x tap_y
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_group* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {![ungated_net $input]} continue
+  lassign [[$input getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [[$inst findITerm A] getAvgXY] found buffer_x buffer_y
+  set loads [input_loads $output]
+  set reach [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) + [tcl::mathfunc::max {*}[lmap load $loads {
+    expr {abs([lindex $load 1] - $buffer_x) + abs([lindex $load 2] - $buffer_y)}
+  }]]}]
+  if {$reach <= [um_to_dbu $::env(TOP_FAR_GROUP)]} continue
+
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]))}]
+  set name far_[dict size $far_groups]
+  [$inst findITerm A] disconnect
+  set net $register_net
+  set last [list $tap_x $tap_y]
+  set index 0
+  foreach site [run_sites $tap_x $x $tap_y] {
+    set net [clock_buffer ${name}_$index $trunk_cell $net {*}$site]
+    set last $site
+    incr index
+  }
+  if {abs([lindex $last 0] - $x) + abs([lindex $last 1] - $y) > [um_to_dbu $::env(TOP_TRUNK_SPAN)]} {
+    set corner [between_site $x $tap_y $x $tap_y {}]
+    set net [clock_buffer ${name}_$index $trunk_cell $net {*}$corner]
+    set last $corner
+  }
+  [$inst findITerm A] connect $net
+  $inst setLocation {*}[between_site $x $y {*}$last $loads]
+  set head [lindex [lmap iterm [$register_net getITerms] {
+    expr {[$iterm isInputSignal] && [string match "${name}_*" [[$iterm getInst] getName]] ? [$iterm getName] : [continue]}
+  }] 0]
+  dict set far_groups $name [expr {$head eq "" ? "[$inst getName]/A" : $head}]
+  puts [format "cts: %s reached %.0f um from its driver, now fed from the register tap as %s" \
+    [$inst getName] [dbu_to_um $reach] $name]
 }
 detailed_placement
 
@@ -470,7 +472,7 @@ foreach lane [dict keys $lane_taps] {
 # list that leaves the smallest offset.
 set tolerance [expr {$::env(TOP_TAP_TOLERANCE) * 1e-12}]
 proc balance {kind groups} {
-  for {set round 0} {$round < 8} {incr round} {
+  for {set round 0} {$round < 16} {incr round} {
     sta::worst_slack_cmd max
     set stages {}
     dict for {name pins} $groups {
@@ -552,9 +554,16 @@ proc free_tree_pin {register} {
 }
 
 set free_registers [tree_registers $register_net 0]
-set gated(free) $free_registers
-set groups [dict create free [lsort -unique [lmap register $free_registers {free_tree_pin $register}]]]
 set all_registers $free_registers
+set groups [dict create]
+set far_registers {}
+dict for {name pin} $far_groups {
+  set gated($name) [tree_registers [[[[$block findITerm $pin] getInst] findITerm Y] getNet] 0]
+  dict set groups $name [list $pin]
+  lappend far_registers {*}$gated($name)
+}
+set gated(free) [lmap register $free_registers {expr {$register in $far_registers ? [continue] : $register}}]
+dict set groups free [lsort -unique [lmap register $gated(free) {free_tree_pin $register}]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated([$inst getName]) [tree_registers [[$inst findITerm GCLK] getNet] 1]

@@ -1,21 +1,8 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common reports.tcl]
 
-# ROUTING LAYERS
-# Clock nets keep to the upper layers, whose resistance the tree was built for.
-set_routing_layers -signal $::env(FLOW_MIN_LAYER)-$::env(FLOW_MAX_LAYER) \
-  -clock $::env(FLOW_CLOCK_MIN_LAYER)-$::env(FLOW_MAX_LAYER)
-foreach {layers adjustment} $::env(FLOW_ROUTING_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-
 # GLOBAL ROUTE
-# Overflow that the router leaves is reported in congestion.rpt and counted in the summary.
-pin_access
-file delete [file join $output_dir congestion.rpt]
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $output_dir congestion.rpt] \
-  -verbose
-set ::routing_overflow [routing_overflow [file join $output_dir congestion.rpt]]
+global_route_all [file join $output_dir congestion.rpt]
 
 # CONSTRAINTS ON ROUTED WIRES
 # The session started with ideal clocks. The SDC is read with the tree only now that its wires are

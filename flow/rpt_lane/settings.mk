@@ -38,6 +38,8 @@ LANE_CLOCK_SLEW = 50
 LANE_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 LANE_CLOCK_CLUSTER_SIZE = 16
 LANE_CLOCK_CLUSTER_DIAMETER = 10
+# Nets into leaf buffers are cut into groups no wider than this (um, half perimeter).
+LANE_CLOCK_LEAF_SPAN = 40
 # Each bank's two clock pins take 50 fF, so the bank buffers and their trunk are stronger than the tree's.
 LANE_MACRO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 # Clock pins within this distance share a column buffer, so every bank's channel has one of its own.
@@ -50,6 +52,8 @@ LANE_CLOCK_MIN_LAYER = M4
 # 0.20 on M3 the band below the banks overflowed 211 times and setup read -160 ps before repair, against no
 # overflow and -69 ps with these.
 LANE_ROUTING_ADJUSTMENTS = M2-M3 0.15 M4-M5 0.10
+# Repair on the global route keeps slew and capacitance this far (percent) below their limits.
+LANE_ROUTE_SLEW_MARGIN = 20
 
 # DETAILED ROUTE
 # Iterations of the detailed router. Its count of violations fell from 23,426 to 1,788 in the first nine and
@@ -62,10 +66,6 @@ LANE_ROUTE_ITERATIONS = 14
 # passed them.
 LANE_ECO_SETUP_MARGIN = 10
 LANE_ECO_SLEW_MARGIN = 20
-# Placement keep-out boxes (x0 y0 x1 y1, um) cleared of cells before the ECO's route. 41 of the first
-# route's 48 markers stood in one column at x = 152.3 to 153.5 um, over the via stacks of the M5 strap pair
-# at x = 152.34 to 152.65 um beside bank 4's west edge.
-LANE_ECO_KEEPOUT = 152.2 0 153.4 24.0
 # The lane is routed again from a fresh global route: from the restored guides the detailed router still
 # stood at 552 markers after 13 iterations, where a fresh route stood at 166 and ended at 98 (lane ECO
 # run record).
@@ -80,8 +80,9 @@ LANE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 # Settings of the stages from the clock tree on, kept apart so that earlier stages keep their records.
 LANE_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(LANE_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(LANE_CLOCK_BUFFERS)" \
   FLOW_CLOCK_CLUSTER_SIZE=$(LANE_CLOCK_CLUSTER_SIZE) FLOW_CLOCK_CLUSTER_DIAMETER=$(LANE_CLOCK_CLUSTER_DIAMETER) \
+  FLOW_CLOCK_LEAF_SPAN=$(LANE_CLOCK_LEAF_SPAN) \
   FLOW_MACRO_CLOCK_BUFFER=$(LANE_MACRO_CLOCK_BUFFER) FLOW_MACRO_CLOCK_COLUMN=$(LANE_MACRO_CLOCK_COLUMN) \
   FLOW_CLOCK_MIN_LAYER=$(LANE_CLOCK_MIN_LAYER) FLOW_ROUTING_ADJUSTMENTS="$(LANE_ROUTING_ADJUSTMENTS)" \
-  FLOW_FILL_CELLS="$(LANE_FILL_CELLS)"
+  FLOW_FILL_CELLS="$(LANE_FILL_CELLS)" FLOW_ROUTE_SLEW_MARGIN=$(LANE_ROUTE_SLEW_MARGIN)
 LANE_ECO_SETTINGS = FLOW_ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) FLOW_ECO_SLEW_MARGIN=$(LANE_ECO_SLEW_MARGIN) \
-  FLOW_ECO_KEEPOUT="$(LANE_ECO_KEEPOUT)" FLOW_ECO_ROUTE=$(LANE_ECO_ROUTE) FLOW_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS)
+  FLOW_ECO_ROUTE=$(LANE_ECO_ROUTE) FLOW_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS)
