@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/sim_checks.mk
 include scripts/own_targets.mk
+include scripts/views.mk
 
 .PHONY: help ci signoff bench cases-check model pictures final-pictures
 
@@ -16,6 +17,7 @@ help:
 	@echo "make cases-check     bench in case mode against the reference model"
 	@echo "make model           Murphi models of the ordering protocol (outside CI)"
 	@echo "make signoff         both levels to GDS, sign-off and own checks (hours, outside CI)"
+	@echo "make views           hand-off views of both levels in build/views, from their final databases"
 
 ci:
 	bash scripts/ci.sh

@@ -60,7 +60,7 @@ Pins sit on M5 tracks (0.048 um pitch), are 0.024 um wide and 0.288 um long, and
 Supply pins
 -----------
 
-VDD and VSS are the M5 straps, 38 of each, 0.12 um wide and 5.4 um apart, running over the core's height (y = 0.25 to 57.52). The westmost VSS strap starts at x = 1.14 and the westmost VDD strap at x = 1.332. The top joins them from its M6 straps over the lane.
+VDD and VSS are the M5 straps, 38 of each, 0.12 um wide and 5.4 um apart, running over the core's height (VDD from y = 0.261 to 57.519, VSS from y = 0.247 to 57.533). The westmost VSS strap starts at x = 1.14 and the westmost VDD strap at x = 1.332. The top joins them from its M6 straps over the lane.
 
 Source
 ------

@@ -25,6 +25,9 @@ TOP_HOLD_MARGIN = 10
 # SCAN
 TOP_SCAN_CHAINS = 32
 TOP_CHAIN_LIMIT = 350
+# The reset synchronizer stays out of scan: its output flop clears the handshake flops of the in and out
+# ports, so a 0 shifted through it lost the bits then passing those flops on two chains.
+TOP_SCAN_EXCLUDE = ^u_reset[.]u_sync[.]
 
 # ROUTING
 TOP_MIN_LAYER = M2
@@ -66,7 +69,7 @@ TOP_SETTINGS = TOP_MAX_CHANNEL=$(TOP_MAX_CHANNEL) TOP_MACRO_HALO=$(TOP_MACRO_HAL
   FLOW_SITE=asap7sc7p5t FLOW_TAP_CELL=TAPCELL_ASAP7_75t_L \
   FLOW_TIE_CELLS="TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L" \
   FLOW_PLACE_DENSITY=$(TOP_PLACE_DENSITY) FLOW_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-  FLOW_SCAN_CHAINS=$(TOP_SCAN_CHAINS) FLOW_CHAIN_LIMIT=$(TOP_CHAIN_LIMIT) \
+  FLOW_SCAN_CHAINS=$(TOP_SCAN_CHAINS) FLOW_CHAIN_LIMIT=$(TOP_CHAIN_LIMIT) FLOW_SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
   FLOW_MIN_LAYER=$(TOP_MIN_LAYER) FLOW_MAX_LAYER=$(TOP_MAX_LAYER) FLOW_SUPPLY_PIN_LAYERS=M9
 
 # Settings of the stages from the clock tree on, kept apart so that earlier stages keep their records.
