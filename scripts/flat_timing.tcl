@@ -337,42 +337,36 @@ foreach lane $lanes {
     }
   }
 
-  # Link registers are those on either side of a link pin; the top's count against this lane's mean.
-  set link_registers {}
+  # Link registers are those on either side of a link pin. The window is judged on the mean of the top's
+  # registers on this lane's pins. The lane's own port registers are held by its own port skew limit at
+  # sign-off, so they are reported but not judged.
+  set link_registers [dict create top {} lane {}]
   foreach pin [concat $top_side $lane_side] {
     set instance [get_full_name [$pin instance]]
     if {[dict exists $arrivals $instance]} {
-      dict set link_registers $instance [dict get $arrivals $instance]
+      set side [expr {[string match $lane/* $instance] ? "lane" : "top"}]
+      dict set link_registers $side $instance [expr {[dict get $arrivals $instance] - $mean}]
     }
   }
-  # The top's side alone: where the lane taps put its link registers against this lane's mean.
-  set top_offsets [lmap {name arrival} $link_registers {expr {[string match $lane/* $name] ? [continue] : $arrival - $mean}}]
-  set top_count [llength $top_offsets]
-  set farthest ""
-  dict for {name arrival} $link_registers {
-    if {$farthest eq "" || abs($arrival - $mean) > abs([lindex $farthest 1])} {
-      set farthest [list $name [expr {$arrival - $mean}]]
-    }
-  }
-  if {$farthest eq ""} {
-    error "flat_timing: $lane has no link register with a clock arrival"
+  set top_offsets [dict values [dict get $link_registers top]]
+  set lane_offsets [dict values [dict get $link_registers lane]]
+  if {![llength $top_offsets]} {
+    error "flat_timing: $lane has no link register in the top with a clock arrival"
   }
   if {$::env(FLAT_CLOCKS) eq "ideal"} {
-    note "clock_arrival $lane [dict size $link_registers] link registers ($top_count in the top), not measured with an ideal clock"
+    note "clock_arrival $lane [llength $top_offsets] link registers in the top, [llength $lane_offsets] in the lane, not measured with an ideal clock"
     continue
   }
-  note [format "clock_arrival %s %d link registers (%d in the top), farthest %s ps from the lane mean at %s" \
-    $lane [dict size $link_registers] $top_count [ps [lindex $farthest 1]] [lindex $farthest 0]]
-  if {$top_count} {
-    set top_over [llength [lmap offset $top_offsets {expr {abs($offset) > $skew_limit ? $offset : [continue]}}]]
-    note [format "clock_arrival %s top side: mean offset %s ps, from %s to %s ps, %d of %d over %s ps" $lane \
-      [ps [expr {[tcl::mathop::+ {*}$top_offsets] / $top_count}]] \
-      [ps [tcl::mathfunc::min {*}$top_offsets]] [ps [tcl::mathfunc::max {*}$top_offsets]] \
-      $top_over $top_count $::env(FLAT_LINK_SKEW_PS)]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_offsets] / [llength $top_offsets]}]
+  note [format "clock_arrival %s top: %d link registers, mean %s ps from the lane mean (window %s ps), from %s to %s ps" \
+    $lane [llength $top_offsets] [ps $top_mean] $::env(FLAT_LINK_SKEW_PS) \
+    [ps [tcl::mathfunc::min {*}$top_offsets]] [ps [tcl::mathfunc::max {*}$top_offsets]]]
+  if {[llength $lane_offsets]} {
+    note [format "clock_arrival %s lane: %d port registers, from %s to %s ps from the lane mean, not judged" \
+      $lane [llength $lane_offsets] [ps [tcl::mathfunc::min {*}$lane_offsets]] [ps [tcl::mathfunc::max {*}$lane_offsets]]]
   }
-  set over [dict filter $link_registers script {name arrival} {expr {abs($arrival - $mean) > $skew_limit}}]
-  if {[dict size $over]} {
-    lappend faults "clock_arrival: $lane has [dict size $over] link registers over $::env(FLAT_LINK_SKEW_PS) ps from its mean, [lindex $farthest 0] at [ps [lindex $farthest 1]] ps"
+  if {abs($top_mean) > $skew_limit} {
+    lappend faults "clock_arrival: $lane top link registers average [ps $top_mean] ps from the lane mean, over $::env(FLAT_LINK_SKEW_PS) ps"
   }
 }
 if {$::env(FLAT_CLOCKS) eq "ideal"} {

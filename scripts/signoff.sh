@@ -4,6 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 log_dir=build/signoff_all
+# The sign-off command runs at the flow's pinned thread count, so that its results repeat.
+threads=$(sed -n 's/^FLOW_THREADS ?= //p' flow/flow.mk)
+[ -n "$threads" ] || { echo "signoff: FLOW_THREADS not found in flow/flow.mk"; exit 1; }
 mkdir -p "$log_dir"
 rm -f "$log_dir/result"
 
@@ -22,17 +25,29 @@ step() {
 # LANE
 # The top is built on the views of the routed lane.
 step lane-layout make lane-gds lane-abstract LANE_ABSTRACT_FROM=final
-step lane-signoff signoff run signoff/rpt_lane.toml
+step lane-signoff signoff run signoff/rpt_lane.toml -j "$threads"
 
 # TOP
 step top-layout make top-gds LANE_ABSTRACT_FROM=final
-step top-signoff signoff run signoff/enza_rpt.toml
+step top-signoff signoff run signoff/enza_rpt.toml -j "$threads"
 
 # OWN CHECKS
+final_dbs="LANE_DB=build/rpt_lane/final/rpt_lane.odb TOP_DB=build/enza_rpt/final/enza_rpt.odb"
 step lane-layout-check make lane-layout-check
+step lane-final-check make lane-final-check
 step top-layout-check make top-layout-check slvt-check OWN_STAGE=final
 step sim-checks make sim-checks
+step netlist-checks make sim-checks-netlist $final_dbs
+step scan-lane make scan-check SCAN_DB=build/rpt_lane/final/rpt_lane.odb
 step flat-timing make flat-timing FLAT_SOURCE=signoff
+step clock-slew-check make -j2 -k clock-slew-check
+
+# HAND-OFF VIEWS
+# The views read the final databases, the lane's final abstract and both GDS files written above.
+step views make -j2 views
+step views-selftest make views-selftest
+step lane-pins-check make lane-pins-check
+step lane-pins-selftest make lane-pins-selftest
 
 failed=$(grep -c '^FAIL' "$log_dir/result")
 echo "signoff: $(grep -c '^PASS' "$log_dir/result") passed, $failed failed"
