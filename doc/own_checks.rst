@@ -16,8 +16,14 @@ Three properties of Enza-RPT are not judged by the sign-off command's bench, gat
      - Icarus 13, the same files
      - the run ends with `LATENCY PASS`
    * - `scan-check`
-     - OpenROAD netlist of the placed database, Icarus 13 with the kit's cell models
+     - OpenROAD netlist of the lane's database (`OWN_STAGE`), Icarus 13 with the kit's cell models
      - the chain trace passes and the run ends with `SCAN PASS`
+   * - `scan-check-top`
+     - OpenROAD netlists of the top's and the lane's databases, linked, Icarus 13 with the kit's cell models
+     - every top chain, lane chains included, traces and shifts, and the run ends with `SCAN PASS`
+   * - `scan-check-top-selftest`
+     - top netlists with a lane boundary crossed and a lane chain cut
+     - each fault fails its own chains, in the trace and in the simulation
    * - `sim-checks-selftest`
      - broken copies made in `build/simchecks/selftest`
      - every check fails on its broken input, for that reason
@@ -54,9 +60,9 @@ It does not measure latency under backpressure, and only the first beat of each 
 Scan shift
 ----------
 
-`scan_netlist.sh` writes the netlist of the level's placed database (`SCAN_LEVEL`, now `rpt_lane`, from `build/rpt_lane/place/rpt_lane.odb`) with OpenROAD. `scan_chains.py` then follows each chain from its `scan_in` bit through buffers, inverters and scan cells to `scan_out`, and fails when a chain is missing from the stitcher's list (`build/rpt_lane/scan/chains.txt`), branches, ends on another bit, or differs from the list in length or cell order. It counts the inversions on the way (every SDFH drives QN) and writes each chain's length and polarity for the bench.
+`scan_netlist.sh` writes the netlist of the level's database (`OWN_STAGE`, `place` or `final`, or `SCAN_DB`) with OpenROAD. For the top, `scan-check-top` writes the top's and the lane's netlists and links them, and the trace follows each top chain through the top's flops into a lane's `scan_in` bit, along that lane's own chain and out of its `scan_out` bit, in the order in which the top's RTL wires the lanes. A chain longer than the flow's limit (`LANE_CHAIN_LIMIT`, `TOP_CHAIN_LIMIT`) fails. The tracer notes flops left off every chain and chained flops whose set or clear comes from another flop, and the simulation gives the verdict on those. `scan_chains.py` then follows each chain from its `scan_in` bit through buffers, inverters and scan cells to `scan_out`, and fails when a chain is missing from the stitcher's list (`build/rpt_lane/scan/chains.txt`), branches, ends on another bit, or differs from the list in length or cell order. It counts the inversions on the way (every SDFH drives QN) and writes each chain's length and polarity for the bench.
 
-The bench holds `scan_en` high and `rst_n` high, leaves the functional inputs open, and shifts at 100 MHz for twice the longest chain plus 33 cycles (547 for the lane): into each chain an alternating lead-in, a walking one at an offset of the chain's own, and bits from a generator seeded by the chain index. The output sampled before edge m must equal input bit m minus L, inverted where the trace predicts it, for every m from the chain length L on. A chain that fails is searched for the length and polarity that it does show, for the message. The kit's models cover only RVT cells, so `scan_cell_models.sh` repeats them under the LVT and SLVT names. They have no delays, so a race between a flop and a gated clock would show as a chain one flop short, and never as a pass.
+The bench holds `scan_en` high and `rst_n` high, leaves the functional inputs open, and shifts at 100 MHz for twice the longest chain plus 33 cycles (553 for the lane): into each chain an alternating lead-in, a walking one at an offset of the chain's own, and bits from a generator seeded by the chain index. The output sampled before edge m must equal input bit m minus L, inverted where the trace predicts it, for every m from the chain length L on. A chain that fails is searched for the length and polarity that it does show, for the message. The kit's models cover only RVT cells, so `scan_cell_models.sh` repeats them under the LVT and SLVT names, and every flop output gets 20 ps of clock-to-output delay, as in the netlist runs below, since the routed clock tree otherwise raced the chain.
 
 It checks shift only: capture, the clock gates' enable in capture, and hold timing in shift are left to timing sign-off.
 

@@ -38,7 +38,7 @@ step lane-final-check make lane-final-check
 step top-layout-check make top-layout-check slvt-check OWN_STAGE=final
 step sim-checks make sim-checks
 step netlist-checks make sim-checks-netlist $final_dbs
-step scan-lane make scan-check SCAN_DB=build/rpt_lane/final/rpt_lane.odb
+step scan-check-final make -k scan-check scan-check-top OWN_STAGE=final
 step flat-timing make flat-timing FLAT_SOURCE=signoff
 step clock-slew-check make -j2 -k clock-slew-check
 

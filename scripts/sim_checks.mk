@@ -59,41 +59,93 @@ latency-check:
 # ==============================================================================
 # SCAN SHIFT
 # ==============================================================================
-# The level's stitched and placed database is read as it stands. Its flow builds it (make lane-place).
+# Databases are read as they stand, from the stage that OWN_STAGE names (place unless given), and their
+# flows build them. SCAN_DB, SCAN_TOP_DB and SCAN_LANE_DB choose other ones.
+SCAN_STAGE ?= $(or $(OWN_STAGE),place)
 SCAN_LEVEL ?= rpt_lane
-SCAN_DB ?= build/$(SCAN_LEVEL)/place/$(SCAN_LEVEL).odb
+SCAN_DB ?= build/$(SCAN_LEVEL)/$(SCAN_STAGE)/$(SCAN_LEVEL).odb
 SCAN_CHAIN_LIST ?= build/$(SCAN_LEVEL)/scan/chains.txt
+SCAN_CHAIN_LIMIT ?= $(shell sed -n 's/^[A-Z]*_CHAIN_LIMIT *= *\([0-9]*\) *$$/\1/p' flow/$(SCAN_LEVEL)/settings.mk 2> /dev/null)
 SCAN_MACRO_MODELS ?= sim/fakeregfile_128x64.sv
 SCAN_MODEL_DIR ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 SCAN_DIR := $(SIM_BUILD)/scan_$(SCAN_LEVEL)
-SCAN_NETLIST ?= $(SCAN_DIR)/$(SCAN_LEVEL).v
+SCAN_NETLIST := $(SCAN_DIR)/$(SCAN_LEVEL).v
 SCAN_CELLS := $(SIM_BUILD)/cells/asap7_cells.v
 SCAN_WIDTH_OF = $$(sed -n 's/^ *output *\[\([0-9]*\):0\] *scan_out *;.*/\1/p' $(1) | head -n 1)
 
-# $(1) run name, $(2) netlist, $(3) expectation file
+# Flop outputs switch 20 ps after the clock edge. Without it a routed netlist's clock tree, whose buffers have
+# no delay either, races the chain.
+SCAN_CLOCK_TO_Q ?= 0.02
+SCAN_SHIFT_CELLS := $(SIM_BUILD)/cells/asap7_cells_shift.v
+
+# $(1) run name, $(2) module, $(3) its netlist, $(4) other netlists and models, $(5) expectation file
 define scan_run
-	@width=$(call SCAN_WIDTH_OF,$(2)); [ -n "$$width" ] || { echo "$(1): FAIL, no scan_out port in $(2)"; exit 1; }; \
-	$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=$(1) SCAN_RUN_NETLIST=$(2) SCAN_RUN_CHAINS=$(3) \
-	  SCAN_RUN_WIDTH=$$(( width + 1 ))
+	@width=$(call SCAN_WIDTH_OF,$(3)); [ -n "$$width" ] || { echo "$(1): FAIL, no scan_out port in $(3)"; exit 1; }; \
+	$(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=$(1) SCAN_RUN_MODULE=$(2) \
+	  SCAN_RUN_NETLIST=$(3) SCAN_RUN_MODELS="$(4)" SCAN_RUN_CHAINS=$(5) SCAN_RUN_WIDTH=$$(( width + 1 ))
 endef
 
-.PHONY: sim-run-scan scan-netlist
+# $(1) check name, $(2) database, $(3) netlist
+define scan_netlist
+	@mkdir -p $(dir $(3))
+	@OPENROAD=$(OPENROAD) bash scripts/scan_netlist.sh $(2) $(3) $(SIM_THREADS) > $(3).out \
+	  || { cat $(3).out; echo "$(1): FAIL, no netlist from $(2)"; exit 1; }
+endef
+
+.PHONY: sim-run-scan scan-netlist scan-check-top scan-top-netlists
 sim-run-scan:
-	$(call sim_run,$(SCAN_RUN_NAME),scan_shift_tb,-DSCAN_TOP=$(SCAN_LEVEL) -DSCAN_WIDTH=$(SCAN_RUN_WIDTH) \
-	  tb/checks/scan_shift_tb.sv $(SCAN_RUN_NETLIST) $(SCAN_CELLS) $(SCAN_MACRO_MODELS),+chains=$(SCAN_RUN_CHAINS),SCAN PASS)
+	$(call sim_run,$(SCAN_RUN_NAME),scan_shift_tb,-DSCAN_TOP=$(SCAN_RUN_MODULE) -DSCAN_WIDTH=$(SCAN_RUN_WIDTH) \
+	  tb/checks/scan_shift_tb.sv $(SCAN_RUN_NETLIST) $(SCAN_RUN_MODELS) $(SCAN_SHIFT_CELLS),+chains=$(SCAN_RUN_CHAINS),SCAN PASS)
 
 $(SCAN_CELLS): scripts/scan_cell_models.sh
-	@bash scripts/scan_cell_models.sh $(SCAN_MODEL_DIR) $@ > /dev/null
+	@bash scripts/scan_cell_models.sh $(SCAN_MODEL_DIR) $@ > $@.out || { cat $@.out; exit 1; }
 
+$(SCAN_SHIFT_CELLS): $(SCAN_CELLS) scripts/netlist_cell_models.sh
+	@bash scripts/netlist_cell_models.sh $(SCAN_CELLS) $@ $(SCAN_CLOCK_TO_Q) > $@.out || { cat $@.out; exit 1; }
+
+# LANE
 scan-netlist:
-	@[ -f $(SCAN_DB) ] || { echo "scan-check: FAIL, no database $(SCAN_DB) (make lane-place builds it)"; exit 1; }
+	@[ -f $(SCAN_DB) ] || { echo "scan-check: FAIL, no database $(SCAN_DB)"; exit 1; }
 	@[ -f $(SCAN_CHAIN_LIST) ] || { echo "scan-check: FAIL, no chain list $(SCAN_CHAIN_LIST)"; exit 1; }
-	@OPENROAD=$(OPENROAD) bash scripts/scan_netlist.sh $(SCAN_DB) $(SCAN_NETLIST) $(SIM_THREADS) > /dev/null
+	$(call scan_netlist,scan-check,$(SCAN_DB),$(SCAN_NETLIST))
 
-scan-check: scan-netlist $(SCAN_CELLS)
+scan-check: scan-netlist $(SCAN_SHIFT_CELLS)
+	@[ -n "$(SCAN_CHAIN_LIMIT)" ] || { echo "scan-check: FAIL, no chain limit in flow/$(SCAN_LEVEL)/settings.mk"; exit 1; }
 	$(PYTHON_EXE) scripts/scan_chains.py --netlist $(SCAN_NETLIST) --module $(SCAN_LEVEL) \
-	  --chains $(SCAN_CHAIN_LIST) --out $(SCAN_DIR)/expected.txt
-	$(call scan_run,scan_$(SCAN_LEVEL),$(SCAN_NETLIST),$(SCAN_DIR)/expected.txt)
+	  --chains $(SCAN_CHAIN_LIST) --limit $(SCAN_CHAIN_LIMIT) --lengths $(SCAN_DIR)/lengths.txt --out $(SCAN_DIR)/expected.txt
+	$(call scan_run,scan_$(SCAN_LEVEL),$(SCAN_LEVEL),$(SCAN_NETLIST),$(SCAN_MACRO_MODELS),$(SCAN_DIR)/expected.txt)
+
+# TOP WITH ITS LANES
+# The top's chain list holds its own chains. The scan bits that it leaves free carry the lanes' chains
+# in order, u_lane0 chain 0 first, as the top's RTL connects them.
+SCAN_TOP_DB ?= build/enza_rpt/$(SCAN_STAGE)/enza_rpt.odb
+SCAN_LANE_DB ?= build/rpt_lane/$(SCAN_STAGE)/rpt_lane.odb
+SCAN_TOP_CHAIN_LIST ?= build/enza_rpt/scan/chains.txt
+SCAN_LANE_CHAIN_LIST ?= build/rpt_lane/scan/chains.txt
+SCAN_TOP_CHAIN_LIMIT ?= $(shell sed -n 's/^TOP_CHAIN_LIMIT *= *\([0-9]*\) *$$/\1/p' flow/enza_rpt/settings.mk 2> /dev/null)
+SCAN_TOP_MACRO_MODELS ?= sim/fakeram7_256x256.sv sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv
+SCAN_TOP_DIR := $(SIM_BUILD)/scan_enza_rpt
+SCAN_TOP_NETLIST := $(SCAN_TOP_DIR)/enza_rpt.v
+SCAN_TOP_LANE_NETLIST := $(SCAN_TOP_DIR)/rpt_lane.v
+
+# $(1) run name, $(2) top netlist, $(3) lane netlist
+define scan_top_run
+	@[ -n "$(SCAN_TOP_CHAIN_LIMIT)" ] || { echo "$(1): FAIL, no chain limit in flow/enza_rpt/settings.mk"; exit 1; }
+	@mkdir -p $(SIM_BUILD)/$(1)
+	$(PYTHON_EXE) scripts/scan_chains.py --netlist $(2) $(3) --module enza_rpt --chains $(SCAN_TOP_CHAIN_LIST) \
+	  --block rpt_lane=$(SCAN_LANE_CHAIN_LIST) --limit $(SCAN_TOP_CHAIN_LIMIT) \
+	  --lengths $(SIM_BUILD)/$(1)/lengths.txt --out $(SIM_BUILD)/$(1)/expected.txt
+	$(call scan_run,$(1),enza_rpt,$(2),$(3) $(SCAN_TOP_MACRO_MODELS),$(SIM_BUILD)/$(1)/expected.txt)
+endef
+
+scan-top-netlists:
+	@for file in $(SCAN_TOP_DB) $(SCAN_LANE_DB) $(SCAN_TOP_CHAIN_LIST) $(SCAN_LANE_CHAIN_LIST); do \
+	  [ -f $$file ] || { echo "scan-check-top: FAIL, no $$file"; exit 1; }; done
+	$(call scan_netlist,scan-check-top,$(SCAN_TOP_DB),$(SCAN_TOP_NETLIST))
+	$(call scan_netlist,scan-check-top,$(SCAN_LANE_DB),$(SCAN_TOP_LANE_NETLIST))
+
+scan-check-top: scan-top-netlists $(SCAN_SHIFT_CELLS)
+	$(call scan_top_run,scan_enza_rpt,$(SCAN_TOP_NETLIST),$(SCAN_TOP_LANE_NETLIST))
 
 # ==============================================================================
 # SELF-TEST
@@ -101,7 +153,7 @@ scan-check: scan-netlist $(SCAN_CELLS)
 # Each check is run on a broken input made here and must fail for the reason that it was broken.
 SELFTEST_DIR := $(SIM_BUILD)/selftest
 
-sim-checks-selftest: scan-netlist $(SCAN_CELLS)
+sim-checks-selftest: scan-netlist $(SCAN_SHIFT_CELLS)
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)/rtl
 
 	@# in_ready loses its reset, so it is unknown while rst_n is low.
@@ -129,7 +181,8 @@ sim-checks-selftest: scan-netlist $(SCAN_CELLS)
 	@if $(PYTHON_EXE) scripts/scan_chains.py --netlist $(SELFTEST_DIR)/swapped.v --module $(SCAN_LEVEL) \
 	    --chains $(SCAN_CHAIN_LIST) --out $(SELFTEST_DIR)/swapped.txt > $(SELFTEST_DIR)/swapped_trace.log 2>&1; then \
 	  echo "selftest: the chain trace passed swapped outputs"; exit 1; fi
-	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=selftest/scan_swapped SCAN_RUN_NETLIST=$(SELFTEST_DIR)/swapped.v \
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=selftest/scan_swapped SCAN_RUN_MODULE=$(SCAN_LEVEL) \
+	    SCAN_RUN_NETLIST=$(SELFTEST_DIR)/swapped.v SCAN_RUN_MODELS="$(SCAN_MACRO_MODELS)" \
 	    SCAN_RUN_CHAINS=$(SELFTEST_DIR)/expected.txt SCAN_RUN_WIDTH=$$(( $(call SCAN_WIDTH_OF,$(SCAN_NETLIST)) + 1 )) \
 	    > $(SELFTEST_DIR)/scan_swapped.log 2>&1; then \
 	  echo "selftest: the scan simulation passed swapped outputs"; exit 1; fi
@@ -143,13 +196,85 @@ sim-checks-selftest: scan-netlist $(SCAN_CELLS)
 	@if $(PYTHON_EXE) scripts/scan_chains.py --netlist $(SELFTEST_DIR)/cut.v --module $(SCAN_LEVEL) \
 	    --chains $(SCAN_CHAIN_LIST) --out $(SELFTEST_DIR)/cut.txt > $(SELFTEST_DIR)/cut_trace.log 2>&1; then \
 	  echo "selftest: the chain trace passed a cut chain"; exit 1; fi
-	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=selftest/scan_cut SCAN_RUN_NETLIST=$(SELFTEST_DIR)/cut.v \
+	@if $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_NAME=selftest/scan_cut SCAN_RUN_MODULE=$(SCAN_LEVEL) \
+	    SCAN_RUN_NETLIST=$(SELFTEST_DIR)/cut.v SCAN_RUN_MODELS="$(SCAN_MACRO_MODELS)" \
 	    SCAN_RUN_CHAINS=$(SELFTEST_DIR)/expected.txt SCAN_RUN_WIDTH=$$(( $(call SCAN_WIDTH_OF,$(SCAN_NETLIST)) + 1 )) \
 	    > $(SELFTEST_DIR)/scan_cut.log 2>&1; then \
 	  echo "selftest: the scan simulation passed a cut chain"; exit 1; fi
 	@grep -q 'SCAN FAIL chain 3' $(SELFTEST_DIR)/scan_cut.log && [ $$(grep -c 'SCAN FAIL chain ' $(SELFTEST_DIR)/scan_cut.log) -eq 1 ] \
 	  || { cat $(SELFTEST_DIR)/scan_cut.log; echo "selftest: the scan simulation failed for another reason"; exit 1; }
 	@echo "selftest: scan trace and simulation fail on chain 3 cut at its 100th cell, as they must"
+
+# TOP WITH ITS LANES
+# Faults are made in copies of the netlists that scan-check-top writes, so they are the final ones when
+# OWN_STAGE=final. Each fault must stop the trace, and the simulation must fail on the chains that it breaks
+# and on no other chain than those on which the intact netlists fail.
+SCAN_TOP_SELFTEST_DIR := $(SIM_BUILD)/selftest_scan_top
+SCAN_TOP_FAULT_RUN = $(MAKE) --no-print-directory -f $(SIM_CHECKS_MK) sim-run-scan SCAN_RUN_MODULE=enza_rpt \
+  SCAN_RUN_CHAINS=$(SCAN_TOP_SELFTEST_DIR)/expected.txt SCAN_RUN_WIDTH=$$(( $(call SCAN_WIDTH_OF,$(SCAN_TOP_NETLIST)) + 1 ))
+SCAN_TOP_TRACE = $(PYTHON_EXE) scripts/scan_chains.py --module enza_rpt --chains $(SCAN_TOP_CHAIN_LIST) \
+  --block rpt_lane=$(SCAN_LANE_CHAIN_LIST) --limit $(SCAN_TOP_CHAIN_LIMIT)
+SCAN_FAILED_CHAINS = sed -n 's/^SCAN FAIL chain \([0-9]*\):.*/\1/p' $(1) | sort -n | tr '\n' ' '
+
+# $(1) fault name, $(2) top netlist, $(3) lane netlist. The chains that the fault breaks are in $(1)_chains.txt.
+define scan_top_fault_sim
+	@if $(SCAN_TOP_FAULT_RUN) SCAN_RUN_NAME=selftest_scan_top/$(1) SCAN_RUN_NETLIST=$(2) \
+	    SCAN_RUN_MODELS="$(3) $(SCAN_TOP_MACRO_MODELS)" > $(SCAN_TOP_SELFTEST_DIR)/$(1)_sim.log 2>&1; then \
+	  echo "selftest: the top scan simulation passed the $(1) fault"; exit 1; fi
+	@broken=$$(cat $(SCAN_TOP_SELFTEST_DIR)/$(1)_chains.txt); \
+	for chain in $$broken; do grep -qw $$chain $(SCAN_TOP_SELFTEST_DIR)/intact_failed.txt \
+	  && { echo "selftest: chain $$chain fails on the intact netlists, so the $(1) fault shows nothing there"; exit 1; }; done; \
+	wanted=$$(echo $$broken $$(cat $(SCAN_TOP_SELFTEST_DIR)/intact_failed.txt) | tr ' ' '\n' | sort -n | tr '\n' ' '); \
+	failed=$$($(call SCAN_FAILED_CHAINS,$(SCAN_TOP_SELFTEST_DIR)/$(1)/run.log)); \
+	[ "$$failed" = "$$wanted" ] \
+	  || { cat $(SCAN_TOP_SELFTEST_DIR)/$(1)_sim.log; echo "selftest: the top scan simulation failed chains $$failed, not $$wanted"; exit 1; }
+endef
+
+.PHONY: scan-check-top-selftest
+scan-check-top-selftest: scan-top-netlists $(SCAN_SHIFT_CELLS)
+	@rm -rf $(SCAN_TOP_SELFTEST_DIR) && mkdir -p $(SCAN_TOP_SELFTEST_DIR)
+	@$(SCAN_TOP_TRACE) --netlist $(SCAN_TOP_NETLIST) $(SCAN_TOP_LANE_NETLIST) --lengths $(SCAN_TOP_SELFTEST_DIR)/lengths.txt \
+	  --out $(SCAN_TOP_SELFTEST_DIR)/expected.txt > $(SCAN_TOP_SELFTEST_DIR)/trace.log \
+	  || { cat $(SCAN_TOP_SELFTEST_DIR)/trace.log; echo "selftest: the intact top netlists do not trace"; exit 1; }
+
+	@# The intact netlists' own failures, if any, are expected again in every fault run.
+	@$(SCAN_TOP_FAULT_RUN) SCAN_RUN_NAME=selftest_scan_top/intact SCAN_RUN_NETLIST=$(SCAN_TOP_NETLIST) \
+	  SCAN_RUN_MODELS="$(SCAN_TOP_LANE_NETLIST) $(SCAN_TOP_MACRO_MODELS)" > $(SCAN_TOP_SELFTEST_DIR)/intact_sim.log 2>&1; \
+	grep -q '^SCAN \(PASS\|FAIL [0-9]* of\)' $(SCAN_TOP_SELFTEST_DIR)/intact_sim.log \
+	  || { cat $(SCAN_TOP_SELFTEST_DIR)/intact_sim.log; echo "selftest: the intact top netlists did not simulate"; exit 1; }
+	@$(call SCAN_FAILED_CHAINS,$(SCAN_TOP_SELFTEST_DIR)/intact/run.log) > $(SCAN_TOP_SELFTEST_DIR)/intact_failed.txt
+	@echo "selftest: intact top netlists fail chains: $$(cat $(SCAN_TOP_SELFTEST_DIR)/intact_failed.txt)"
+
+	@# u_lane2 returns its chains 4 and 5 on each other's top bits.
+	@$(PYTHON_EXE) tests/cases/scan_top/make_faults.py --netlist $(SCAN_TOP_NETLIST) --instance u_lane2 --swap 4 5 \
+	  --out $(SCAN_TOP_SELFTEST_DIR)/boundary.v > $(SCAN_TOP_SELFTEST_DIR)/boundary.txt \
+	  || { cat $(SCAN_TOP_SELFTEST_DIR)/boundary.txt; echo "selftest: no boundary fault made"; exit 1; }
+	@awk '$$4 == "u_lane2" && ($$6 == "4" || $$6 == "5") { printf "%s ", $$1 }' $(SCAN_TOP_SELFTEST_DIR)/lengths.txt \
+	  > $(SCAN_TOP_SELFTEST_DIR)/boundary_chains.txt
+	@set -- $$(cat $(SCAN_TOP_SELFTEST_DIR)/boundary_chains.txt); \
+	[ $$# -eq 2 ] || { echo "selftest: u_lane2 chains 4 and 5 are not on two top chains"; exit 1; }; \
+	if $(SCAN_TOP_TRACE) --netlist $(SCAN_TOP_SELFTEST_DIR)/boundary.v $(SCAN_TOP_LANE_NETLIST) \
+	    --out $(SCAN_TOP_SELFTEST_DIR)/boundary_expected.txt > $(SCAN_TOP_SELFTEST_DIR)/boundary_trace.log 2>&1; then \
+	  echo "selftest: the top chain trace passed crossed u_lane2 outputs"; exit 1; fi; \
+	grep -q "SCAN FAIL chain $$1: ends on scan_out\[$$2\]" $(SCAN_TOP_SELFTEST_DIR)/boundary_trace.log \
+	  || { cat $(SCAN_TOP_SELFTEST_DIR)/boundary_trace.log; echo "selftest: the top chain trace failed for another reason"; exit 1; }
+	$(call scan_top_fault_sim,boundary,$(SCAN_TOP_SELFTEST_DIR)/boundary.v,$(SCAN_TOP_LANE_NETLIST))
+	@echo "selftest: top scan trace and simulation fail on u_lane2 scan_out[4] and [5] crossed, as they must"
+
+	@# Lane chain 7 loses its 100th cell's scan input, so it is cut in all four lanes.
+	@cell=$$(awk '$$1 == "scan_in[7]" { print $$103 }' $(SCAN_LANE_CHAIN_LIST)); \
+	$(PYTHON_EXE) scripts/scan_break.py --netlist $(SCAN_TOP_LANE_NETLIST) --out $(SCAN_TOP_SELFTEST_DIR)/lane_cut.v --cut "$$cell" \
+	  || { echo "selftest: no lane fault made"; exit 1; }
+	@awk '$$4 ~ /^u_lane/ && $$6 == "7" { printf "%s ", $$1 }' $(SCAN_TOP_SELFTEST_DIR)/lengths.txt \
+	  > $(SCAN_TOP_SELFTEST_DIR)/lane_cut_chains.txt
+	@[ $$(wc -w < $(SCAN_TOP_SELFTEST_DIR)/lane_cut_chains.txt) -eq 4 ] || { echo "selftest: lane chain 7 is not on four top chains"; exit 1; }
+	@if $(SCAN_TOP_TRACE) --netlist $(SCAN_TOP_NETLIST) $(SCAN_TOP_SELFTEST_DIR)/lane_cut.v \
+	    --out $(SCAN_TOP_SELFTEST_DIR)/lane_cut_expected.txt > $(SCAN_TOP_SELFTEST_DIR)/lane_cut_trace.log 2>&1; then \
+	  echo "selftest: the top chain trace passed a cut lane chain"; exit 1; fi
+	@grep -q 'SCAN FAIL rpt_lane chain 7: after .* the chain reaches nothing' $(SCAN_TOP_SELFTEST_DIR)/lane_cut_trace.log \
+	  || { cat $(SCAN_TOP_SELFTEST_DIR)/lane_cut_trace.log; echo "selftest: the top chain trace failed for another reason"; exit 1; }
+	$(call scan_top_fault_sim,lane_cut,$(SCAN_TOP_NETLIST),$(SCAN_TOP_SELFTEST_DIR)/lane_cut.v)
+	@echo "selftest: top scan trace and simulation fail on lane chain 7 cut at its 100th cell, as they must"
 
 # ==============================================================================
 # NETLIST RUNS

@@ -168,7 +168,7 @@ module scan_shift_tb;
     end
 
     if (failures == 0) begin
-      $display("SCAN PASS %0d chains, %0d shift cycles", `SCAN_WIDTH, cycles);
+      $display("SCAN PASS %0d chains, longest %0d flops, %0d shift cycles", `SCAN_WIDTH, longest, cycles);
       $finish;
     end else begin
       $display("SCAN FAIL %0d of %0d chains", failures, `SCAN_WIDTH);
