@@ -82,3 +82,56 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - A job select also waits until the merge unit and both output registers are empty.
      - bench `select`, which holds the line port while one old-job line is left at a job select; with the wait on the merge unit removed the run fails on a line tagged with the new job
+
+Allocator change after the RTL freeze
+-------------------------------------
+
+The lane allocator's current command (op, even and odd range selects, same-range flag) was a multiplexer on the retry flop, which headed the cone to every range's fill state (lane sign-off, record r14). It is now a register loaded a cycle ahead (commit a0f309c): it keeps its value when the command fails, takes the command that the stalled classify stage holds when a retry finishes, and otherwise the classify stage's next command. The change was worked through with only the requirements, the interface specification and the change at hand. Each case below ran on the frozen and the changed classify and allocator side by side, comparing every allocator output, the fill, slot and waiting state and the classify outputs with `!==` in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - id
+     - case
+     - result
+     - covered by
+   * - L1
+     - Commands back to back: twelve keys, a range flush, keys, a flush all, keys.
+     - The register follows the classify stage's next command in every cycle. The flush all retries for six cycles with keys held behind it and then hands over.
+     - side-by-side bench, directed
+   * - L2
+     - Bank conflict: ranges 1 and 2 both hold 0x7F and the command (1, 2) arrives with (5, 6) waiting.
+     - The even key closes range 1 and the odd key fails. The retry uses its own ranges and places the odd key at position 7 of range 2, and (5, 6) follows.
+     - side-by-side bench, directed
+   * - L3
+     - The odd key's line is waiting, and its release is withheld for 38 cycles.
+     - The retry fails 38 times in a row, places the odd key after the release and hands over to the held command.
+     - side-by-side bench, directed
+   * - L4
+     - Range flush with the token queue full, a flush all behind it, and a flush all retried for nine cycles with keys held.
+     - The line and its token are pushed once the queue has room. Flush all closes one range a cycle and hands over.
+     - side-by-side bench, directed
+   * - L5
+     - A retry ends while the classify stage holds a bubble.
+     - The register loads the bubble's stale ranges. Nothing is valid the next cycle, so nothing is written or pushed.
+     - side-by-side bench, directed
+   * - L6
+     - Reset for two cycles in the middle of a retry.
+     - In the cycle after the reset edge the register still holds the failed command where the old multiplexer showed the held one. No command is valid and the fill, slot and waiting state are zero, so no output differs. Both drop the held commands.
+     - side-by-side bench, directed; 15,842 resets in the random runs
+   * - L7
+     - Four-state start: the register before the first command.
+     - The register is unknown, as the old multiplexer was. Bank writes and pushes are 0, and the lane's credits, empty flag and line valid are never unknown after reset.
+     - Icarus run of the whole lane; `make reset-xcheck`
+   * - L8
+     - Random commands, flushes, splitter loads, token queue full and slot releases, 40 seeds of one million cycles for the classify and allocator pair and 40 for the whole lane against its frozen RTL.
+     - No mismatch in 80 million cycles, with 523,000 retries (318,000 of them failing twice or more), 22,746 bank-conflict cycles and 418,662 hand-overs. Five broken copies (the register loading on a failure instead of holding, a select or same-range flag taken from the next command always, no hold on failure, the op branches swapped) were each caught within 6 to 5,634 cycles.
+     - side-by-side benches in Verilator, one run of each in Icarus
+
+Two weaknesses were found and are left as they are, since neither changes a result and an edit would rebuild the lane:
+
+- The register chooses between the held and the next command on `retry_valid`, while the classify stage stalls on `hold`. They agree because `hold` is `retry_valid`. If `hold` ever gains another term, the register would load a command that the classify stage did not take.
+- The comment above the retry register still says that a failing command moves to the retry register. Only its ranges and entries do now.
+
+The side-by-side benches model the merge and drain units, release slots in order and fill the token queue at a random limit of one to eight. They were run outside the repository and are not part of the regression. The project's bench, mutants and coverage at the lane and the reset and latency checks cover the change in the repository.
