@@ -8,6 +8,7 @@ include flow/top.mk
 include scripts/sim_checks.mk
 include scripts/own_targets.mk
 include scripts/views.mk
+include scripts/ir_own.mk
 
 .PHONY: help ci signoff bench cases-check model pictures final-pictures
 
@@ -18,6 +19,7 @@ help:
 	@echo "make model           Murphi models of the ordering protocol (outside CI)"
 	@echo "make signoff         both levels to GDS, sign-off and own checks (hours, outside CI)"
 	@echo "make views           hand-off views of both levels in build/views, from their final databases"
+	@echo "make ir-own          static IR drop at the specification's macro power (own check)"
 
 ci:
 	bash scripts/ci.sh

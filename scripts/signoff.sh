@@ -41,6 +41,7 @@ step netlist-checks make sim-checks-netlist $final_dbs
 step scan-check-final make -k scan-check scan-check-top OWN_STAGE=final
 step flat-timing make flat-timing FLAT_SOURCE=signoff
 step clock-slew-check make -j2 -k clock-slew-check
+step ir-own make -k ir-own
 
 # HAND-OFF VIEWS
 # The views read the final databases, the lane's final abstract and both GDS files written above.
