@@ -61,13 +61,16 @@ $(TOP_DIR)/synth/stat.txt: $(TOP_DIR)/synth/1_synth.v $(TOP_FLOW)/synth_counts.p
 	@cat $@
 
 # LAYOUT STAGES
-$(eval $(call flow_stage,$(TOP),floorplan,$(FLOW_COMMON)/floorplan.tcl,$(TOP_DIR)/synth/1_synth.v,$(TOP_FLOW)/floorplan.tcl $(TOP_LANE_VIEWS) $(TOP_FLOW)/func.sdc,$(TOP_ENV) FLOW_FLOORPLAN_TCL=$(TOP_FLOW)/floorplan.tcl))
+# The lane's LEF is an input of the floorplan, and its timing views of placement and every later stage, so
+# the top can be floorplanned and placed on views of the placed lane while the lane is routed. Its LEF does
+# not change with routing, and once the routed lane's views are written the top runs again from placement.
+$(eval $(call flow_stage,$(TOP),floorplan,$(FLOW_COMMON)/floorplan.tcl,$(TOP_DIR)/synth/1_synth.v,$(TOP_FLOW)/floorplan.tcl $(TOP_LANE_VIEW_DIR)/$(LANE).lef $(TOP_FLOW)/func.sdc,$(TOP_ENV) FLOW_FLOORPLAN_TCL=$(TOP_FLOW)/floorplan.tcl))
 $(eval $(call flow_stage,$(TOP),swap,$(FLOW_COMMON)/scan_swap.tcl,$(TOP_DIR)/floorplan/$(TOP).odb,,$(TOP_ENV)))
 $(eval $(call flow_stage,$(TOP),pdn,$(FLOW_COMMON)/pdn.tcl,$(TOP_DIR)/swap/$(TOP).odb,$(TOP_FLOW)/grid.tcl,$(TOP_ENV) FLOW_GRID_TCL=$(TOP_FLOW)/grid.tcl))
 $(eval $(call flow_stage,$(TOP),pins,$(FLOW_COMMON)/pins.tcl,$(TOP_DIR)/pdn/$(TOP).odb,$(TOP_FLOW)/pins.tcl,$(TOP_ENV) FLOW_PINS_TCL=$(TOP_FLOW)/pins.tcl))
 $(eval $(call flow_stage,$(TOP),gplace,$(FLOW_COMMON)/global_place.tcl,$(TOP_DIR)/pins/$(TOP).odb,,$(TOP_ENV)))
 $(eval $(call flow_stage,$(TOP),scan,$(FLOW_COMMON)/scan_stitch.tcl,$(TOP_DIR)/gplace/$(TOP).odb,,$(TOP_ENV)))
-$(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$(TOP).odb,,$(TOP_ENV)))
+$(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$(TOP).odb,$(TOP_LANE_VIEWS),$(TOP_ENV)))
 
 # CLOCK TREE, ROUTING AND FINISH
 # The top builds its own trunk and lane taps, reads its constraints with the tree only once the wires
@@ -75,7 +78,7 @@ $(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$
 # route that is not clean, so those three stages are its own. The ECO and fill use the common scripts.
 TOP_TREE_ENV := $(TOP_ENV) $(TOP_TREE_SETTINGS)
 TOP_TREE_INPUTS := $(TOP_FLOW)/func.sdc $(FLOW_COMMON)/reports.tcl $(FLOW_COMMON)/supply_checks.tcl \
-  $(FLOW_COMMON)/clock_procs.tcl
+  $(FLOW_COMMON)/clock_procs.tcl $(TOP_LANE_VIEWS)
 $(eval $(call flow_stage,$(TOP),cts,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/place/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_TREE_ENV)))
 TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
 $(eval $(call flow_stage,$(TOP),groute,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))

@@ -33,6 +33,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 set_dont_touch [get_nets $port_nets]
+proc placement_record {} {
+  lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]}
+}
+set placed_before [placement_record]
 if {$eco_route eq "guides"} {
   routing_layers
   global_route -start_incremental
@@ -44,7 +48,7 @@ unset_dont_touch [get_nets $port_nets]
 
 # PLACEMENT
 set block [ord::get_db_block]
-detailed_placement
+legalize
 check_placement -verbose
 if {$eco_route eq "guides"} {
   file delete [file join $output_dir congestion.rpt]
@@ -56,18 +60,25 @@ if {$eco_route eq "guides"} {
 
 # ROUTE AGAIN
 # A first version took out only the wires of the nets that repair had changed, and the detailed router
-# stopped on a port net of the lane (ln_data[172], checkConnectivity break), so every wire goes.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# stopped on a port net of the lane (ln_data[172], checkConnectivity break), so every wire goes. Where
+# repair changed no cell, the routed wires stand as they are.
+if {[placement_record] eq $placed_before} {
+  puts "eco: repair changed no cell, the routing stands"
+  set route_report [file join [file dirname $::env(FLOW_INPUT)] drc.rpt]
+  set ::router_violations [expr {[file exists $route_report] ? [regexp -all -line {^\s*violation type:} [read [open $route_report]]] : 0}]
+} else {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  if {$eco_route eq "fresh"} {
+    global_route_all [file join $output_dir congestion.rpt]
+    write_stage_summary [file join $output_dir global_route.txt]
+  }
+  detailed_route_all [file join $output_dir drc.rpt] $::env(FLOW_ROUTE_ITERATIONS)
 }
-if {$eco_route eq "fresh"} {
-  global_route_all [file join $output_dir congestion.rpt]
-  write_stage_summary [file join $output_dir global_route.txt]
-}
-detailed_route_all [file join $output_dir drc.rpt] $::env(FLOW_ROUTE_ITERATIONS)
 check_routed_nets eco
 
 # SUPPLY
