@@ -257,7 +257,7 @@ Abstract
 
 The LEF comes from `write_abstract_lef -bloat_occupied_layers`, so the top sees M1 to M5 blocked over the lane and routes above it. Each Liberty view is written by `write_timing_model` in a session with only its corner loaded, since with both loaded a view takes the slow corner's clock to output. The views are written from the flow's func SDC without drivers on any port (`FLOW_VIEW` is set), because `write_timing_model` counts a port's driver into every arc.
 
-`make lane-abstract LANE_ABSTRACT_FROM=final` writes the views from the final database, with the tree built (`FLOW_CLOCK_TREE_BUILT=1`, so the clock is propagated and the port budgets count from the mean arrival) and the wires extracted with the platform's rules, written as SPEF and read back. Each view of the routed lane ends with a comment that gives the mean clock arrival of the lane's registers at its corner (`mean_register_clock_arrival_ps`), which the top's tree stage balances the lane taps to. Without the variable the views come from the placed database with ideal clocks and estimated wires. That is what the checks on every landing use, since they must not wait for routing, and such views are estimates. The views of either source replace each other at the same paths, and their records (`abstract/*.sha256`) hold the source database, so a change of source writes them again. The top records the lane's LEF as an input of its floorplan and the Liberty views as inputs of its placement and every later stage. The LEF blocks whole layers and its pins are set by the pin stage, so it is the same file from the placed and the routed lane, and the top can be floorplanned and placed on the placed lane's views while the lane is routed. Once the routed lane's views are written, the top runs again from placement, where the tree stage takes the lane's insertion delay from them.
+`make lane-abstract LANE_ABSTRACT_FROM=final` writes the views from the final database, with the tree built (`FLOW_CLOCK_TREE_BUILT=1`, so the clock is propagated and the port budgets count from the mean arrival) and the wires extracted with the platform's rules, written as SPEF and read back. Each view of the routed lane ends with a comment that gives the mean clock arrival of the lane's registers at its corner (`mean_register_clock_arrival_ps`), which the top's tree stage balances the lane taps to. Without the variable the views come from the placed database with ideal clocks and estimated wires. That is what the checks on every landing use, since they must not wait for routing, and such views are estimates. The views of either source replace each other at the same paths, and their records (`abstract/*.sha256`) hold the source database, so a change of source writes them again. The top records the lane's LEF as an input of its floorplan and the Liberty views as inputs of its placement and every later stage. A change of the lane's timing alone therefore runs the top again from placement. The LEF of the placed lane differs from the routed lane's only in the height of its layer obstructions (57.533 against 57.749 um, where routed wires pass the straps' ends), so a top placed on the placed lane's views is floorplanned again once the routed lane's are written.
 
 Checks in CI
 ------------

@@ -62,8 +62,7 @@ $(TOP_DIR)/synth/stat.txt: $(TOP_DIR)/synth/1_synth.v $(TOP_FLOW)/synth_counts.p
 
 # LAYOUT STAGES
 # The lane's LEF is an input of the floorplan, and its timing views of placement and every later stage, so
-# the top can be floorplanned and placed on views of the placed lane while the lane is routed. Its LEF does
-# not change with routing, and once the routed lane's views are written the top runs again from placement.
+# that a change of timing alone runs the top again from placement.
 $(eval $(call flow_stage,$(TOP),floorplan,$(FLOW_COMMON)/floorplan.tcl,$(TOP_DIR)/synth/1_synth.v,$(TOP_FLOW)/floorplan.tcl $(TOP_LANE_VIEW_DIR)/$(LANE).lef $(TOP_FLOW)/func.sdc,$(TOP_ENV) FLOW_FLOORPLAN_TCL=$(TOP_FLOW)/floorplan.tcl))
 $(eval $(call flow_stage,$(TOP),swap,$(FLOW_COMMON)/scan_swap.tcl,$(TOP_DIR)/floorplan/$(TOP).odb,,$(TOP_ENV)))
 $(eval $(call flow_stage,$(TOP),pdn,$(FLOW_COMMON)/pdn.tcl,$(TOP_DIR)/swap/$(TOP).odb,$(TOP_FLOW)/grid.tcl,$(TOP_ENV) FLOW_GRID_TCL=$(TOP_FLOW)/grid.tcl))
