@@ -33,22 +33,34 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 # LEAF NETS
 # The tree builder joins its last sink clusters with one unbuffered net. On the routed lane one such net,
 # a BUFx12 into 18 leaf buffers over 3.9 kohm of wire, reached 114.6 ps of slew at SS, against the 50 ps
-# that the tree is built to. Every net into leaf buffers or clock gates is cut into groups no wider than
-# FLOW_CLOCK_LEAF_SPAN, each with a buffer of its own, so every register gains the same one stage.
+# that the tree is built to. Every net into leaf buffers of registers, in the free tree and below each
+# clock gate alike, is cut into groups no wider than FLOW_CLOCK_LEAF_SPAN, each with a buffer of its own,
+# so every register gains the same one stage. Nets into the gates' own tree are left as they are: cut
+# too, they put two stages ahead of the gated registers, and two splitter registers on the slice port
+# arrived 76 ps after the mean at SS.
+proc register_leaf {inst} {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && (![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && ([string match clkbuf_leaf_* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]])} {
-      lappend leaf_nets $net
-      break
-    }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $loads] && [llength [lmap inst $loads {expr {[register_leaf $inst] ? [continue] : 1}}]] == 0} {
+    lappend leaf_nets $net
   }
 }
 set group_count [cut_leaf_nets $leaf_nets $::env(FLOW_CLOCK_LEAF_SPAN) [lindex $::env(FLOW_CLOCK_BUFFERS) end]]
-puts "cts: [llength $leaf_nets] nets into leaf buffers and gates cut into $group_count groups"
-detailed_placement
+puts "cts: [llength $leaf_nets] nets into register leaf buffers cut into $group_count groups"
+legalize
 
 # CLOCK INPUT BUFFER
 # The tree builder leaves its roots tens of um from the clock pin, over the slew limit at the slow corner.
@@ -131,7 +143,7 @@ foreach iterm $macro_clock_pins {
   $iterm connect $pin_net
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$column_net getName]"
 }
-detailed_placement
+legalize
 
 # CONSTRAINTS WITH THE TREE
 # The SDC is read again with the tree built and its wires estimated, so every port budget counts from the
@@ -147,7 +159,7 @@ estimate_parasitics -placement
 # the block reading a few ps worse in flat timing than alone.
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -192,7 +192,8 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # FAR GROUPS
-# A group of ungated leaves whose clock reaches out more than TOP_FAR_GROUP from its driver is fed from
+# A group of leaf buffers of ungated registers whose clock reaches out more than TOP_FAR_GROUP from its
+# driver is fed from
 # the register tap over a run of trunk buffers instead, and the gate balance below pads the run to the
 # registers' mean. With the group buffer halfway out, the desc_out registers at the east edge took their
 # clock over two 85 um nets, 67 ps after the mean at SS, where sign-off allows 50 ps at a port register.
@@ -217,6 +218,12 @@ foreach inst [$block getInsts] {
   lassign [[$input getFirstOutput] getAvgXY] found driver_x driver_y
   lassign [[$inst findITerm A] getAvgXY] found buffer_x buffer_y
   set loads [input_loads $output]
+  set leaves [lmap load $loads {[$block findITerm [lindex $load 0]] getInst}]
+  if {[llength [lmap leaf $leaves {expr {[string match clkbuf_leaf_* [$leaf getName]] ? [continue] : 1}}]]} continue
+  set sinks [concat {*}[lmap leaf $leaves {
+    lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
+  }]]
+  if {[llength [lmap sink $sinks {expr {[string match ICG* [[$sink getMaster] getName]] || [[$sink getMaster] isBlock] ? 1 : [continue]}}]]} continue
   set reach [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) + [tcl::mathfunc::max {*}[lmap load $loads {
     expr {abs([lindex $load 1] - $buffer_x) + abs([lindex $load 2] - $buffer_y)}
   }]]}]
