@@ -223,7 +223,12 @@ foreach inst [$block getInsts] {
   set sinks [concat {*}[lmap leaf $leaves {
     lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
   }]]
-  if {[llength [lmap sink $sinks {expr {[string match ICG* [[$sink getMaster] getName]] || [[$sink getMaster] isBlock] ? 1 : [continue]}}]]} continue
+  set others [lmap sink $sinks {
+    set master [$sink getMaster]
+    expr {([$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]] && ![$master isBlock]) \
+      || [string match clkload* [$sink getName]] ? [continue] : 1}
+  }]
+  if {[llength $others]} continue
   set reach [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) + [tcl::mathfunc::max {*}[lmap load $loads {
     expr {abs([lindex $load 1] - $buffer_x) + abs([lindex $load 2] - $buffer_y)}
   }]]}]
