@@ -16,7 +16,7 @@ write_stage_summary [file join $output_dir before_repair.txt]
 repair_design -slew_margin $::env(FLOW_ROUTE_SLEW_MARGIN) -cap_margin $::env(FLOW_ROUTE_SLEW_MARGIN)
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 40 -verbose
-detailed_placement
+legalize
 check_placement -verbose
 global_route_all [file join $output_dir congestion_repair.rpt]
 

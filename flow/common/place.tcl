@@ -4,7 +4,7 @@ estimate_parasitics -placement
 # PORT BUFFERS AND DESIGN RULES
 buffer_ports
 repair_design
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # TIMING REPAIR
@@ -15,7 +15,7 @@ repair_timing -setup -verbose
 if {![info exists ::env(FLOW_PLACE_HOLD_REPAIR)] || $::env(FLOW_PLACE_HOLD_REPAIR)} {
   repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -verbose
 }
-detailed_placement
+legalize
 optimize_mirroring
 estimate_parasitics -placement
 

@@ -38,6 +38,13 @@ source $::env(FLOW_PLATFORM_DIR)/setRC.tcl
 # extraction on the worst hundred endpoints, and with these 17 ps (wire correlation run record).
 set_wire_rc -signal -resistance 0.052 -capacitance 0.2167
 
+# LEGALIZATION
+# Repair on a lane can put a repeater over a bank or in a channel without rows, up to 35 um from the nearest
+# row, beyond the legalizer's default reach of 500 sites and 100 rows (27 um).
+proc legalize {} {
+  detailed_placement -max_displacement {60 40}
+}
+
 # ROUTING LAYERS
 # Placement's congestion estimate and later routing see only the level's own layers, once tracks exist.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
