@@ -98,9 +98,11 @@ sim-run-scan:
 	  tb/checks/scan_shift_tb.sv $(SCAN_RUN_NETLIST) $(SCAN_RUN_MODELS) $(SCAN_SHIFT_CELLS),+chains=$(SCAN_RUN_CHAINS),SCAN PASS)
 
 $(SCAN_CELLS): scripts/scan_cell_models.sh
+	@mkdir -p $(@D)
 	@bash scripts/scan_cell_models.sh $(SCAN_MODEL_DIR) $@ > $@.out || { cat $@.out; exit 1; }
 
 $(SCAN_SHIFT_CELLS): $(SCAN_CELLS) scripts/netlist_cell_models.sh
+	@mkdir -p $(@D)
 	@bash scripts/netlist_cell_models.sh $(SCAN_CELLS) $@ $(SCAN_CLOCK_TO_Q) > $@.out || { cat $@.out; exit 1; }
 
 # LANE
