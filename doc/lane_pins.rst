@@ -19,11 +19,11 @@ The slice link enters in the west quarter, where the classification logic stands
      - zone
    * - `rst_n`, `sl_valid`, `sl_op`, `sl_row`, `sl_data`, `sl_credit`, `sl_empty`
      - 93
-     - 1.692 to 50.268
+     - 1.740 to 50.316
      - west quarter (0 to 51.5)
    * - `scan_en`, then `scan_in[c]` and `scan_out[c]` in pairs for c = 0 to 19
      - 41
-     - 52.860 to 81.996
+     - 52.812 to 81.948
      - from 52.5 to 4.5 um west of the line link
    * - `clk`
      - 1
@@ -51,9 +51,9 @@ Pins sit on M5 tracks (0.048 um pitch), are 0.024 um wide and 0.288 um long, and
    * - group
      - spacing between neighbours (um)
    * - slice link
-     - 0.48 at least, 0.53 on average
+     - 0.432 at least, 0.528 on average
    * - scan
-     - 0.67 at least, 0.73 on average
+     - 0.624 at least, 0.728 on average
    * - line link
      - 0.192 at least, 0.232 on average
 

@@ -115,7 +115,9 @@ $(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DI
 # The ECO stage repairs timing, slew and capacitance on extracted wires and routes the lane again; the
 # final stage fills its database.
 $(eval $(call flow_stage,$(LANE),eco,$(FLOW_COMMON)/eco.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) $(LANE_ECO_SETTINGS)))
-$(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
+# The trim stage moves cells on the last misses to a faster flavour of the same footprint.
+$(eval $(call flow_stage,$(LANE),trim,$(FLOW_COMMON)/trim.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_TRIM_SETUP_MARGIN=$(LANE_TRIM_SETUP_MARGIN)))
+$(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/trim/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 
 # GDS
 # The DEF is streamed with the kit's cell layouts. The banks have no layout and stay empty cells, which
@@ -200,7 +202,7 @@ $(LANE_DIR)/early/verdict.txt: $(LANE_DIR)/scan/$(LANE).odb signoff/rpt_lane.tom
 # TARGETS
 .PHONY: lane-synth lane-floorplan lane-pdn lane-pins lane-gplace lane-scan lane-place lane-abstract \
   lane-check lane-early lane-ci layout-check-selftest lane-layout-check lane-env \
-  lane-cts lane-groute lane-route lane-eco lane-final lane-gds lane-final-check
+  lane-cts lane-groute lane-route lane-eco lane-trim lane-final lane-gds lane-final-check
 
 lane-synth: $(LANE_DIR)/synth/1_synth.v
 lane-floorplan: $(LANE_DIR)/swap/$(LANE).odb
@@ -214,6 +216,7 @@ lane-cts: $(LANE_DIR)/cts/$(LANE).odb
 lane-groute: $(LANE_DIR)/groute/$(LANE).odb
 lane-route: $(LANE_DIR)/route/$(LANE).odb
 lane-eco: $(LANE_DIR)/eco/$(LANE).odb
+lane-trim: $(LANE_DIR)/trim/$(LANE).odb
 lane-final: $(LANE_DIR)/final/$(LANE).odb
 lane-gds: $(LANE_DIR)/final/$(LANE).gds
 lane-final-check: $(LANE_DIR)/final/layout.txt

@@ -83,7 +83,8 @@ TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
 $(eval $(call flow_stage,$(TOP),groute,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/groute/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) $(TOP_ECO_SETTINGS)))
-$(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
+$(eval $(call flow_stage,$(TOP),trim,$(FLOW_COMMON)/trim.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) FLOW_TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN)))
+$(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/trim/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 
 # GDS
 # The lanes stream from the lane's own GDS once it exists. Until then they stay empty cells, as the SRAMs
@@ -119,7 +120,7 @@ $(TOP_DIR)/early/verdict.txt: $(TOP_DIR)/synth/1_synth.v signoff/enza_rpt.toml s
 
 # TARGETS
 .PHONY: top-synth top-floorplan top-pdn top-pins top-gplace top-scan top-place top-bumps top-early \
-  top-cts top-groute top-route top-eco top-final top-gds
+  top-cts top-groute top-route top-eco top-trim top-final top-gds
 
 top-synth: $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/synth/stat.txt
 top-floorplan: $(TOP_DIR)/pins/$(TOP).odb $(TOP_DIR)/pdn/power_sources.toml
@@ -134,6 +135,7 @@ top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
 top-eco: $(TOP_DIR)/eco/$(TOP).odb
+top-trim: $(TOP_DIR)/trim/$(TOP).odb
 top-final: $(TOP_DIR)/final/$(TOP).odb
 top-gds: $(TOP_DIR)/final/$(TOP).gds
 

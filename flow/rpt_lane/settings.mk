@@ -73,6 +73,11 @@ LANE_ECO_ROUTE = fresh
 # The ECO's detailed route ends later than the first, which still cleared markers at its last iterations.
 LANE_ECO_ROUTE_ITERATIONS = 20
 
+# TRIM
+# Setup margin (ps) that the flavour swaps after the ECO aim for, on the ECO's own extraction, which reads
+# as sign-off's does.
+LANE_TRIM_SETUP_MARGIN = 3
+
 # FILL
 # The finish stage adds each cell's twins of the other flavours.
 LANE_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -1,0 +1,89 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+# FLAVOUR SWAPS ON THE ROUTED DATABASE
+# The last misses after the ECO are mended by moving cells to the fastest flavour of the same footprint,
+# which leaves placement and wires as they are. The lane's rebuild ended 1.5 ps short of setup on two
+# endpoints, 2 ps over the slew limit on two pins and 0.3 ps over the clock pin slew limit at one
+# register, each too small for another route.
+read_extraction [file join $output_dir routed.spef]
+write_stage_summary [file join $output_dir before_trim.txt]
+
+proc faster_master {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+    return NULL
+  }
+  set faster [[ord::get_db] findMaster ${stem}SL]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $faster
+}
+
+set swapped {}
+proc swap_faster {inst reason} {
+  set faster [faster_master $inst]
+  if {$faster eq "NULL"} {
+    return 0
+  }
+  puts "trim: [$inst getName] [[$inst getMaster] getName] to [$faster getName] ($reason)"
+  $inst swapMaster $faster
+  lappend ::swapped [$inst getName]
+  return 1
+}
+
+# SETUP
+# Every cell on a path short of the margin at the slow corner, clock pins aside, moves up a flavour, the
+# worst paths first, until the margin holds or no cell is left to move.
+set margin [expr {$::env(FLOW_TRIM_SETUP_MARGIN) * 1e-12}]
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set moved 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || [get_property $pin is_clock]} continue
+      incr moved [swap_faster $inst "setup [format %.1f [expr {[get_property $path slack] * 1e12}]] ps"]
+    }
+  }
+  if {!$moved} break
+}
+
+# SLEW
+# The driver of every net with a pin over its limit moves up a flavour.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+foreach {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $slew_report] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    swap_faster [sta::sta_to_db_inst [get_cells -of_objects $driver]] "slew at $pin"
+  }
+}
+
+# CLOCK PIN SLEW
+# A register clock pin over the tree's limit at the slow corner moves its driving clock buffer up a flavour.
+set clock_limit [expr {$::env(FLOW_CLOCK_SLEW) * 1e-12}]
+foreach register [all_registers -edge_triggered] {
+  foreach pin [get_pins -of_objects $register -filter "is_clock"] {
+    if {[get_property $pin slew_max] <= $clock_limit} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[lsearch -exact $::swapped [$inst getName]] < 0} {
+        swap_faster $inst "clock slew at [get_full_name $pin]"
+      }
+    }
+  }
+}
+puts "trim: [llength $swapped] cells moved to a faster flavour"
+
+# REPORTS
+report_stage_timing [file join $output_dir timing.rpt]
+report_clock_tree [file join $output_dir clock.rpt]
+write_stage_summary [file join $output_dir summary.txt]
+write_db $::env(FLOW_OUTPUT)
