@@ -7,7 +7,11 @@ source [file join [file dirname [info script]] reports.tcl]
 # which leaves placement and wires as they are. The lane's rebuild ended 1.5 ps short of setup on two
 # endpoints, 2 ps over the slew limit on two pins and 0.3 ps over the clock pin slew limit at one
 # register, each too small for another route.
-read_extraction [file join $output_dir routed.spef]
+# The wires are those of the ECO, so its extraction serves. Extracting in this session would drop the
+# router's patches from the database that the stage writes (8,118 M2 minimum-area markers at sign-off).
+foreach corner $corners {
+  read_spef -corner $corner [file join [file dirname $::env(FLOW_INPUT)] $design.spef]
+}
 write_stage_summary [file join $output_dir before_trim.txt]
 
 proc faster_master {inst} {
