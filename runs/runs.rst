@@ -176,3 +176,43 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers, 4 kit DRC markers
      - 89,708
      - c768251 to route; ECO of 75e5fe2
+   * - r30 (record)
+     - lane
+     - wire model fitted on the r14 lane: tree stage within 17 ps of routed slack on the worst 100 endpoints
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - d0f1b56
+   * - r31 v5 (record r31)
+     - lane
+     - global route, range multiplexers duplicated per candidate (dropped)
+     - -507 before repair
+     - 
+     - 
+     - 5,836
+     - 
+     - 11,906
+     - working tree of d0f1b56
+   * - r31 v6 (record r31)
+     - lane
+     - ECO, GDS, whole sign-off run (not recorded)
+     - +5.0
+     - 0
+     - +2.4
+     - 0
+     - 3 router markers
+     - 11,906
+     - bea03d7 without the last clock tree change
+   * - r31 v7 (record r31)
+     - lane
+     - ECO, trim, GDS, whole sign-off run: SIGNOFF OPEN, only power and ir open
+     - +11.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 11,906
+     - RTL a0f309c, flow 46469de
