@@ -127,7 +127,7 @@ The v6 lane's two late port registers sat on a splitter's gated branch, where th
    * - trim
      - +11.8 ps
      - +5.2 ps at FF
-     - 426 cells to SLVT of the same footprint: 13 on setup paths, 1 slew driver, 412 clock buffers whose register clock pins read over 50 ps at SS
+     - 425 cells to SLVT of the same footprint: 13 on setup paths, 1 slew driver, 411 clock buffers whose register clock pins read over 50 ps at SS
 
 The first whole run of v7 without the trim stage ended::
 

@@ -64,8 +64,7 @@ if {$eco_route eq "guides"} {
 # repair changed no cell, the routed wires stand as they are.
 if {[placement_record] eq $placed_before} {
   puts "eco: repair changed no cell, the routing stands"
-  set route_report [file join [file dirname $::env(FLOW_INPUT)] drc.rpt]
-  set ::router_violations [expr {[file exists $route_report] ? [regexp -all -line {^\s*violation type:} [read [open $route_report]]] : 0}]
+  set ::router_violations [router_markers [file join [file dirname $::env(FLOW_INPUT)] drc.rpt]]
 } else {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue

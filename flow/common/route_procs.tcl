@@ -36,7 +36,17 @@ proc global_route_all {report} {
 # Markers that the router leaves are counted for the summary, and a net without wires stops the stage.
 proc detailed_route_all {drc_report iterations} {
   detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
-  set ::router_violations [expr {[file exists $drc_report] ? [regexp -all -line {^\s*violation type:} [read [open $drc_report]]] : 0}]
+  set ::router_violations [router_markers $drc_report]
+}
+
+proc router_markers {drc_report} {
+  if {![file exists $drc_report]} {
+    return 0
+  }
+  set channel [open $drc_report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
 }
 
 proc check_routed_nets {stage} {

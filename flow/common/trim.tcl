@@ -7,6 +7,8 @@ source [file join [file dirname [info script]] reports.tcl]
 # which leaves placement and wires as they are. The lane's rebuild ended 1.5 ps short of setup on two
 # endpoints, 2 ps over the slew limit on two pins and 0.3 ps over the clock pin slew limit at one
 # register, each too small for another route.
+
+# PARASITICS
 # The wires are those of the ECO, so its extraction serves. Extracting in this session would drop the
 # router's patches from the database that the stage writes (8,118 M2 minimum-area markers at sign-off).
 foreach corner $corners {
@@ -77,10 +79,7 @@ foreach register [all_registers -edge_triggered] {
     if {[get_property $pin slew_max] <= $clock_limit} continue
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {[lsearch -exact $::swapped [$inst getName]] < 0} {
-        swap_faster $inst "clock slew at [get_full_name $pin]"
-      }
+      swap_faster [sta::sta_to_db_inst [get_cells -of_objects $driver]] "clock slew at [get_full_name $pin]"
     }
   }
 }
