@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane (record r31)](runs/rpt_lane_final.png)
 
-The design is **not signed off**. The lane was rebuilt from synthesis after an RTL change to its allocator (commit `a0f309c`) and now ends `signoff run` SIGNOFF OPEN with 25 checks passed: only `power` and `ir` are open, because the sign-off command refuses the negative macro powers that the locked limits give (see Status), and the own IR check reads 0.503% against 0.5%. The top's last whole sign-off run is still record r24, on the lane of record r14. The top is being rebuilt on the new lane's views with the port skew fix in its tree stage, and has not reached sign-off at this commit. Every open item is listed in `signoff/pending` with its figure.
+The design is **not signed off**. The lane was rebuilt from synthesis after an RTL change to its allocator (commit `a0f309c`) and now ends `signoff run` SIGNOFF OPEN with 25 checks passed: only `power` and `ir` are open, because the sign-off command refuses the negative macro powers that the locked limits give (see Status), and the own IR check reads 0.503% against 0.5%. The top's last whole sign-off run is still record r24, on the lane of record r14. A rebuild of the top on the new lane's views, with the port skew fix in its tree stage, passed global route (setup +1.5 ps, hold +2.5 ps at FF, no overflow) and was stopped in detailed routing at this landing, so it has not reached sign-off. Every open item is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Closed:
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error. `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%. The lane reads 0.503% on VDD against 0.5%, at the bank clock buffers in the top row of the band under bank 2.
-- Top: the r24 figures stand until the rebuild on the r31 lane reaches sign-off. Its open items there were port skew 67.1 ps (the tree stage now feeds far groups of leaves from the register tap and pads them to the mean; 31.7 ps estimated at the tree stage on the r24 placement), 4 kit DRC markers (inside the r14 lane's GDS, at its old routing column), IR (see above) and levels.
+- Top: the r24 figures stand until a rebuild on the r31 lane reaches sign-off; the one started here was stopped in detailed routing. Its open items there were port skew 67.1 ps (the tree stage now feeds far groups of leaves from the register tap and pads them to the mean; 31.7 ps estimated at the tree stage on the r24 placement), 4 kit DRC markers (inside the r14 lane's GDS, at its old routing column), IR (see above) and levels.
 - Own clock slew check at the flow's 50 ps at SS: the lane has 31 pins over (bank read clock pins up to 86.2 ps, 34 um up their channels from their buffers, and leaf buffer inputs on nets that the tree builder shares with a register, up to 64.9 ps).
 - Own lane layout check on the final database: utilization 58.2% against 54 +- 4% (56% placed), after 115 hold buffers and the tree's group buffers.
 - Flat timing and the top's scan shift, clock slew and IR on the rebuilt levels: not run at this commit, since the top is not rebuilt yet.
