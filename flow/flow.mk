@@ -25,8 +25,15 @@ FLOW_CELL_LEFS := $(FLOW_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Every stage records the content of its inputs and settings, and runs again only when that record changes.
+# The record holds the inputs' hashes without their paths, and the settings with the build folder written
+# as BUILD, so a result is found again from another build folder or through a link to it.
 .PHONY: flow-force
 flow-force:
+
+# $(1) input files: their hashes, one a line, in the order given
+flow_hashes = sha256sum $(1) | cut -d' ' -f1
+# $(1) settings: the line of the record, with the build folder's path taken out
+flow_settings = echo '$(strip $(1))' | sed 's|$(FLOW_BUILD)/|BUILD/|g'
 
 # STAGE RULE
 # $(1) design, $(2) stage, $(3) script, $(4) input database or netlist, $(5) further inputs, $(6) environment,
@@ -34,7 +41,7 @@ flow-force:
 define flow_stage
 $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256: $(4) $(5) $(3) $(FLOW_COMMON_TCL) flow-force
 	@mkdir -p $$(@D)
-	@{ sha256sum $(4) $(5) $(3) $(FLOW_COMMON_TCL); echo '$(strip $(6))'; $(OPENROAD) -version; } > $$@.new
+	@{ $(call flow_hashes,$(4) $(5) $(3) $(FLOW_COMMON_TCL)); $(call flow_settings,$(6)); $(OPENROAD) -version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/$(2)/$(if $(7),$(7),$(1).odb): $(FLOW_BUILD)/$(1)/$(2)/inputs.sha256
@@ -167,7 +174,7 @@ $(LANE_DIR)/final/layout.txt: $(LANE_DIR)/final/$(LANE).odb scripts/check_layout
 define flow_view
 $(FLOW_BUILD)/$(1)/abstract/$(2).sha256: $(4) $(5) $(FLOW_COMMON)/abstract.tcl $(FLOW_COMMON_TCL) flow-force
 	@mkdir -p $$(@D)
-	@{ sha256sum $(4) $(5) $(FLOW_COMMON)/abstract.tcl $(FLOW_COMMON_TCL); echo '$(strip $(6))'; $(OPENROAD) -version; } > $$@.new
+	@{ $(call flow_hashes,$(4) $(5) $(FLOW_COMMON)/abstract.tcl $(FLOW_COMMON_TCL)); $(call flow_settings,$(6)); $(OPENROAD) -version; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(FLOW_BUILD)/$(1)/abstract/$(3): $(FLOW_BUILD)/$(1)/abstract/$(2).sha256

@@ -42,7 +42,7 @@ $(TOP_LANE_PORTS): rtl/rpt_lane.sv $(TOP_FLOW)/lane_ports.py
 
 $(TOP_DIR)/synth/inputs.sha256: $(TOP_RTL) $(TOP_LANE_PORTS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc flow-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(TOP_RTL) $(TOP_LANE_PORTS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc; \
+	@{ $(call flow_hashes,$(TOP_RTL) $(TOP_LANE_PORTS) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc); \
 	  echo '$(FLOW_DONT_USE)'; yosys -V; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 

@@ -33,7 +33,7 @@ own-targets-force:
 define content_record
 	@mkdir -p $(@D)
 	@for file in $(2); do test -f $$file || { echo "$$file is missing: FAIL"; exit 1; }; done
-	@{ sha256sum $(2); $(if $(3),echo '$(3)';) } > $(1).new
+	@{ $(call flow_hashes,$(2)); $(if $(3),$(call flow_settings,$(3));) } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
