@@ -15,6 +15,9 @@ Three properties of Enza-RPT are not judged by the sign-off command's bench, gat
    * - `latency-check`
      - Icarus 13, the same files
      - the run ends with `LATENCY PASS`
+   * - `reset-random-start`, `reset-random-start-selftest`
+     - Verilator, the bench's reset run from a random start state (see the verification plan, section Reset)
+     - every seed's run ends with `BENCH PASS`; the self-test passes when a one-flop synchronizer fails
    * - `scan-check`
      - OpenROAD netlist of the lane's database (`OWN_STAGE`), Icarus 13 with the kit's cell models
      - the chain trace passes and the run ends with `SCAN PASS`

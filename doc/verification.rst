@@ -52,6 +52,8 @@ The block latency cannot be seen at the ports, so the bench measures it with pro
 
 The workload run prints `FIGURE keys_per_cycle`, the keys of its 48 stream blocks divided by the cycles from their first to their last accepted beat, and fails under 7.0. Its configuration and probes lie outside that window.
 
+The specification's bound of 9 cycles ends when a block's first keys are registered inside a lane, and the lane pins show that edge directly. On RTL it is checked by `make latency-check`, an Icarus run that times each block at the lane pins and requires exactly 7 cycles on an idle design and at most 9 behind a configuration beat. On netlists it is checked by `make latency-check-netlist`, which runs the same bench on the top's RTL with the lane netlist in all four lane positions and on the top's netlist with the same lane netlist. The netlist targets need the databases of both levels and are not among the runs reported in the Reset section.
+
 Runs
 ----
 
@@ -99,6 +101,52 @@ Runs
      - every check, and every output transfer printed as `OUT <cycle> LINE <job> <range> <mask> <data>` or `OUT <cycle> DESC <data>` for comparison with the reference model
 
 A case file has one beat per line, `C F L BLOCK DATA`, with BLOCK as three hex digits and DATA as 64, most significant first, and lines starting with # are comments. A line that does not parse, a missing file, a file without beats, or keys left in open lines at the end fail the run.
+
+Reset
+-----
+
+The design has one reset, `rst_n`, so every reset run tests it alone. Its minimum length is four rising edges of `clk`, as the Enza-RPT interface gives in its section on reset. The table lists what we require of a reset test and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requirement
+     - run
+     - what the run checks
+   * - a reset in mid-traffic
+     - +test=reset
+     - four resets, one with beats queued and lines and descriptors in flight, one with descriptors held, one during a job select stalled by the line port and one inside a 200-beat block. The run requires no transfer while `rst_n` is low or within three edges of the release, nothing from before a reset to leave after it, written bits to be cleared and splitters to be kept.
+   * - the minimum length of four edges
+     - +test=reset and `make reset-xcheck`
+     - +test=reset holds `rst_n` low for exactly four rising edges in two of its resets, and for five and twenty in the others. `reset-xcheck` (Icarus) holds it low for exactly four edges from a start with every register unknown, and requires `in_ready`, `out_line_valid` and `out_desc_valid` to be 0 during the reset and known after it.
+   * - a random start state
+     - `make reset-random-start`
+     - +test=reset built by Verilator with `--x-assign unique --x-initial unique` and run with `+verilator+rand+reset+2` for start seeds 1 to 4, so every register, memory and X assignment starts at a random value. The bench's own seed stays at 1, so the four runs differ only in their start state. Each run must end with BENCH PASS.
+   * - an access in the first cycle after the release
+     - +test=reset
+     - a job select is queued during each of the four resets and offered with `in_valid` high from the release on. The bench prints the edge at which it is taken and checks every output that follows against the reference.
+
+`make reset-random-start` fails on a compile error, a missing Verilator, a run longer than 120 s or a missing log, as well as on a failed run. `make reset-random-start-selftest` builds the same runs with a copy of the reset synchronizer that has lost its second flop. It passes only when seed 1 fails because `in_ready` is already high at the third sampled edge after a release.
+
+We ran the targets below on RTL. In every run of `reset-random-start` the job select offered at each of the four releases was taken at edge 4 after the release, the first edge at which the interface allows a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - time
+   * - `make reset-random-start`
+     - PASS, seeds 1 to 4
+     - 37 s from a clean folder, of which the four runs take 1 s
+   * - `make reset-random-start-selftest`
+     - PASS, seed 1 fails on the one-flop synchronizer
+     - 35 s from a clean folder
+   * - `make reset-xcheck`
+     - PASS, 64 beats, 136 lines and 3 descriptors after a reset of 4 edges
+     - 2 s
+
+Two gaps remain. The power-up reset of every bench run lasts six edges, so a random start followed by a reset of exactly four edges is covered only by `reset-xcheck`, which checks that the control outputs are 0 and known but not the data. Verilator 5.046 gives every word of one memory array the same random start value, so the random start varies the SRAM contents between seeds but not between words.
 
 Running the bench
 -----------------

@@ -27,6 +27,8 @@ top_function() {
   step top model-selftest make -C model model-selftest
   step top reset-xcheck make reset-xcheck
   step top latency-check make latency-check
+  step top reset-random-start make reset-random-start
+  step top reset-random-start-selftest make reset-random-start-selftest
 }
 
 # FUNCTION OF THE LANE

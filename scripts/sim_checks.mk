@@ -35,7 +35,7 @@ endef
 
 .PHONY: reset-xcheck latency-check scan-check sim-checks sim-checks-selftest
 
-sim-checks: reset-xcheck latency-check scan-check
+sim-checks: reset-xcheck latency-check scan-check reset-random-start
 
 # ==============================================================================
 # FOUR-STATE RESET
@@ -55,6 +55,70 @@ LATENCY_PLUSARGS ?= +idle_latency=7 +latency_bound=9
 
 latency-check:
 	$(call sim_run,$(LATENCY_CHECK_NAME),latency_check_tb,$(LATENCY_CHECK_FILES) tb/checks/latency_check_tb.sv,$(LATENCY_PLUSARGS),LATENCY PASS)
+
+# ==============================================================================
+# RESET FROM A RANDOM START
+# ==============================================================================
+# The bench's reset run, built by Verilator with every variable, memory and X assignment set at random and run
+# once for each start seed. The bench's own +seed stays at its default, so the runs differ only in their start
+# state. BENCH_RTL and BENCH_MODELS are set in the Makefile, so these targets are run through it.
+.PHONY: reset-random-start reset-random-start-selftest
+
+RESET_RANDOM_DIR ?= build/reset_random
+RESET_RANDOM_RTL ?= $(BENCH_RTL)
+RESET_RANDOM_SEEDS ?= 1 2 3 4
+RESET_RANDOM_PLUSARGS ?= +test=reset
+RESET_RANDOM_TIMEOUT ?= 120
+
+reset-random-start:
+	@command -v verilator > /dev/null || { echo "reset-random-start: FAIL, verilator not found"; exit 1; }
+	@[ -n "$(strip $(RESET_RANDOM_RTL))" ] && [ -n "$(strip $(BENCH_MODELS))" ] \
+	  || { echo "reset-random-start: FAIL, no bench file lists (run it through the Makefile)"; exit 1; }
+	@[ -n "$(strip $(RESET_RANDOM_SEEDS))" ] || { echo "reset-random-start: FAIL, no seeds"; exit 1; }
+	@mkdir -p $(RESET_RANDOM_DIR)
+	@start=$$(date +%s); \
+	verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --top-module enza_rpt_tb --Mdir $(RESET_RANDOM_DIR)/obj -o enza_rpt_tb \
+	  $(RESET_RANDOM_RTL) $(BENCH_MODELS) tb/enza_rpt_tb.sv > $(RESET_RANDOM_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(RESET_RANDOM_DIR)/build.log; echo "reset-random-start: FAIL, compile error"; exit 1; }; \
+	echo "reset-random-start: built in $$(( $$(date +%s) - start )) s"; \
+	failed=0; \
+	for seed in $(RESET_RANDOM_SEEDS); do \
+	  log=$(RESET_RANDOM_DIR)/seed_$$seed.log; \
+	  rm -f $$log; \
+	  timeout $(RESET_RANDOM_TIMEOUT) $(RESET_RANDOM_DIR)/obj/enza_rpt_tb $(RESET_RANDOM_PLUSARGS) +period_ns=1 \
+	    +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v '^- ' $$log 2> /dev/null | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "seed $$seed: PASS"; \
+	  else \
+	    grep -m 8 'BENCH FAIL' $$log; \
+	    echo "seed $$seed: FAIL (exit $$status$$([ $$status -eq 124 ] && echo ', time-out')), log in $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "reset-random-start: FAIL"; exit 1; }; \
+	echo "reset-random-start: PASS in $$(( $$(date +%s) - start )) s"
+
+# SELF-TEST
+# A copy of the synchronizer loses its second flop, so the design leaves reset one edge early and in_ready is
+# already high at the bench's sample of the third edge after the release.
+RESET_RANDOM_SELFTEST_DIR := $(RESET_RANDOM_DIR)/selftest
+
+reset-random-start-selftest:
+	@mkdir -p $(RESET_RANDOM_SELFTEST_DIR)
+	@rm -f $(RESET_RANDOM_SELFTEST_DIR)/*.log
+	@sed 's/rst_sync_n <= stage1_n;/rst_sync_n <= rst_n;/' rtl/rpt_reset_sync.sv > $(RESET_RANDOM_SELFTEST_DIR)/rpt_reset_sync.sv
+	@grep -q 'rst_sync_n <= rst_n;' $(RESET_RANDOM_SELFTEST_DIR)/rpt_reset_sync.sv \
+	  || { echo "reset-random-start-selftest: FAIL, the synchronizer edit found nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory reset-random-start RESET_RANDOM_DIR=$(RESET_RANDOM_SELFTEST_DIR) RESET_RANDOM_SEEDS=1 \
+	    RESET_RANDOM_RTL="$(patsubst rtl/rpt_reset_sync.sv,$(RESET_RANDOM_SELFTEST_DIR)/rpt_reset_sync.sv,$(BENCH_RTL))" \
+	    > $(RESET_RANDOM_SELFTEST_DIR)/check.log 2>&1; then \
+	  echo "reset-random-start-selftest: FAIL, the check passed a one-flop synchronizer"; exit 1; fi
+	@grep -q 'BENCH FAIL .*port active at edge 3 after the release' $(RESET_RANDOM_SELFTEST_DIR)/check.log \
+	  || { cat $(RESET_RANDOM_SELFTEST_DIR)/check.log; echo "reset-random-start-selftest: FAIL, the check failed for another reason"; exit 1; }
+	@echo "reset-random-start-selftest: PASS, the check fails on a one-flop synchronizer"
 
 # ==============================================================================
 # SCAN SHIFT
