@@ -146,8 +146,8 @@ foreach iterm $macro_clock_pins {
 
 # Each column's buffer and its pins' buffers switch every cycle into 50 fF. Placed at the pin's x, they
 # stood in three rows between two pairs of supply straps, and the lane's worst static drop lay at one of
-# them (record r31: 0.503% at the bank 2 write clock buffer). Each of them is centred instead under a
-# pair of its own, the nearest free pairs to its column, so its current reaches the rails at its own via stacks.
+# them (record r31: 0.503% at the bank 2 write clock buffer). They are centred instead under the strap pair
+# nearest their column, two rows apart, so each one draws its current through a via stack of its own.
 proc strap_centres {net layer} {
   set xs {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -162,28 +162,29 @@ proc strap_centres {net layer} {
   }
   return [lsort -integer -unique $xs]
 }
+
+proc nearest_value {x values} {
+  lindex [lsort -integer -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $values] 0
+}
+
 set ground_xs [strap_centres VSS $::env(FLOW_MACRO_CLOCK_STRAP_LAYER)]
-set pair_xs [lmap x [strap_centres VDD $::env(FLOW_MACRO_CLOCK_STRAP_LAYER)] {
-  set ground [lindex [lsort -integer -command [list apply {{x a b} {expr {abs($a - $x) - abs($b - $x)}}} $x] $ground_xs] 0]
-  expr {($x + $ground) / 2}
-}]
-set used_pairs {}
+set pair_xs [lmap x [strap_centres VDD $::env(FLOW_MACRO_CLOCK_STRAP_LAYER)] {expr {($x + [nearest_value $x $ground_xs]) / 2}}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach column $column_nets {
   lassign $column first last column_net
-  set centre [expr {($first + $last) / 2}]
+  set pair [nearest_value [expr {($first + $last) / 2}] $pair_xs]
   set buffers [list [[$column_net getFirstOutput] getInst]]
   foreach iterm [$column_net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend buffers [$iterm getInst]
     }
   }
-  set nearest [lsort -integer -command [list apply {{centre a b} {expr {abs($a - $centre) - abs($b - $centre)}}} $centre] \
-    [lmap x $pair_xs {expr {$x in $used_pairs ? [continue] : $x}}]]
-  foreach buffer $buffers pair [lrange $nearest 0 [llength $buffers]-1] {
-    lappend used_pairs $pair
-    $buffer setLocation [expr {$pair - [[$buffer getMaster] getWidth] / 2}] [lindex [$buffer getLocation] 1]
-    puts "cts: [$buffer getName] centred under the strap pair at [dbu_to_um $pair] um"
+  set y $below
+  foreach buffer $buffers {
+    $buffer setLocation [expr {$pair - [[$buffer getMaster] getWidth] / 2}] $y
+    set y [expr {$y - 2 * $row_height}]
   }
+  puts "cts: [llength $buffers] buffers of [$column_net getName] centred under the strap pair at [dbu_to_um $pair] um"
 }
 legalize
 
