@@ -216,3 +216,23 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0
      - 11,906
      - RTL a0f309c, flow 46469de
+   * - r32 v8 (record r32)
+     - lane
+     - ECO detailed route, bank grid halo halved below the banks (stopped)
+     - +10.5 at global route
+     - 0
+     - -7.6
+     - 30 after repair
+     - 333 router markers
+     - 11,906
+     - ee065e0, 13a0006
+   * - r32 v9 (record r32)
+     - lane
+     - ECO, trim, GDS, whole sign-off run: clocks fails on one pin, power and ir cannot run
+     - +3.9
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 11,906
+     - RTL a0f309c, flow 778467e
