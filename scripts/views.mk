@@ -111,14 +111,13 @@ $(VIEWS_DIR)/$(LANE)/$(LANE)_%.lib: $(VIEWS_WORK)/$(LANE)/inputs.sha256
 # TOP
 # ==============================================================================
 # The top's views stand on the lane's, which are read back first, and the top must have been placed
-# with the same lane LEF.
+# with the same lane LEF: its hash is one of the lines of the top floorplan's stage record.
 $(VIEWS_WORK)/$(TOP)/inputs.sha256: $(VIEWS_DIR)/$(LANE)/manifest.tsv views-force
 	@mkdir -p $(@D)
 	@for file in $(VIEWS_DB_$(TOP)) $(VIEWS_GDS_$(TOP)) $(VIEWS_TOP_LANE_RECORD); do \
 	  test -f $$file || { echo "views: $$file is missing: FAIL"; exit 1; }; done
-	@placed=$$(grep '/$(LANE)\.lef$$' $(VIEWS_TOP_LANE_RECORD) | cut -d' ' -f1); \
-	view=$$(sha256sum $(VIEWS_DIR)/$(LANE)/$(LANE).lef | cut -d' ' -f1); \
-	[ -n "$$placed" ] && [ "$$placed" = "$$view" ] \
+	@view=$$(sha256sum $(VIEWS_DIR)/$(LANE)/$(LANE).lef | cut -d' ' -f1); \
+	grep -qx "$$view" $(VIEWS_TOP_LANE_RECORD) \
 	  || { echo "views: the top was placed with another lane LEF than $(VIEWS_DIR)/$(LANE)/$(LANE).lef: FAIL"; exit 1; }
 	@sha256sum $(VIEWS_DB_$(TOP)) $(VIEWS_GDS_$(TOP)) $(VIEWS_DIR)/$(LANE)/$(LANE).lef \
 	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(LANE)/$(LANE)_$(corner).lib) > $@.new
