@@ -236,3 +236,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0
      - 11,906
      - RTL a0f309c, flow 778467e
+   * - r33 (record r33)
+     - top
+     - ECO, trim, GDS, whole sign-off run: one hold endpoint at FF
+     - +11.7
+     - 0
+     - -3.3
+     - 0
+     - 0, kit DRC clean
+     - 89,708
+     - RTL 6378972 with the lane of a0f309c, flow 778467e
