@@ -45,10 +45,10 @@ Closed:
 - Full RTL of both levels. The bench passes on the RTL and on the netlists, mutants are caught, and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
 - Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a trim stage of flavour swaps, fill, GDS and views.
 - Lane (record r32): every sign-off check passes except `clocks` (one register clock pin, below) and `power` and `ir`, which the command cannot run. The own IR check passes at 0.299%.
-- Top (record r33): port skew, clock slew and routing pass in sign-off, and the own checks of clock slew at 50 ps (worst 49.4 ps at SS), IR (1.466%), scan shift through all 112 chains with the lane chains in place, the reset and latency checks on the final netlist, the lane pin check in all four placements and the hand-off views pass.
+- Top (record r33): setup, port skew, clock slew, routing, LVS and kit DRC pass in sign-off, and the own checks of clock slew at 50 ps (worst 49.4 ps at SS), IR (1.466%), scan shift through all 112 chains with the lane chains in place, the reset and latency checks on the final netlist, the lane pin check in all four placements and the hand-off views pass.
 - Own checks: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`), each with a self-test.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `d26829b`; the commits after it change records, documents, the pending list and the views target's lane LEF check.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `4edc7a1` in 9 minutes, and at `d26829b`; the commit after `4edc7a1` changes only this file.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error. `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%. The lane reads 0.299% on VDD and 0.266% on VSS against 0.5% (record r32), after the bank clock buffers moved under strap pairs (0.503% in r31).
