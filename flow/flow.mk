@@ -123,7 +123,8 @@ $(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DI
 # final stage fills its database.
 $(eval $(call flow_stage,$(LANE),eco,$(FLOW_COMMON)/eco.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) $(LANE_ECO_SETTINGS)))
 # The trim stage moves cells on the last misses to a faster flavour of the same footprint.
-$(eval $(call flow_stage,$(LANE),trim,$(FLOW_COMMON)/trim.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_TRIM_SETUP_MARGIN=$(LANE_TRIM_SETUP_MARGIN)))
+$(eval $(call flow_stage,$(LANE),trim,$(FLOW_COMMON)/trim.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_TRIM_SETUP_MARGIN=$(LANE_TRIM_SETUP_MARGIN) \
+  FLOW_TRIM_HOLD_MARGIN=$(LANE_TRIM_HOLD_MARGIN)))
 $(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/trim/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 
 # GDS

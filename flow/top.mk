@@ -83,7 +83,8 @@ TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
 $(eval $(call flow_stage,$(TOP),groute,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/groute/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) $(TOP_ECO_SETTINGS)))
-$(eval $(call flow_stage,$(TOP),trim,$(FLOW_COMMON)/trim.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) FLOW_TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN)))
+$(eval $(call flow_stage,$(TOP),trim,$(FLOW_COMMON)/trim.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) FLOW_TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
+  FLOW_TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN)))
 $(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/trim/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 
 # GDS

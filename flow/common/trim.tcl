@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 # FLAVOUR SWAPS ON THE ROUTED DATABASE
-# The last misses after the ECO are mended by moving cells to the fastest flavour of the same footprint,
-# which leaves placement and wires as they are. The lane's rebuild ended 1.5 ps short of setup on two
+# The last misses after the ECO are mended by moving cells to another flavour of the same footprint, the
+# fastest for setup and slew and a slower one for hold, which leaves placement and wires as they are. The lane's rebuild ended 1.5 ps short of setup on two
 # endpoints, 2 ps over the slew limit on two pins and 0.3 ps over the clock pin slew limit at one
 # register, each too small for another route.
 
@@ -84,6 +84,90 @@ foreach register [all_registers -edge_triggered] {
   }
 }
 puts "trim: [llength $swapped] cells moved to a faster flavour"
+
+# HOLD
+# An endpoint short of the hold margin at the fast corner gains delay from the cells on its data path, each
+# moving down a flavour (SLVT to LVT, LVT to RVT) of the same footprint, the cell with the most setup slack
+# first, until the margin holds. A move that leaves a setup path through the cell short of the setup margin
+# is taken back. The top's rebuild of record r33 ended 3.3 ps short of hold at FF on one input path, after
+# the hold buffers of its ECO had been routed again.
+proc slower_master {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
+    return NULL
+  }
+  set slower [[ord::get_db] findMaster $stem[expr {$flavour eq "SL" ? "L" : "R"}]]
+  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] || [$slower getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $slower
+}
+
+# The worst setup slack through any pin of a cell; a cell without a constrained pin reads 1 s.
+proc cell_setup_slack {cell} {
+  set worst 1.0
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A cell on a data path that may move: a cell of the library, not a register or any cell of the clock network.
+proc hold_candidate {pin} {
+  if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    return 0
+  }
+  foreach cell_pin [get_pins -of_objects $cell] {
+    if {[get_property $cell_pin is_clock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set hold_margin [expr {$::env(FLOW_TRIM_HOLD_MARGIN) * 1e-12}]
+set slowed {}
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $paths]} break
+  set moved 0
+  foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[hold_candidate $pin]} {
+        set cell [get_cells -of_objects $pin]
+        lappend candidates [list [cell_setup_slack $cell] $cell]
+      }
+    }
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
+      set cell [lindex $candidate 1]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      set slower [slower_master $inst]
+      if {$slower eq "NULL"} continue
+      $inst swapMaster $slower
+      if {[cell_setup_slack $cell] < $margin} {
+        $inst swapMaster $master
+        continue
+      }
+      puts "trim: [$inst getName] [$master getName] to [$slower getName] (hold at [get_full_name $endpoint])"
+      lappend slowed [$inst getName]
+      incr moved
+    }
+  }
+  if {!$moved} break
+}
+puts "trim: [llength $slowed] cells moved to a slower flavour"
 
 # REPORTS
 report_stage_timing [file join $output_dir timing.rpt]

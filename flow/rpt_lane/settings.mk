@@ -79,6 +79,8 @@ LANE_ECO_ROUTE_ITERATIONS = 20
 # Setup margin (ps) that the flavour swaps after the ECO aim for, on the ECO's own extraction, which reads
 # as sign-off's does.
 LANE_TRIM_SETUP_MARGIN = 3
+# Hold margin (ps) at the fast corner that the moves to a slower flavour aim for.
+LANE_TRIM_HOLD_MARGIN = 2
 
 # FILL
 # The finish stage adds each cell's twins of the other flavours.
