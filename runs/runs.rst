@@ -246,3 +246,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0, kit DRC clean
      - 89,708
      - RTL 6378972 with the lane of a0f309c, flow 778467e
+   * - r34 v12 (record r34)
+     - top
+     - trim with the hold step on the r33 ECO database, GDS, whole sign-off run: open only on power, ir and levels
+     - +11.7
+     - 0
+     - +2.9
+     - 0
+     - 0, kit DRC clean
+     - 89,708
+     - RTL 6378972 with the lane of a0f309c, flow 2baf42e

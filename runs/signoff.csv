@@ -7,7 +7,7 @@ enza_rpt,core_area_um2,89708.3
 enza_rpt,die_area_um2,89708.3
 enza_rpt,excepted_endpoints,8
 enza_rpt,exceptions,6
-enza_rpt,hold_slack_ns,-0.003312
+enza_rpt,hold_slack_ns,0.002938
 enza_rpt,max_delays_ns,0.5
 enza_rpt,period_ns,1
 enza_rpt,setup_slack_ns,0.011724
