@@ -256,3 +256,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0, kit DRC clean
      - 89,708
      - RTL 6378972 with the lane of a0f309c, flow 2baf42e
+   * - r35 v11 (record r35)
+     - lane
+     - tree stage cuts register leaf nets whole, ECO, trim, GDS, whole sign-off run: open on one router marker, power and ir
+     - +12.7
+     - 0
+     - +6.2
+     - 0
+     - 1 router marker, kit DRC clean
+     - 11,906
+     - RTL a0f309c, flow of this record's commit

@@ -35,15 +35,21 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 # a BUFx12 into 18 leaf buffers over 3.9 kohm of wire, reached 114.6 ps of slew at SS, against the 50 ps
 # that the tree is built to. Every net into leaf buffers of registers, in the free tree and below each
 # clock gate alike, is cut into groups no wider than FLOW_CLOCK_LEAF_SPAN, each with a buffer of its own,
-# so every register gains the same one stage. Nets into the gates' own tree are left as they are: cut
-# too, they put two stages ahead of the gated registers, and two splitter registers on the slice port
-# arrived 76 ps after the mean at SS.
+# so every register gains the same one stage. Such a net may also hold registers and the builder's dummy
+# loads, which are grouped with the leaf buffers: left whole, the net into reset_n and 13 leaf buffers
+# read 68.6 ps at SS in record r32. Nets into the gates' own tree are left as they are: cut too, they put
+# two stages ahead of the gated registers, and two splitter registers on the slice port arrived 76 ps
+# after the mean at SS.
+proc register_clock_pin {iterm} {
+  expr {[$iterm isClocked] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]}
+}
+
 proc register_leaf {inst} {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
     return 0
   }
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && (![$iterm isClocked] || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
+    if {[$iterm isInputSignal] && ![register_clock_pin $iterm]} {
       return 0
     }
   }
@@ -53,8 +59,18 @@ proc register_leaf {inst} {
 set leaf_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $loads] && [llength [lmap inst $loads {expr {[register_leaf $inst] ? [continue] : 1}}]] == 0} {
+  set leaves 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[register_leaf $inst]} {
+      incr leaves
+    } elseif {![register_clock_pin $iterm] && ![string match clkload* [$inst getName]]} {
+      incr others
+    }
+  }
+  if {$leaves && !$others} {
     lappend leaf_nets $net
   }
 }
