@@ -452,10 +452,12 @@ proc mean_arrival {pins corner} {
   return [expr {$total / [llength $pins]}]
 }
 
-# A lane's arrival less its link registers' mean, at one corner.
+# A lane's arrival less its link registers' mean, at one corner, on the tree's wire estimate, with the lead
+# that the routed top adds to the lane over its link registers (TOP_LINK_TAP_LEAD).
 proc lane_offset {lane corner} {
-  return [expr {[arrival $lane/clk $corner] + $::insertion($corner) - [mean_arrival $::links($lane) $corner]}]
+  return [expr {[arrival $lane/clk $corner] + $::insertion($corner) - [mean_arrival $::links($lane) $corner] + $::link_lead}]
 }
+set link_lead [expr {$::env(TOP_LINK_TAP_LEAD) * 1e-12}]
 
 # A group's offset is the mean of the two corners' offsets, so that balancing leaves equal and
 # opposite offsets where the lane's view and the top's tree scale differently from SS to FF.
@@ -609,6 +611,7 @@ read_sdc $::env(FLOW_SDC)
 set channel [open [file join $output_dir taps.rpt] w]
 puts $channel [format "lane insertion from its view: %.1f ps at SS, %.1f ps at FF" \
   [expr {$insertion(slow) * 1e12}] [expr {$insertion(fast) * 1e12}]]
+puts $channel [format "offsets below are lane less links on the estimate, balanced to %.1f ps" [expr {-$link_lead * 1e12}]]
 puts $channel [format "%-8s %6s %10s %10s %8s %10s %10s %8s" lane links "SS lane" "SS links" "SS off" "FF lane" "FF links" "FF off"]
 sta::worst_slack_cmd max
 dict for {lane net} $lane_taps {

@@ -55,6 +55,12 @@ TOP_CLOCK_GATE = ICGx5_ASAP7_75t_L
 # Delay stages balance the gated trees and the lane taps to within this offset (ps).
 TOP_PAD_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 TOP_TAP_TOLERANCE = 5
+# The tree's wire estimate reads the top's clock wires slower than routing does, more so on the long paths
+# to the link registers than on the short ones to the lane taps, whose insertion comes from the lane's
+# routed view. In record r33 the taps were balanced to within 2 ps on the estimate, and flat timing of the
+# routed top put the link registers 10.5 to 17.7 ps (15.5 ps on average over lanes and corners) before
+# each lane's mean. The taps are balanced with the lane this much (ps) before its link registers instead.
+TOP_LINK_TAP_LEAD = 15
 # Clock nets route on M4 to M7, and the tree's wire estimate takes M5.
 TOP_CLOCK_MIN_LAYER = M4
 TOP_CLOCK_RC_LAYER = M5
@@ -80,6 +86,7 @@ TOP_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(TOP_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(TOP_
   TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TOP_TRUNK_SPAN=$(TOP_TRUNK_SPAN) TOP_FAR_GROUP=$(TOP_FAR_GROUP) \
   FLOW_MACRO_CLOCK_BUFFER=$(TOP_SRAM_CLOCK_BUFFER) TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) \
   TOP_PAD_BUFFERS="$(TOP_PAD_BUFFERS)" TOP_TAP_TOLERANCE=$(TOP_TAP_TOLERANCE) \
+  TOP_LINK_TAP_LEAD=$(TOP_LINK_TAP_LEAD) \
   FLOW_CLOCK_MIN_LAYER=$(TOP_CLOCK_MIN_LAYER) TOP_CLOCK_RC_LAYER=$(TOP_CLOCK_RC_LAYER) \
   FLOW_FILL_CELLS="$(TOP_FILL_CELLS)"
 
