@@ -16,6 +16,13 @@ foreach corner $corners {
 }
 write_stage_summary [file join $output_dir before_trim.txt]
 
+# A path's point on a port of the level. Its name has no instance part, and reading the clock property of
+# such a point stopped the stage (signal 11) on the top's rebuild after record r34, where a setup path
+# started at an input port.
+proc top_port {pin} {
+  return [expr {![string match */* [get_full_name $pin]]}]
+}
+
 proc faster_master {inst} {
   set master [$inst getMaster]
   if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
@@ -51,6 +58,7 @@ for {set round 0} {$round < 10} {incr round} {
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      if {[top_port $pin]} continue
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {[[$inst getMaster] isBlock] || [get_property $pin is_clock]} continue
       incr moved [swap_faster $inst "setup [format %.1f [expr {[get_property $path slack] * 1e12}]] ps"]
@@ -117,7 +125,7 @@ proc cell_setup_slack {cell} {
 
 # A cell on a data path that may move: a cell of the library, not a register or any cell of the clock network.
 proc hold_candidate {pin} {
-  if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+  if {[top_port $pin] || [get_property $pin direction] ne "output"} {
     return 0
   }
   set cell [get_cells -of_objects $pin]
@@ -137,9 +145,10 @@ set slowed {}
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
   if {![llength $paths]} break
-  set moved 0
+  # Every path's endpoint and cells are taken before any move: a move replaces the moved cell's pins, and
+  # the paths found before it read them (the top's rebuild after record r34 stopped on one).
+  set work {}
   foreach path $paths {
-    set endpoint [get_property $path endpoint]
     set candidates {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -148,7 +157,11 @@ for {set round 0} {$round < 10} {incr round} {
         lappend candidates [list [cell_setup_slack $cell] $cell]
       }
     }
-    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lappend work [get_property $path endpoint] [lsort -real -decreasing -index 0 $candidates]
+  }
+  set moved 0
+  foreach {endpoint candidates} $work {
+    foreach candidate $candidates {
       if {[get_property $endpoint slack_min] >= $hold_margin} break
       set cell [lindex $candidate 1]
       set inst [sta::sta_to_db_inst $cell]
