@@ -266,3 +266,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 1 router marker, kit DRC clean
      - 11,906
      - RTL a0f309c, flow of this record's commit
+   * - r36 v13 (record r36)
+     - top
+     - rebuild from the tree stage on the r35 lane, link taps balanced to a lead, ECO, trim, GDS, whole sign-off run: one hold endpoint and the lane's DRC marker
+     - +6.2
+     - 0
+     - -1.5
+     - 0
+     - 0 router markers; 2 kit DRC markers inside a lane
+     - 89,708
+     - RTL 6378972 with the lane of a0f309c, flow fff1909
