@@ -54,15 +54,22 @@ set margin [expr {$::env(FLOW_TRIM_SETUP_MARGIN) * 1e-12}]
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20 -endpoint_path_count 1]
   if {![llength $paths]} break
-  set moved 0
+  # The paths are taken apart before any move, since a move replaces the moved cell's pins, which a later
+  # path of the same search may hold.
+  set work {}
   foreach path $paths {
+    set reason "setup [format %.1f [expr {[get_property $path slack] * 1e12}]] ps"
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[top_port $pin]} continue
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {[[$inst getMaster] isBlock] || [get_property $pin is_clock]} continue
-      incr moved [swap_faster $inst "setup [format %.1f [expr {[get_property $path slack] * 1e12}]] ps"]
+      lappend work $inst $reason
     }
+  }
+  set moved 0
+  foreach {inst reason} $work {
+    incr moved [swap_faster $inst $reason]
   }
   if {!$moved} break
 }
@@ -145,19 +152,23 @@ set slowed {}
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
   if {![llength $paths]} break
-  # Every path's endpoint and cells are taken before any move: a move replaces the moved cell's pins, and
-  # the paths found before it read them (the top's rebuild after record r34 stopped on one).
-  set work {}
+  # Every path's endpoint and cells are taken before any move and before any slack is read: a move
+  # replaces the moved cell's pins, and reading a slack searches the design again and frees the paths found
+  # (the top's rebuild after record r34 stopped on each).
+  set found {}
   foreach path $paths {
-    set candidates {}
+    set cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[hold_candidate $pin]} {
-        set cell [get_cells -of_objects $pin]
-        lappend candidates [list [cell_setup_slack $cell] $cell]
+        lappend cells [get_cells -of_objects $pin]
       }
     }
-    lappend work [get_property $path endpoint] [lsort -real -decreasing -index 0 $candidates]
+    lappend found [get_property $path endpoint] $cells
+  }
+  set work {}
+  foreach {endpoint cells} $found {
+    lappend work $endpoint [lsort -real -decreasing -index 0 [lmap cell $cells {list [cell_setup_slack $cell] $cell}]]
   }
   set moved 0
   foreach {endpoint candidates} $work {
