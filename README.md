@@ -48,7 +48,7 @@ Closed:
 - Top (record r36): sign-off passes setup (+6.2 ps), port skew (40.5 ps), clock pin slew (45.6 ps), routing, LVS and every other check that can run, except `slack` (one hold endpoint) and `drc` (the lane's marker). The own checks of IR (1.467%), scan shift through all 112 chains with the lane chains in place, the reset and latency checks on the final netlist, the lane pin check in all four placements, the SLVT share and the hand-off views pass. The link taps balanced to a lead of 15 ps (`TOP_LINK_TAP_LEAD`) brought the flat timing window from -10.5 to -17.7 ps (r33) to -12.1 to +7.1 ps in func.
 - Own checks: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`), each with a self-test.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `1236ce4` in 10 minutes, and at `cfba1de`.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `def3fbc` in 10 minutes, and at `1236ce4` and `cfba1de`; the commit after `def3fbc` changes only this file.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again this session with signoff 1.6d: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
