@@ -8,6 +8,12 @@ source [file join [file dirname [info script]] reports.tcl]
 # endpoints, 2 ps over the slew limit on two pins and 0.3 ps over the clock pin slew limit at one
 # register, each too small for another route.
 
+# UNITS
+# The tool reads and reports times in the constraints' unit, ps, so the margins and the clock pin limit are
+# taken as given. Until this was mended they were scaled to seconds and so acted as 0 ps, and the clock
+# pin step moved every register's clock driver to the fastest flavour (411 of the 463 moves in the lane
+# of record r35, 583 of 591 in the top of record r36).
+
 # PARASITICS
 # The wires are those of the ECO, so its extraction serves. Extracting in this session would drop the
 # router's patches from the database that the stage writes (8,118 M2 minimum-area markers at sign-off).
@@ -35,6 +41,14 @@ proc faster_master {inst} {
   return $faster
 }
 
+# A move to another master, after which the tool times the whole design again at the next query: read
+# incrementally after a register had moved, the setup slack of the top's ECO database of record r36 read
+# -810.2 ps where a full update read -9.5 ps.
+proc swap_master {inst master} {
+  $inst swapMaster $master
+  sta::delays_invalid
+}
+
 set swapped {}
 proc swap_faster {inst reason} {
   set faster [faster_master $inst]
@@ -42,15 +56,38 @@ proc swap_faster {inst reason} {
     return 0
   }
   puts "trim: [$inst getName] [[$inst getMaster] getName] to [$faster getName] ($reason)"
-  $inst swapMaster $faster
+  swap_master $inst $faster
   lappend ::swapped [$inst getName]
   return 1
+}
+
+# CLOCK PIN SLEW
+# A register clock pin over the tree's limit at the slow corner moves its driving clock buffer up a flavour.
+# This step comes first, since a faster clock buffer moves its registers' clock edges and with them the
+# slack that the setup and hold steps read.
+# The drivers are found before any move, so that the slews read are those of one timing update.
+set clock_limit $::env(FLOW_CLOCK_SLEW)
+set clock_work [dict create]
+foreach register [all_registers -edge_triggered] {
+  foreach pin [get_pins -of_objects $register -filter "is_clock"] {
+    if {[get_property $pin slew_max] <= $clock_limit} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {![dict exists $clock_work $inst]} {
+        dict set clock_work $inst "clock slew at [get_full_name $pin]"
+      }
+    }
+  }
+}
+dict for {inst reason} $clock_work {
+  swap_faster $inst $reason
 }
 
 # SETUP
 # Every cell on a path short of the margin at the slow corner, clock pins aside, moves up a flavour, the
 # worst paths first, until the margin holds or no cell is left to move.
-set margin [expr {$::env(FLOW_TRIM_SETUP_MARGIN) * 1e-12}]
+set margin $::env(FLOW_TRIM_SETUP_MARGIN)
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20 -endpoint_path_count 1]
   if {![llength $paths]} break
@@ -58,7 +95,7 @@ for {set round 0} {$round < 10} {incr round} {
   # path of the same search may hold.
   set work {}
   foreach path $paths {
-    set reason "setup [format %.1f [expr {[get_property $path slack] * 1e12}]] ps"
+    set reason "setup [format %.1f [get_property $path slack]] ps"
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[top_port $pin]} continue
@@ -86,18 +123,6 @@ foreach {match pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s
   }
 }
 
-# CLOCK PIN SLEW
-# A register clock pin over the tree's limit at the slow corner moves its driving clock buffer up a flavour.
-set clock_limit [expr {$::env(FLOW_CLOCK_SLEW) * 1e-12}]
-foreach register [all_registers -edge_triggered] {
-  foreach pin [get_pins -of_objects $register -filter "is_clock"] {
-    if {[get_property $pin slew_max] <= $clock_limit} continue
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      swap_faster [sta::sta_to_db_inst [get_cells -of_objects $driver]] "clock slew at [get_full_name $pin]"
-    }
-  }
-}
 puts "trim: [llength $swapped] cells moved to a faster flavour"
 
 # HOLD
@@ -120,7 +145,7 @@ proc slower_master {inst} {
 
 # The worst setup slack through any pin of a cell; a cell without a constrained pin reads 1 s.
 proc cell_setup_slack {cell} {
-  set worst 1.0
+  set worst 1e12
   foreach pin [get_pins -of_objects $cell] {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && $slack < $worst} {
@@ -147,7 +172,28 @@ proc hold_candidate {pin} {
   return 1
 }
 
-set hold_margin [expr {$::env(FLOW_TRIM_HOLD_MARGIN) * 1e-12}]
+# The register that launches a path, tried after the cells on its data path, since a slower register
+# delays every path that it starts: the top's rebuild of record r36 ended 1.5 ps short of hold at FF on a
+# scan path with no cell between its two registers. A port or a block starts no candidate.
+proc launch_register {path} {
+  # The path's first point is the register's output.
+  set pin [get_property [lindex [get_property $path points] 0] pin]
+  if {[top_port $pin]} {
+    return ""
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    return ""
+  }
+  foreach cell_pin [get_pins -of_objects $cell] {
+    if {[get_property $cell_pin is_register_clock]} {
+      return $cell
+    }
+  }
+  return ""
+}
+
+set hold_margin $::env(FLOW_TRIM_HOLD_MARGIN)
 set slowed {}
 for {set round 0} {$round < 10} {incr round} {
   set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1]
@@ -164,11 +210,15 @@ for {set round 0} {$round < 10} {incr round} {
         lappend cells [get_cells -of_objects $pin]
       }
     }
-    lappend found [get_property $path endpoint] $cells
+    lappend found [get_property $path endpoint] $cells [launch_register $path]
   }
   set work {}
-  foreach {endpoint cells} $found {
-    lappend work $endpoint [lsort -real -decreasing -index 0 [lmap cell $cells {list [cell_setup_slack $cell] $cell}]]
+  foreach {endpoint cells register} $found {
+    set candidates [lsort -real -decreasing -index 0 [lmap cell $cells {list [cell_setup_slack $cell] $cell}]]
+    if {$register ne ""} {
+      lappend candidates [list [cell_setup_slack $register] $register]
+    }
+    lappend work $endpoint $candidates
   }
   set moved 0
   foreach {endpoint candidates} $work {
@@ -179,12 +229,13 @@ for {set round 0} {$round < 10} {incr round} {
       set master [$inst getMaster]
       set slower [slower_master $inst]
       if {$slower eq "NULL"} continue
-      $inst swapMaster $slower
+      swap_master $inst $slower
       if {[cell_setup_slack $cell] < $margin} {
-        $inst swapMaster $master
+        swap_master $inst $master
         continue
       }
-      puts "trim: [$inst getName] [$master getName] to [$slower getName] (hold at [get_full_name $endpoint])"
+      puts "trim: [$inst getName] [$master getName] to [$slower getName] (hold at [get_full_name $endpoint],\
+        [format %.1f [get_property $endpoint slack_min]] ps after the move)"
       lappend slowed [$inst getName]
       incr moved
     }

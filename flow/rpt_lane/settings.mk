@@ -73,7 +73,9 @@ LANE_ECO_SLEW_MARGIN = 20
 # run record).
 LANE_ECO_ROUTE = fresh
 # The ECO's detailed route ends later than the first, which still cleared markers at its last iterations.
-LANE_ECO_ROUTE_ITERATIONS = 20
+# At 20 it stopped with one M4 spacing marker (record r35), having gone from 2 markers to 1 at its
+# nineteenth iteration; the router stops sooner once no marker is left.
+LANE_ECO_ROUTE_ITERATIONS = 40
 
 # TRIM
 # Setup margin (ps) that the flavour swaps after the ECO aim for, on the ECO's own extraction, which reads
