@@ -62,22 +62,28 @@ proc swap_faster {inst reason} {
 }
 
 # CLOCK PIN SLEW
-# A register clock pin over the tree's limit at the slow corner moves its driving clock buffer up a flavour.
-# This step comes first, since a faster clock buffer moves its registers' clock edges and with them the
-# slack that the setup and hold steps read.
-# The drivers are found before any move, so that the slews read are those of one timing update.
+# A pin of the clock network over the tree's limit at the slow corner (the input of a tree buffer, delay
+# stage or gate, or the clock pin of a register, macro or lane) moves its net's driver up a flavour. After
+# the top's rebuild of record r36, with every register clock driver at SLVT, the tree still had 3 inputs
+# and 5 register pins over 50 ps. This step comes first, since a faster clock buffer moves its registers'
+# clock edges and with them the slack that the setup and hold steps read. The drivers are found before any
+# move, so that the slews read are those of one timing update.
 set clock_limit $::env(FLOW_CLOCK_SLEW)
 set clock_work [dict create]
-foreach register [all_registers -edge_triggered] {
-  foreach pin [get_pins -of_objects $register -filter "is_clock"] {
-    if {[get_property $pin slew_max] <= $clock_limit} continue
-    set net [get_nets -of_objects $pin]
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {![dict exists $clock_work $inst]} {
-        dict set clock_work $inst "clock slew at [get_full_name $pin]"
-      }
+# The clock network is read as the tree stage marked it, nets of the CLOCK type, as the stage reports do:
+# the tool's is_clock holds for register and macro clock pins only.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[get_property [get_pins [$iterm getName]] slew_max] <= $clock_limit} continue
+    set inst [$driver getInst]
+    if {![dict exists $clock_work $inst]} {
+      dict set clock_work $inst "clock slew at [$iterm getName]"
     }
+    break
   }
 }
 dict for {inst reason} $clock_work {
