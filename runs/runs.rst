@@ -276,3 +276,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers; 2 kit DRC markers inside a lane
      - 89,708
      - RTL 6378972 with the lane of a0f309c, flow fff1909
+   * - r37 v14 (record r37)
+     - lane
+     - ECO route to 40 iterations, trim stage with its units mended, GDS, whole sign-off run: open only on power and ir
+     - +22.1
+     - 0
+     - +3.9
+     - 0
+     - 0 router markers, kit DRC clean
+     - 11,906
+     - RTL a0f309c, flow be41543

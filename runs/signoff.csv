@@ -22,9 +22,9 @@ rpt_lane,core_area_um2,11795.1
 rpt_lane,die_area_um2,11906.4
 rpt_lane,excepted_endpoints,0
 rpt_lane,exceptions,1
-rpt_lane,hold_slack_ns,0.006227
+rpt_lane,hold_slack_ns,0.003877
 rpt_lane,period_ns,1
-rpt_lane,setup_slack_ns,0.012664
+rpt_lane,setup_slack_ns,0.022145
 rpt_lane,synth_cells,26774
 rpt_lane,timed_endpoints,28428
-rpt_lane,wire_length_um,276499
+rpt_lane,wire_length_um,276506

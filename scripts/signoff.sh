@@ -10,6 +10,11 @@ threads=$(sed -n 's/^FLOW_THREADS ?= //p' flow/flow.mk)
 mkdir -p "$log_dir"
 rm -f "$log_dir/result"
 
+# Every make target below reads the lane's views from its final database. A target that depends on the
+# top's database checks the views' records, and with the default (the placed lane) it would write them
+# again and so rebuild the top from placement.
+export LANE_ABSTRACT_FROM=final
+
 step() {
   local name=$1
   shift
@@ -24,11 +29,11 @@ step() {
 
 # LANE
 # The top is built on the views of the routed lane.
-step lane-layout make lane-gds lane-abstract LANE_ABSTRACT_FROM=final
+step lane-layout make lane-gds lane-abstract
 step lane-signoff signoff run signoff/rpt_lane.toml -j "$threads"
 
 # TOP
-step top-layout make top-gds LANE_ABSTRACT_FROM=final
+step top-layout make top-gds
 step top-signoff signoff run signoff/enza_rpt.toml -j "$threads"
 
 # OWN CHECKS
