@@ -44,6 +44,8 @@ Sign-off
 
 The run took 642 s. Every check that the command can run passes. `power` and `ir` stay open because the command refuses the locked negative macro power of the banks (tried again with signoff 1.6d).
 
+`signoff run signoff/rpt_lane.toml --release -j 4` (its own output folder) on the same database ended SIGNOFF FAIL with 26 passed; failed: power, ir. Under the release bars a pending row does not hold an item open.
+
 .. list-table::
    :header-rows: 1
 
