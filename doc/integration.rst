@@ -3,7 +3,7 @@ Enza-RPT integration notes
 
 Enza-RPT is delivered as one hard macro, `enza_rpt`, of 423.792 x 211.680 um in ASAP7, closed for a single clock at 1.0 GHz. The accelerator carries eight of them, one for each scan pipeline. Each holds four hardened copies of the lane `rpt_lane` (`u_lane0` to `u_lane3`), three SRAMs of its own and 32 register-file banks inside the lanes. The chip sees only the top: its ports, its clock pin, its M9 supply straps and its views. These notes give what the chip needs around it. The functional rules at the ports are in the Enza-RPT interface document, the floorplan and budgets behind them in the implementation plan.
 
-The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r35 and top figures from the top of record r36, built on that lane's views, whose databases are the current final ones. Neither level is signed off, so these are not release figures.
+The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r37 and top figures from the top of record r38, built on that lane's views, whose databases are the current final ones. Neither level is signed off, so these are not release figures.
 
 Hand-off views
 --------------
@@ -50,9 +50,9 @@ A few properties of the views matter to their users:
 - Each Liberty file ends with a comment `/* mean_register_clock_arrival_ps X */`, the mean clock arrival of the level's registers at that corner. It is the reference of every port budget (see Clocking).
 - `write_timing_model` lists `VDD` and `VSS` as plain inputs without arcs. They must be left unconnected in a netlist.
 - The SDC files source `/opt/signoff/sdc.tcl`, the sign-off command's helper, for `at_mean_arrival`, which picks the register nearest the mean clock arrival as the reference pin of every input and output delay. A chip flow without it must replace `{*}$outside` with `-clock clk` and take the mean arrival from the Liberty comment into the budgets. The lane's SDC also reads the variables `FLOW_SCAN_EN_FREE` and `FLOW_VIEW` of our flow. Read without them, as sign-off and the read-back do, they give the sign-off constraints.
-- The clock tree's dummy loads (`clkload*`) drive no net, so the SPEF has nothing for them. These are the only unannotated drivers (135 in the lane, 143 in the top).
+- The clock tree's dummy loads (`clkload*`) drive no net, so the SPEF has nothing for them. These are the only unannotated drivers (134 in the lane, 158 in the top).
 
-The last run of `make -j2 views` took about six minutes from empty folders, on the final databases of records r35 and r36, beside the top's sign-off run. Every read-back passed, and its report stands in the manifest. `make views-selftest lane-pins-selftest` was not run again on them; it took 62 s on the databases of records r14 and r24.
+The last run of `make -j2 views` ran on the final databases of records r37 and r38, beside the top's sign-off run. Every read-back passed, and its report stands in the manifest. `make views-selftest lane-pins-selftest` was not run again on them; it took 62 s on the databases of records r14 and r24.
 
 Instantiation and ports
 -----------------------
@@ -145,14 +145,14 @@ The budgets are the specification's. In the functional mode each port gets an ou
 
 `out_desc_data` bits 63 to 29 are zero by the interface. In the shift mode every output and every clocked input has 2,000 ps outside in the 10,000 ps period.
 
-Sign-off of record r36 met every top port budget at SS, TT and FF (setup +6.2 ps at SS), and its port skew is 40.5 ps at SS against the limit of 50 ps. Its one hold miss (-1.5 ps at FF) is inside the top, on a scan path between two registers.
+Sign-off of record r38 met every top port budget at SS, TT and FF (setup +12.1 ps at SS, hold +4.1 ps at FF), and its port skew is 41.1 ps at SS against the limit of 50 ps.
 
 Clocking
 --------
 
 `clk` enters on the west edge at the spine's centre line. A trunk of BUFx12f cells runs along the spine to the die's centre, where it feeds the tree of the top's own registers and clock gates and one branch on each side. Each branch ends in a tap buffer beside a lane's `clk` pin, which sits in the middle of the lane's spine edge (x = 103.068 um in the lane). The SRAM clock pins hang on the tree with a buffer each. Inside the lane, the banks get a branch of their own from the clock input buffer and are clocked ahead of the registers.
 
-Every port budget counts from the mean clock arrival of the level's registers, so the chip should balance its own registers at the ports to that arrival. The figures below were measured by `make views` on the final databases of records r35 and r36, with their extracted wires, OCV derates and no driver on `clk`. A register's arrival is the midpoint of its early and late arrival, and macros are left out of the mean. The clock tree path is that of the level's Liberty view, from `clk` to the earliest and latest clock pin of any kind (banks, SRAMs and lane pins included).
+Every port budget counts from the mean clock arrival of the level's registers, so the chip should balance its own registers at the ports to that arrival. The figures below were measured by `make views` on the final databases of records r37 and r38, with their extracted wires, OCV derates and no driver on `clk`. A register's arrival is the midpoint of its early and late arrival, and macros are left out of the mean. The clock tree path is that of the level's Liberty view, from `clk` to the earliest and latest clock pin of any kind (banks, SRAMs and lane pins included).
 
 .. list-table::
    :header-rows: 1
@@ -164,38 +164,38 @@ Every port budget counts from the mean clock arrival of the level's registers, s
      - mean register arrival (ps)
    * - lane
      - SS
-     - 180.9 to 331.8
+     - 176.1 to 332.2
      -
-     - 305.71
+     - 305.27
    * - lane
      - TT
-     - 142.9 to 249.8
+     - 140.3 to 250.7
      -
-     - 229.73
+     - 230.11
    * - lane
      - FF
-     - 121.5 to 203.6
+     - 120.4 to 204.8
      -
-     - 186.90
+     - 187.59
    * - top
      - SS
-     - 223.1 to 586.9
-     - 501.6 to 579.0
-     - 544.92
+     - 226.1 to 583.5
+     - 498.1 to 576.2
+     - 542.74
    * - top
      - TT
-     - 173.1 to 438.9
-     - 375.9 to 433.3
-     - 408.48
+     - 174.9 to 439.3
+     - 373.8 to 434.1
+     - 407.46
    * - top
      - FF
-     - 144.5 to 152.7
-     - 304.2 to 351.5
-     - 330.83
+     - 145.5 to 154.1
+     - 303.1 to 352.9
+     - 330.46
 
-At FF the top's view gives a latest clock tree path of 152.7 ps, about the lane taps' arrival, where its registers' latest arrival is 351.5 ps; at SS and TT the latest path lies at the latest register. The cause was not found; a chip flow should take the FF insertion of the top's registers from the mean arrival in the view's comment.
+At FF the top's view gives a latest clock tree path of 154.1 ps, about the lane taps' arrival, where its registers' latest arrival is 352.9 ps; at SS and TT the latest path lies at the latest register. The cause was not found; a chip flow should take the FF insertion of the top's registers from the mean arrival in the view's comment.
 
-The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The result in place on the routed top of record r36, against the mean of all top registers:
+The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The result in place on the routed top of record r38, against the mean of all top registers:
 
 .. list-table::
    :header-rows: 1
@@ -205,19 +205,19 @@ The top's tree stage pads each lane tap until the lane's registers, at the tap's
      - lane registers in place (ps)
      - top registers' mean (ps)
    * - SS
-     - 227.2, 230.3, 227.9, 228.3
-     - 532.9 to 536.0
-     - 544.9
+     - 230.2, 233.7, 232.1, 231.7
+     - 535.5 to 539.0
+     - 542.7
    * - TT
-     - 176.1, 179.4, 176.7, 178.0
-     - 405.8 to 409.1
-     - 408.5
+     - 177.9, 181.6, 179.8, 180.2
+     - 408.0 to 411.7
+     - 407.5
    * - FF
-     - 146.8, 150.5, 147.5, 149.4
-     - 333.7 to 337.4
-     - 330.8
+     - 147.9, 151.8, 149.8, 150.8
+     - 335.5 to 339.4
+     - 330.5
 
-The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. Flat timing on the sign-off layouts of records r35 and r36 put the top's link registers -4.2 to +7.1 ps from each lane's mean on average at SS and -12.1 to -4.6 ps at FF in the functional mode, and -15.1 to +10.8 ps in the shift mode.
+The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. Flat timing on the sign-off layouts of records r37 and r38 put the top's link registers -10.1 to +0.8 ps from each lane's mean on average at SS and -15.0 to -8.2 ps at FF in the functional mode, and -17.9 to +6.8 ps in the shift mode, where lane 1 at FF lies 2.9 ps outside the 15 ps window.
 
 In the shift mode the same tree runs at 10 ns (100 MHz). `scan_en` high opens every clock gate through its test enable, so every register is clocked in every shift cycle.
 
@@ -358,18 +358,18 @@ The drops of the two levels add, so the budget of 2.5% is shared as 0.5% for the
      - final run (%)
    * - lane
      - 0.5
-     - 0.289 (VDD), 0.278 (VSS)
-     - r35
+     - 0.288 (VDD), 0.276 (VSS)
+     - r37
      - not run
    * - top
      - 2.0
-     - 1.467 (VDD), 1.372 (VSS)
-     - r36
+     - 1.451 (VDD), 1.356 (VSS)
+     - r38
      - not run
    * - sum
      - 2.5
-     - 1.756
-     - r35 and r36
+     - 1.739
+     - r37 and r38
      - not run
 
 These figures come from `make ir-own`, not from sign-off's `ir`, which cannot run (the README's Status). It takes sign-off's workload power table, sets each macro to the specification's figure and feeds the grid at the bump sites as sign-off does. The sign-off limits set each macro to the specification's figure for IR:
@@ -405,9 +405,9 @@ Lanes inside the top
 
 The lanes are placed in two rows about the spine, `u_lane0` and `u_lane1` in the north row R0 and `u_lane2` and `u_lane3` in the south row MX, with their origins at (0, 153.9), (217.728, 153.9), (0, 0) and (217.728, 0) um. The mirror turns each south lane's pin edge up towards the spine and keeps every pin's x, so one pin plan serves all four placements. Lane origins lie on 0.432 um in x, so every lane pin is on a top-level M5 track in both orientations.
 
-The lane pin assignment is in the lane pin note. `make lane-pins-check` holds the note against the lane's final LEF and the top's final DEF: the outline, every pin's layer, shape and edge, the pins of each group with their order, first and last x and zone, the spacings, the supply straps, and, in each of the four placements, the orientation, the pins' x from the lane's west edge, the edge that faces the spine and the top's M5 tracks. `make lane-pins-selftest` feeds it a note with one pin figure moved, a LEF with one pin off its track, a top with a south lane placed R0 and a truncated LEF, and requires each to fail. On the LEF of record r35 and the DEF of record r36, all 17 checks pass. The note's strap extent (y = 0.25 to 57.52 um) is rounded, where the LEF gives VDD straps from 0.261 to 57.519 um and VSS straps from 0.247 to 57.533 um.
+The lane pin assignment is in the lane pin note. `make lane-pins-check` holds the note against the lane's final LEF and the top's final DEF: the outline, every pin's layer, shape and edge, the pins of each group with their order, first and last x and zone, the spacings, the supply straps, and, in each of the four placements, the orientation, the pins' x from the lane's west edge, the edge that faces the spine and the top's M5 tracks. `make lane-pins-selftest` feeds it a note with one pin figure moved, a LEF with one pin off its track, a top with a south lane placed R0 and a truncated LEF, and requires each to fail. On the LEF of record r37 and the DEF of record r38, all 17 checks pass. The note's strap extent (y = 0.25 to 57.52 um) is rounded, where the LEF gives VDD straps from 0.261 to 57.519 um and VSS straps from 0.247 to 57.533 um.
 
-Every lane pin is registered on both sides, and one set of budgets serves all four placements: 550 ps outside the lane on every link pin in both directions (the slice link, the line link, `rst_n` and, in the functional mode, the scan ports), with a minimum of 0, counted from the lane's mean register arrival, which leaves the lane 450 ps inside. In the shift mode the lane has 2,000 ps outside on every pin. Flat timing on the sign-off layouts of records r35 and r36 (`make flat-timing FLAT_SOURCE=signoff`) met every lane budget in all four placements. Its tightest parts at SS in the functional mode:
+Every lane pin is registered on both sides, and one set of budgets serves all four placements: 550 ps outside the lane on every link pin in both directions (the slice link, the line link, `rst_n` and, in the functional mode, the scan ports), with a minimum of 0, counted from the lane's mean register arrival, which leaves the lane 450 ps inside. In the shift mode the lane has 2,000 ps outside on every pin. Flat timing on the sign-off layouts of records r37 and r38 (`make flat-timing FLAT_SOURCE=signoff`) met every lane budget in all four placements. Its tightest parts at SS in the functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -418,20 +418,20 @@ Every lane pin is registered on both sides, and one set of budgets serves all fo
      - where
    * - top, into a lane
      - 550
-     - 478.2
+     - 472.4
      - `sl_row[8]` of `u_lane2`
    * - lane, into a lane
      - 450
-     - 403.0
+     - 407.3
      - `sl_valid` of `u_lane2`
    * - lane, out of a lane
      - 450
-     - 348.0
+     - 345.7
      - `ln_mask[7]` of `u_lane0`
    * - top, out of a lane
      - 550
-     - 366.5
-     - `ln_valid` of `u_lane0`
+     - 378.6
+     - `ln_valid` of `u_lane2`
 
 No lane budget has changed since the flat result.
 
@@ -454,7 +454,7 @@ The constraints hold no multicycle path and no disabled arc. These are all the e
    * - `flow/enza_rpt/shift.sdc`
      - `set_case_analysis 1` on `scan_en`
      - in shift every scan flop takes its scan input and every clock gate is open
-     - the lane's scan shift simulation (`make scan-check`). The top's has not run.
+     - the scan shift simulations of the lane (`make scan-check`) and of the top with the lanes in place (`make scan-check-top`)
    * - `flow/enza_rpt/func.sdc`, `flow/enza_rpt/shift.sdc`
      - `set_max_delay -ignore_clock_latency 500 -from [get_ports rst_n]`
      - `rst_n` has no clock relation. Its wire to the synchronizer is bounded to half a functional cycle.

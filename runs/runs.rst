@@ -286,3 +286,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers, kit DRC clean
      - 11,906
      - RTL a0f309c, flow be41543
+   * - r38 v14 (record r38)
+     - top
+     - rebuild from placement on the r37 lane with the mended trim stage, ECO, GDS, whole sign-off run: open only on power, ir and levels
+     - +12.1
+     - 0
+     - +4.1
+     - 0
+     - 0 router markers, kit DRC clean
+     - 89,708
+     - RTL 6378972 with the lane of a0f309c, flow be41543
