@@ -62,6 +62,8 @@ Sign-off
 
 The run took 1,644 s. Every check that the command can run passes; `levels` follows the lane's run, which is open only on `power` and `ir`.
 
+`signoff run signoff/enza_rpt.toml --release -j 6` (its own output folder, 2,025 s) on the same database ended SIGNOFF FAIL with 27 passed; failed: power, ir, levels. Its `levels` item read the lane's release report, which fails on power and ir.
+
 .. list-table::
    :header-rows: 1
 

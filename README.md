@@ -48,9 +48,9 @@ Closed:
 - Lane (record r37): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The ECO's route now runs to 40 iterations at most, and it ended with no marker at the 27th (r35 had stopped at 20 with one).
 - Top (record r38): every sign-off check that can run passes (26): setup +12.1 ps, hold +4.1 ps, port skew 41.1 ps, clock pin slew 55.1 ps, kit DRC, routing and LVS. The r36 hold miss on a scan path with no cell between its registers is mended by the trim stage, which now tries the launching register: it moved `u_slicer.sl_data[174]` to RVT and then read +12.8 ps on that endpoint.
 - Own checks that pass: IR at both levels (1.739% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, and every lane budget in flat timing.
-- Release run of the lane: `signoff run signoff/rpt_lane.toml --release` on r37 ends SIGNOFF FAIL with 26 passed; failed only power and ir (under the release bars a pending row does not hold an item open).
+- Release runs: `signoff run --release` ends SIGNOFF FAIL at both levels, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane (r37) with 26 passed, failed power and ir; the top (r38) with 27 passed, failed power, ir and levels.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `34ac198` in 10 minutes.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `abe4166` in 10 minutes, and at `34ac198`; the commit after `abe4166` changes only this file and record r38.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again this session with signoff 1.6d: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
@@ -62,7 +62,7 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
-- Not run at this commit: a `make signoff` from an empty build folder (a full rebuild of both levels, about five hours in sequence). The top's release run is in the record r38 if it finished before landing.
+- Not run at this commit: a `make signoff` from an empty build folder (a full rebuild of both levels, about five hours in sequence).
 
 ## Use
 
