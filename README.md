@@ -47,10 +47,11 @@ Closed:
 - Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
 - Lane (record r37): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The ECO's route now runs to 40 iterations at most, and it ended with no marker at the 27th (r35 had stopped at 20 with one).
 - Top (record r38): every sign-off check that can run passes (26): setup +12.1 ps, hold +4.1 ps, port skew 41.1 ps, clock pin slew 55.1 ps, kit DRC, routing and LVS. The r36 hold miss on a scan path with no cell between its registers is mended by the trim stage, which now tries the launching register: it moved `u_slicer.sl_data[174]` to RVT and then read +12.8 ps on that endpoint.
+- Own checks, each with a self-test: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`).
 - Own checks that pass: IR at both levels (1.739% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, and every lane budget in flat timing.
 - Release runs: `signoff run --release` ends SIGNOFF FAIL at both levels, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane (r37) with 26 passed, failed power and ir; the top (r38) with 27 passed, failed power, ir and levels.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `abe4166` in 10 minutes, and at `34ac198`; the commits after `abe4166` change only this file and the records r37 and r38.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166` and `34ac198`; the commit after `9d99626` changes only this file.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again this session with signoff 1.6d: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
