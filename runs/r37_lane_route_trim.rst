@@ -31,7 +31,7 @@ Build v14, a copy of build v11 whose stages up to the route repeat their records
      - 62
      - +12.8
      - +3.9
-     - 81 cells to SLVT (14 clock drivers, the eight banks' clock buffers among them), none to a slower flavour
+     - 81 cells to SLVT (14 clock drivers, 11 of the 16 bank clock pin buffers among them), none to a slower flavour
 
 Sign-off
 --------
@@ -80,7 +80,7 @@ Own checks on the final database (run from build v14):
 - `make scan-check OWN_STAGE=final`: 20 chains, longest 260, pass.
 - `make sim-checks-netlist NETLIST_RUNS=lanes LANE_DB=build/rpt_lane/final/rpt_lane.odb`: reset check and latency (7) pass.
 - `make lane-final-check`: 7 of 8; utilization 58.1% against 54 +- 4% fails.
-- `make clock-slew-check CLOCK_SLEW_LEVELS=rpt_lane`: fails at every corner and mode, 18 pins over 50 ps at SS (worst 67.0 ps at bank 6's write clock pin, 62.7 ps at FF), as in r35. The bank clock buffers are now SLVT and the slew hardly changes from corner to corner, so the wire and the macro's pin load set it, not the buffer's flavour. Read from the final DEF, the net of bank 6's write clock leaves its buffer at (184.44, 20.84) um in the band below the banks, jogs 4 um west on M4, runs 37.5 um up M5 and 3.9 um east on M4 into the pin at (182.86, 55.45) um, about 47 um in all.
+- `make clock-slew-check CLOCK_SLEW_LEVELS=rpt_lane`: fails at every corner and mode, 18 pins over 50 ps at SS (worst 67.0 ps at bank 6's write clock pin, 62.7 ps at FF), as in r35. Bank 6's write clock buffer is one of the 11 bank clock buffers now at SLVT, and the slew hardly changes from corner to corner, so the wire and the macro's pin load set it, not the buffer's flavour. Read from the final DEF, the net of bank 6's write clock leaves its buffer at (184.44, 20.84) um in the band below the banks, jogs 4 um west on M4, runs 37.5 um up M5 and 3.9 um east on M4 into the pin at (182.86, 55.45) um, about 47 um in all.
 
 The first run of the clock slew check failed to read its inputs because the second sign-off run was emptying `build/signoff/rpt_lane` at the time; it was run again afterwards.
 
