@@ -193,7 +193,7 @@ Every port budget counts from the mean clock arrival of the level's registers, s
      - 303.1 to 352.9
      - 330.46
 
-At FF the top's view gives a latest clock tree path of 154.1 ps, about the lane taps' arrival, where its registers' latest arrival is 352.9 ps; at SS and TT the latest path lies at the latest register. The cause was not found; a chip flow should take the FF insertion of the top's registers from the mean arrival in the view's comment.
+At FF the top's view gives a latest clock tree path of 154.1 ps, about the lane taps' arrival, where its registers' latest arrival is 352.9 ps; at SS and TT the latest path lies 7.3 and 5.2 ps after the latest register. The cause was not found; a chip flow should take the FF insertion of the top's registers from the mean arrival in the view's comment.
 
 The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The result in place on the routed top of record r38, against the mean of all top registers:
 
