@@ -296,3 +296,23 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers, kit DRC clean
      - 89,708
      - RTL 6378972 with the lane of a0f309c, flow be41543
+   * - r39 trials 1 to 4, v15 (record r39)
+     - lane
+     - tree stage with the leaf fix and a wide rule on the bank clock nets, to global route; trial 4 to detailed route
+     - -48.9 (route stage)
+     - -307.4
+     - -1.4
+     - 118, 21, 6 and 1
+     - 4 router markers (trial 4)
+     - 11,906
+     - not landed (flow of be41543 with the trial's changes)
+   * - r39 trials 5 and 6, v15 (record r39)
+     - lane
+     - banks mirrored about x with the leaf fix, from the floorplan to global route; trial 6 (density 0.58) into detailed route, stopped
+     - -17.8 (global route, trial 6)
+     - 
+     - +0.4
+     - 12 and 9
+     - 666 markers at the 9th iteration (trial 6), stopped
+     - 11,906
+     - not landed (flow of be41543 with the trial's changes)

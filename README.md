@@ -57,7 +57,7 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again this session with signoff 1.6d: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
 - Flat timing (r38 top, r37 lanes): the link window misses in shift at FF for lane 1 (-17.9 ps against 15 ps; r36 -15.1 ps). Budgets, setup and hold pass.
-- Own clock slew check at the flow's 50 ps at SS. Top: 7 register clock pins over, all on the leaf of `u_slicer.g_entry[1]`'s gated clock (63.6 ps at SS, 55.1 ps at TT), whose buffer is already SLVT; no tree pin is over. Lane: 18 pins over, worst 67.0 ps at bank 6's write clock pin. Each bank clock pin's buffer stands in the band below the banks, since the bank channels hold no rows, and drives its pin alone: the routed net of bank 6's write clock runs about 47 um, 37.5 um of it on M5, and the slew hardly changes from SS to FF (67.0 to 62.7 ps), so the wire sets it. A wider routing rule on those 16 nets is the next step; it was not tried this session, since a change to the lane's tree rebuilds both levels.
+- Own clock slew check at the flow's 50 ps at SS. Top (r38): 7 register clock pins over, all on the leaf of `u_slicer.g_entry[1]`'s gated clock (63.6 ps at SS, 55.1 ps at TT), whose 16 registers lie in two clumps 50 um apart; no tree pin is over. Lane (r37): 18 pins over, worst 67.0 ps at bank 6's write clock pin. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). Eight leaf buffer inputs and `reset_n` (65.1 ps) share one uncut net, because the tree stage counts a leaf buffer that also drives the builder's dummy loads as another kind of load. Trials in build folders of their own, none landed (records r39 and r40): a 0.12 um rule on the bank clock nets routed at that width, but the extraction with the platform's rules gave it the narrow wire's resistance; mirrored banks bring every bank clock pin under 45 ps on the global route estimate, but then the lane routed with 666 markers at the 9th iteration; counting dummy loads as register loads clears the leaf and `reset_n` misses on the estimate; splitting the top's wide leaves cleared the register pins but left a net into group buffers and the splitter SRAM's clock pin over 50 ps, and the rebuilt top failed sign-off's hold at FF on an input path by 3.7 ps.
 - Own top floorplan check: the splitter SRAM's pin edge faces fewer of its connected cells than its other edge (480 against 806).
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
