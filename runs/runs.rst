@@ -316,3 +316,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 666 markers at the 9th iteration (trial 6), stopped
      - 11,906
      - not landed (flow of be41543 with the trial's changes)
+   * - r40 trial, v16 (record r40)
+     - top
+     - wide register leaves split in the tree stage on the r37 lane, whole routes at groute and ECO, trim, GDS, whole sign-off run: fails hold at FF (4 endpoints)
+     - +7.5 (trim stage)
+     - 0
+     - -3.7 (sign-off)
+     - 0
+     - 0 router markers
+     - 89,708
+     - not landed (flow of be41543 with the trial's changes)
