@@ -51,7 +51,7 @@ Closed:
 - Own checks that pass: IR at both levels (1.739% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, and every lane budget in flat timing.
 - Release runs: `signoff run --release` ends SIGNOFF FAIL at both levels, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane (r37) with 26 passed, failed power and ir; the top (r38) with 27 passed, failed power, ir and levels.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166` and `34ac198`; the commits after `9d99626` change only this file, record r37 and the integration notes.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198` and `35145dc`. The commits since `35145dc` add only the trial records r39 and r40, their rows in the run table and this file's account of them.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again this session with signoff 1.6d: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
