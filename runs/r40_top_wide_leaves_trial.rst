@@ -10,7 +10,7 @@ In a build folder of its own (v16, a copy of v14 with the r37 lane), by make at 
 
 - Tree stage (`flow/enza_rpt/cts.tcl`): a leaf net of registers (and the builder's dummy loads) wider than `TOP_CLOCK_LEAF_SPAN` (40 um, half perimeter) is split into groups no wider than that, and each group but the one nearest the leaf buffer gets a copy of that buffer at the group's centre, fed from the leaf buffer's own input net, so its registers keep their depth. 52 copies were made; the nets into leaf buffers and gates were then cut into 205 groups (r38: 195).
 - The groute stage's repair inside an incremental global route then stopped with `GRT-0228` (a horizontal edge usage of 65534 against a limit of 3300) after 981 hold buffers, so the stage was changed to route the whole top again after repair, as the lane's does.
-- The ECO's repair inside an incremental global route (`TOP_ECO_ROUTE = guides`) then stopped with `GRT-0703` (no segment at a pin position), so it was set to `fresh`, as the lane's is. Both routes redraw every wire anyway.
+- The ECO's repair inside an incremental global route (`TOP_ECO_ROUTE = guides`) then stopped with `GRT-0703` (no segment at a pin position), so it was set to `fresh`, as the lane's is. The ECO's detailed route redraws every wire in either mode.
 
 Results
 -------
