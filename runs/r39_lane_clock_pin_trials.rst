@@ -74,4 +74,4 @@ Findings
 
 - The wide rule gains nothing on the extracted wires. The routed DEF draws the bank 2 `wclk` net at 0.12 um on M5 (`NONDEFAULTRULE clock_wide`), yet the route stage's extraction gives it 856 ohm against 838 ohm in r37, and its `rclk` net on wide M3 1.33 kohm against 793 ohm: so the extraction with the platform's rules gives the wide wire no lower resistance. Sign-off was not run on a trial. The global router's overflow also rose on horizontal edges, though the rule widened only vertical layers.
 - Mirrored banks end the bank pin problem at its cause (every bank clock pin under 45 ps on the global route estimate), but move the read and write data pins up the channels, and the lane then routes far worse: 9 overflows at the west edge of bank 0 and 666 markers at the 9th detailed iteration. Landing it needs the channels and the band reworked, with a rebuild of both levels.
-- The leaf fix alone is the next step. Trial 7, the r37 floorplan with the leaf fix only, by make from the tree stage: global route overflow 0, setup +13.5 ps, hold 0.0 ps at FF, and on the estimate no leaf buffer input and no register clock pin over 45 ps (the bank pins and the drain's gate stay as in r37); route stage setup -56.8 ps, hold -11.5 ps at FF and 30 router markers (r37's route stage: -26.5 ps, -4.1 ps, none), which the ECO stage repairs and routes again. The ECO stage (4,917 s) ended with setup -1.6 ps, hold +5.6 ps at FF and 1 router marker after its 40 iterations (r37: none from the 27th), and its worst clock pin was bank 6's `rclk` at 71.6 ps, as the bank pins are untouched. Trial 7 was stopped there, before the trim stage's result was read, so it is not landed either.
+- The leaf fix alone is the next step. Trial 7, the r37 floorplan with the leaf fix only, by make from the tree stage: global route overflow 0, setup +13.5 ps, hold 0.0 ps at FF, and on the estimate no leaf buffer input and no register clock pin over 45 ps (the bank pins and the drain's gate stay as in r37); route stage setup -56.8 ps, hold -11.5 ps at FF and 30 router markers (r37's route stage: -26.5 ps, -4.1 ps, none), which the ECO stage repairs and routes again. The ECO stage (4,917 s) ended with setup -1.6 ps, hold +5.6 ps at FF and 1 router marker after its 40 iterations (r37: none from the 27th), and its worst clock pin was bank 6's `rclk` at 71.6 ps, as the bank pins are untouched. The trim stage then read setup +7.8 ps and hold +6.5 ps at FF, worst clock pin 70.1 ps at the same pin. Trial 7 was stopped in the final stage, with the marker left and no sign-off run, so it is not landed either.
