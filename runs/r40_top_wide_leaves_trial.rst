@@ -74,10 +74,10 @@ In that work tree `lock` and `record` were not applicable; in the project's chec
 The own checks on the trial's sign-off outputs, run in the same work tree:
 
 - Clock slew (`make clock-slew-check CLOCK_SLEW_LEVELS=enza_rpt`): 4 pins over 50 ps at SS, all inputs of group buffers on `clknet_3_4_1_clknet_registers_regs` (worst 54.8 ps at `clkbuf_group16152/A`, 51.0 at TT, 50.3 at FF); no register clock pin and no macro pin over (r38: 7 register pins, worst 63.6 ps).
-- Flat timing (`make flat-timing FLAT_SOURCE=signoff`): budgets met; hold -3.3 ps in func at SS and +1.1 ps at FF; the link window missed in shift, for lane 0 at SS (16.4 ps) and lane 1 at FF (-16.7 ps), and held in func, since the taps were balanced to the r38 tree's figures.
+- Flat timing (`make flat-timing FLAT_SOURCE=signoff`): budgets met; hold -3.3 ps in func at SS and +1.1 ps at FF; the link window missed in shift, for lane 0 at SS (16.4 ps) and lane 1 at FF (-16.7 ps), and held in func.
 - IR (`make ir-own-enza_rpt`): passes, as in r38.
 
 Decision
 --------
 
-Not landed: the trial ends with a sign-off failure where r38 has none, and the tree pins that it leaves over 50 ps (a net into group buffers, the splitter SRAM's pin) replace the register pins rather than ending the miss. The flow files of main stay those of r38. Next steps: feed the copies from a buffer of their own where the input net grows long, and raise the trim stage's hold margin above the gap between its reading and sign-off's (at least 6.6 ps here, from +2.9 ps at its worst endpoint to -3.7 ps).
+Not landed: the trial ends with a sign-off failure where r38 has none, and the 4 group buffer inputs that it leaves over 50 ps replace the register pins rather than ending the miss. The flow files of main stay those of r38. Next steps: feed the copies from a buffer of their own where the input net grows long, and raise the trim stage's hold margin above the gap between its reading and sign-off's (at least 6.6 ps here, from +2.9 ps at its worst endpoint to -3.7 ps).

@@ -316,6 +316,16 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 666 markers at the 9th iteration (trial 6), stopped
      - 11,906
      - not landed (flow of be41543 with the trial's changes)
+   * - r39 trial 7, v15 (record r39)
+     - lane
+     - leaf fix only on the r37 floorplan, from the tree stage through ECO and trim; stopped in the final stage
+     - +7.8 (trim stage)
+     - 
+     - +6.5 (trim stage)
+     - 0
+     - 1 router marker after the ECO's 40 iterations
+     - 11,906
+     - not landed (flow of be41543 with the leaf fix)
    * - r40 trial, v16 (record r40)
      - top
      - wide register leaves split in the tree stage on the r37 lane, whole routes at groute and ECO, trim, GDS, whole sign-off run: fails hold at FF (4 endpoints)

@@ -51,13 +51,13 @@ Closed:
 - Own checks that pass: IR at both levels (1.739% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, and every lane budget in flat timing.
 - Release runs: `signoff run --release` ends SIGNOFF FAIL at both levels, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane (r37) with 26 passed, failed power and ir; the top (r38) with 27 passed, failed power, ir and levels.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198` and `35145dc`. The commits since `35145dc` add only the trial records r39 and r40, their rows in the run table and this file's account of them.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc` and `362dc95`. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), a fault inside the command that the project does not work round. The commits since `35145dc` add only the trial records r39 and r40, their rows in the run table and this file's account of them.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again this session with signoff 1.6d: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
 - Flat timing (r38 top, r37 lanes): the link window misses in shift at FF for lane 1 (-17.9 ps against 15 ps; r36 -15.1 ps). Budgets, setup and hold pass.
-- Own clock slew check at the flow's 50 ps at SS. Top (r38): 7 register clock pins over, all on the leaf of `u_slicer.g_entry[1]`'s gated clock (63.6 ps at SS, 55.1 ps at TT), whose 16 registers lie in two clumps 50 um apart; no tree pin is over. Lane (r37): 18 pins over, worst 67.0 ps at bank 6's write clock pin. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). Eight leaf buffer inputs and `reset_n` (65.1 ps) share one uncut net, because the tree stage counts a leaf buffer that also drives the builder's dummy loads as another kind of load. Trials in build folders of their own, none landed (records r39 and r40): a 0.12 um rule on the bank clock nets routed at that width, but the extraction with the platform's rules gave it the narrow wire's resistance; mirrored banks bring every bank clock pin under 45 ps on the global route estimate, but then the lane routed with 666 markers at the 9th iteration; counting dummy loads as register loads clears the leaf and `reset_n` misses on the estimate; splitting the top's wide leaves cleared the register pins but left a net into group buffers and the splitter SRAM's clock pin over 50 ps, and the rebuilt top failed sign-off's hold at FF on an input path by 3.7 ps.
+- Own clock slew check at the flow's 50 ps at SS. Top (r38): 7 register clock pins over, all on the leaf of `u_slicer.g_entry[1]`'s gated clock (63.6 ps at SS, 55.1 ps at TT), whose 16 registers lie in two clumps 50 um apart; no tree pin is over. Lane (r37): 18 pins over, worst 67.0 ps at bank 6's write clock pin. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). Eight leaf buffer inputs and `reset_n` (65.1 ps) share one uncut net, because the tree stage counts a leaf buffer that also drives the builder's dummy loads as another kind of load. Trials in build folders of their own, none landed: a wide routing rule, mirrored banks and the dummy-load fix in the lane (record r39; the fix clears the leaf and `reset_n` misses, but its ECO left one router marker), and split wide leaves at the top (record r40; no register pin over, 4 group buffer inputs still over at 54.8 ps, and sign-off's hold failed at FF by 3.7 ps).
 - Own top floorplan check: the splitter SRAM's pin edge faces fewer of its connected cells than its other edge (480 against 806).
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
