@@ -122,8 +122,11 @@ $(eval $(call flow_stage,$(LANE),route,$(FLOW_COMMON)/detail_route.tcl,$(LANE_DI
 # The ECO stage repairs timing, slew and capacitance on extracted wires and routes the lane again; the
 # final stage fills its database.
 $(eval $(call flow_stage,$(LANE),eco,$(FLOW_COMMON)/eco.tcl,$(LANE_DIR)/route/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) $(LANE_ECO_SETTINGS)))
+# The mend stage routes again the nets of any marker that the ECO's route left.
+$(eval $(call flow_stage,$(LANE),mend,$(FLOW_COMMON)/mend.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) \
+  FLOW_MEND_ROUNDS=$(LANE_MEND_ROUNDS) FLOW_ROUTE_ITERATIONS=$(LANE_ECO_ROUTE_ITERATIONS)))
 # The trim stage moves cells on the last misses to a faster flavour of the same footprint.
-$(eval $(call flow_stage,$(LANE),trim,$(FLOW_COMMON)/trim.tcl,$(LANE_DIR)/eco/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_TRIM_SETUP_MARGIN=$(LANE_TRIM_SETUP_MARGIN) \
+$(eval $(call flow_stage,$(LANE),trim,$(FLOW_COMMON)/trim.tcl,$(LANE_DIR)/mend/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV) FLOW_TRIM_SETUP_MARGIN=$(LANE_TRIM_SETUP_MARGIN) \
   FLOW_TRIM_HOLD_MARGIN=$(LANE_TRIM_HOLD_MARGIN)))
 $(eval $(call flow_stage,$(LANE),final,$(FLOW_COMMON)/finish.tcl,$(LANE_DIR)/trim/$(LANE).odb,$(LANE_TREE_INPUTS),$(LANE_TREE_ENV)))
 
@@ -210,7 +213,7 @@ $(LANE_DIR)/early/verdict.txt: $(LANE_DIR)/scan/$(LANE).odb signoff/rpt_lane.tom
 # TARGETS
 .PHONY: lane-synth lane-floorplan lane-pdn lane-pins lane-gplace lane-scan lane-place lane-abstract \
   lane-check lane-early lane-ci layout-check-selftest lane-layout-check lane-env \
-  lane-cts lane-groute lane-route lane-eco lane-trim lane-final lane-gds lane-final-check
+  lane-cts lane-groute lane-route lane-eco lane-mend lane-trim lane-final lane-gds lane-final-check
 
 lane-synth: $(LANE_DIR)/synth/1_synth.v
 lane-floorplan: $(LANE_DIR)/swap/$(LANE).odb
@@ -224,6 +227,7 @@ lane-cts: $(LANE_DIR)/cts/$(LANE).odb
 lane-groute: $(LANE_DIR)/groute/$(LANE).odb
 lane-route: $(LANE_DIR)/route/$(LANE).odb
 lane-eco: $(LANE_DIR)/eco/$(LANE).odb
+lane-mend: $(LANE_DIR)/mend/$(LANE).odb
 lane-trim: $(LANE_DIR)/trim/$(LANE).odb
 lane-final: $(LANE_DIR)/final/$(LANE).odb
 lane-gds: $(LANE_DIR)/final/$(LANE).gds

@@ -83,7 +83,10 @@ TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
 $(eval $(call flow_stage,$(TOP),groute,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/groute/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) $(TOP_ECO_SETTINGS)))
-$(eval $(call flow_stage,$(TOP),trim,$(FLOW_COMMON)/trim.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) FLOW_TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
+# The mend stage routes again the nets of any marker that the ECO's route left.
+$(eval $(call flow_stage,$(TOP),mend,$(FLOW_COMMON)/mend.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) \
+  FLOW_MEND_ROUNDS=$(TOP_MEND_ROUNDS) FLOW_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS)))
+$(eval $(call flow_stage,$(TOP),trim,$(FLOW_COMMON)/trim.tcl,$(TOP_DIR)/mend/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) FLOW_TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN) \
   FLOW_TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN)))
 $(eval $(call flow_stage,$(TOP),final,$(FLOW_COMMON)/finish.tcl,$(TOP_DIR)/trim/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 
@@ -121,7 +124,7 @@ $(TOP_DIR)/early/verdict.txt: $(TOP_DIR)/synth/1_synth.v signoff/enza_rpt.toml s
 
 # TARGETS
 .PHONY: top-synth top-floorplan top-pdn top-pins top-gplace top-scan top-place top-bumps top-early \
-  top-cts top-groute top-route top-eco top-trim top-final top-gds
+  top-cts top-groute top-route top-eco top-mend top-trim top-final top-gds
 
 top-synth: $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/synth/stat.txt
 top-floorplan: $(TOP_DIR)/pins/$(TOP).odb $(TOP_DIR)/pdn/power_sources.toml
@@ -136,6 +139,7 @@ top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
 top-eco: $(TOP_DIR)/eco/$(TOP).odb
+top-mend: $(TOP_DIR)/mend/$(TOP).odb
 top-trim: $(TOP_DIR)/trim/$(TOP).odb
 top-final: $(TOP_DIR)/final/$(TOP).odb
 top-gds: $(TOP_DIR)/final/$(TOP).gds

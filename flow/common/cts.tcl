@@ -44,12 +44,19 @@ proc register_clock_pin {iterm} {
   expr {[$iterm isClocked] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]}
 }
 
+proc dummy_load {inst} {
+  string match clkload* [$inst getName]
+}
+
+# A leaf buffer of registers may also drive the builder's dummy loads. Counted as other loads, they had kept
+# the net into reset_n and 13 leaf buffers whole in record r37: 4.3 kohm of wire, 65.1 ps at reset_n's
+# clock pin and 62.8 ps at a leaf buffer at SS.
 proc register_leaf {inst} {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
     return 0
   }
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![register_clock_pin $iterm]} {
+    if {[$iterm isInputSignal] && ![register_clock_pin $iterm] && ![dummy_load [$iterm getInst]]} {
       return 0
     }
   }
@@ -66,7 +73,7 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[register_leaf $inst]} {
       incr leaves
-    } elseif {![register_clock_pin $iterm] && ![string match clkload* [$inst getName]]} {
+    } elseif {![register_clock_pin $iterm] && ![dummy_load $inst]} {
       incr others
     }
   }

@@ -103,6 +103,8 @@ TOP_ECO_SETUP_MARGIN = 15
 TOP_ECO_SLEW_MARGIN = 20
 TOP_ECO_ROUTE_ITERATIONS = 20
 TOP_ECO_ROUTE = guides
+# Rounds of the mend stage, each a detailed route of the whole top with the marked nets taken out.
+TOP_MEND_ROUNDS = 3
 # Setup and hold margins (ps) of the flavour swaps after the ECO.
 TOP_TRIM_SETUP_MARGIN = 3
 TOP_TRIM_HOLD_MARGIN = 2

@@ -76,6 +76,8 @@ LANE_ECO_ROUTE = fresh
 # At 20 it stopped with one M4 spacing marker (record r35), having gone from 2 markers to 1 at its
 # nineteenth iteration; the router stops sooner once no marker is left.
 LANE_ECO_ROUTE_ITERATIONS = 40
+# Rounds of the mend stage, each a detailed route of the whole lane with the marked nets taken out.
+LANE_MEND_ROUNDS = 3
 
 # TRIM
 # Setup margin (ps) that the flavour swaps after the ECO aim for, on the ECO's own extraction, which reads
