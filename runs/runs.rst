@@ -336,3 +336,23 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers
      - 89,708
      - not landed (flow of be41543 with the trial's changes)
+   * - r41 v15 (record r41)
+     - lane
+     - trial 7 of r39 carried on: mend stage (one round, 0 markers), trim, GDS, views, whole sign-off run: open only on power and ir
+     - +7.8
+     - 0
+     - +4.0
+     - 0
+     - 0 router markers, kit DRC clean
+     - 11,906
+     - RTL a0f309c, flow 6237d8c
+   * - r42 v15 (record r42)
+     - top
+     - rebuild from placement on the r41 lane, ECO, mend (nothing to mend), trim, GDS, whole sign-off run: open only on power, ir and levels
+     - +4.8
+     - 0
+     - +4.2
+     - 0
+     - 0 router markers, kit DRC clean
+     - 89,708
+     - RTL 6378972 with the lane of a0f309c, flow 6237d8c
