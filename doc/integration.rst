@@ -217,7 +217,7 @@ The top's tree stage pads each lane tap until the lane's registers, at the tap's
      - 332.5 to 344.0
      - 330.6
 
-The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. Flat timing on the sign-off layouts of records r41 and r42 put the top's link registers -5.7 to +7.9 ps from each lane's mean on average at SS and -16.1 to -7.5 ps at FF in the functional mode, and -23.6 to +16.8 ps in the shift mode. Four averages lie outside the 15 ps window: lane 1 at FF in func (-16.1 ps), lane 0 at SS in shift (+16.8 ps), and lanes 1 and 2 at FF in shift (-23.6 and -15.0 ps). On the r37 and r38 layouts only lane 1 at FF in shift was outside (-17.9 ps). Lanes 0 and 3 now have taps 16 to 17 ps earlier than lanes 1 and 2 at SS, where r38's four taps lay within 3.5 ps; the cause was not traced.
+The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. Flat timing on the sign-off layouts of records r41 and r42 put the top's link registers -5.7 to +7.9 ps from each lane's mean on average at SS and -16.1 to -7.5 ps at FF in the functional mode, and -23.6 to +16.8 ps in the shift mode. Four averages lie outside the 15 ps window: lane 1 at FF in func (-16.1 ps), lane 0 at SS in shift (+16.8 ps), and lanes 1 and 2 at FF in shift (-23.6 and -15.0 ps). On the r37 and r38 layouts only lane 1 at FF in shift was outside (-17.9 ps). Lanes 0 and 3 now have taps 16 to 17 ps earlier than lanes 1 and 2 at SS, where r38's four taps lay within 3.5 ps: on the tree stage's estimate lanes 0 and 3 lay within its 5 ps tolerance (`TOP_TAP_TOLERANCE`) and got no delay stage, while lanes 1 and 2 got one each (record r42).
 
 In the shift mode the same tree runs at 10 ns (100 MHz). `scan_en` high opens every clock gate through its test enable, so every register is clocked in every shift cycle.
 

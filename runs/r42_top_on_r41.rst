@@ -91,7 +91,7 @@ Every check that the command can run passes; `levels` follows the lane's run (re
 
 Own checks on the final databases of r41 and r42, run from the main checkout with `LANE_ABSTRACT_FROM=final`:
 
-- `make flat-timing FLAT_SOURCE=signoff`: every lane budget is met in all four placements (tightest at SS in func: 409.8 of 450 ps inside `u_lane2` at `sl_valid`, 479.8 of 550 ps outside `u_lane0` at `sl_row[5]`). Func setup +7.8 ps at SS, hold +1.0 ps at SS and +4.2 ps at FF; shift setup and hold pass. The 15 ps window on the average of the top's link registers misses four times, so the check fails: func at FF lane 1 (-16.1 ps), shift at SS lane 0 (+16.8 ps), shift at FF lane 1 (-23.6 ps) and lane 2 (-15.0 ps). Func at SS holds (-5.7 to +7.9 ps). In r38 only shift at FF lane 1 missed (-17.9 ps). The views of `make views` put the lane taps at SS at 214.6, 231.7, 231.1 and 215.5 ps (r38: 230.2 to 233.7 ps), so lanes 0 and 3 now stand 16 to 17 ps earlier than lanes 1 and 2; the cause was not traced.
+- `make flat-timing FLAT_SOURCE=signoff`: every lane budget is met in all four placements (tightest at SS in func: 409.8 of 450 ps inside `u_lane2` at `sl_valid`, 479.8 of 550 ps outside `u_lane0` at `sl_row[5]`). Func setup +7.8 ps at SS, hold +1.0 ps at SS and +4.2 ps at FF; shift setup and hold pass. The 15 ps window on the average of the top's link registers misses four times, so the check fails: func at FF lane 1 (-16.1 ps), shift at SS lane 0 (+16.8 ps), shift at FF lane 1 (-23.6 ps) and lane 2 (-15.0 ps). Func at SS holds (-5.7 to +7.9 ps). In r38 only shift at FF lane 1 missed (-17.9 ps). The views of `make views` put the lane taps at SS at 214.6, 231.7, 231.1 and 215.5 ps (r38: 230.2 to 233.7 ps), so lanes 0 and 3 now stand 16 to 17 ps earlier than lanes 1 and 2. The cause is the tree stage's tap balance (`cts/taps.rpt`): it adds a delay stage to a lane tap only while the lane's offset from its link registers, averaged over SS and FF and with the 15 ps lead, lies more than `TOP_TAP_TOLERANCE` (5 ps) early. With the r41 views, lanes 0 and 3 stood 4.8 and 3.6 ps early on the estimate and got no stage, while lanes 1 and 2 got one each and ended 3.7 and 5.0 ps late; in r38 all four had a stage. The 8.5 ps spread on the estimate became 16 to 17 ps at SS on the routed top. A tolerance below the smallest stage's step, or a stage on every tap sized to the offset, would narrow it; neither was run.
 - `make clock-slew-check`: fails at both levels in every corner and mode. Top: 5 register clock pins over 50 ps at SS (r38: 7), all on the leaf of `u_slicer.g_entry[1]`'s gated clock, worst 63.0 ps at SS, 54.3 ps at TT and 50.7 ps at FF; no tree, gate or macro pin is over (worst tree pin 48.6 ps). Lane: as in record r41, 10 pins over at SS, worst 70.1 ps.
 - `make ir-own`: lane 0.318% VDD, 0.282% VSS; top 1.455% VDD, 1.360% VSS; both pass, and the sum of the worst rails is 1.773% against 2.5%.
 - `make scan-check-top OWN_STAGE=final`: 112 chains, longest 260, pass.
