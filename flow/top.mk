@@ -61,13 +61,15 @@ $(TOP_DIR)/synth/stat.txt: $(TOP_DIR)/synth/1_synth.v $(TOP_FLOW)/synth_counts.p
 	@cat $@
 
 # LAYOUT STAGES
-# The lane's LEF is an input of the floorplan, and its timing views of placement and every later stage, so
-# that a change of timing alone runs the top again from placement.
+# The lane's LEF is an input of the floorplan, and its timing views of global placement and every later
+# stage, so that a change of timing alone runs the top again from global placement, which is timing-driven
+# and reads the views and the SDC. Until record r42 global placement did not record them, so the tops of
+# records r38 and r42 kept a global placement made on the views of the r32 lane.
 $(eval $(call flow_stage,$(TOP),floorplan,$(FLOW_COMMON)/floorplan.tcl,$(TOP_DIR)/synth/1_synth.v,$(TOP_FLOW)/floorplan.tcl $(TOP_LANE_VIEW_DIR)/$(LANE).lef $(TOP_FLOW)/func.sdc,$(TOP_ENV) FLOW_FLOORPLAN_TCL=$(TOP_FLOW)/floorplan.tcl))
 $(eval $(call flow_stage,$(TOP),swap,$(FLOW_COMMON)/scan_swap.tcl,$(TOP_DIR)/floorplan/$(TOP).odb,,$(TOP_ENV)))
 $(eval $(call flow_stage,$(TOP),pdn,$(FLOW_COMMON)/pdn.tcl,$(TOP_DIR)/swap/$(TOP).odb,$(TOP_FLOW)/grid.tcl,$(TOP_ENV) FLOW_GRID_TCL=$(TOP_FLOW)/grid.tcl))
 $(eval $(call flow_stage,$(TOP),pins,$(FLOW_COMMON)/pins.tcl,$(TOP_DIR)/pdn/$(TOP).odb,$(TOP_FLOW)/pins.tcl,$(TOP_ENV) FLOW_PINS_TCL=$(TOP_FLOW)/pins.tcl))
-$(eval $(call flow_stage,$(TOP),gplace,$(FLOW_COMMON)/global_place.tcl,$(TOP_DIR)/pins/$(TOP).odb,,$(TOP_ENV)))
+$(eval $(call flow_stage,$(TOP),gplace,$(FLOW_COMMON)/global_place.tcl,$(TOP_DIR)/pins/$(TOP).odb,$(TOP_LANE_VIEWS) $(TOP_FLOW)/func.sdc,$(TOP_ENV)))
 $(eval $(call flow_stage,$(TOP),scan,$(FLOW_COMMON)/scan_stitch.tcl,$(TOP_DIR)/gplace/$(TOP).odb,,$(TOP_ENV)))
 $(eval $(call flow_stage,$(TOP),place,$(FLOW_COMMON)/place.tcl,$(TOP_DIR)/scan/$(TOP).odb,$(TOP_LANE_VIEWS),$(TOP_ENV)))
 
