@@ -3,7 +3,7 @@ Top rebuilt on the lane of record r41
 
 The lane of record r41 has the tree stage's dummy-load fix, so its timing views changed (mean register clock arrival 310.43 ps at SS and 193.16 ps at FF, against 305.27 and 187.59 ps in r37) while its LEF stayed byte for byte the same. This record is the make rebuild of the top on those views, with the mend stage of r41 between the ECO and the trim stage. The top's own scripts are those of record r38.
 
-It ran in build v15, which holds the r41 lane and a copy of the r38 top (build v14), with `make top-gds LANE_ABSTRACT_FROM=final` at eight threads, beside a rebuild of both levels from an empty build folder (record r43). The LEF was unchanged, so the top restarted at placement.
+It ran in build v15, which holds the r41 lane and a copy of the r38 top (build v14), with `make top-gds LANE_ABSTRACT_FROM=final` at eight threads, beside a rebuild of both levels from an empty build folder (record r43). The LEF was unchanged, so the top restarted at placement. Its global placement and scan stitch are therefore those of record r33, made on the views of the r32 lane (build v14 descends from the r33 build folder, records r36 and r38): global placement is timing-driven and reads the lane's views and the SDC, but did not record them as inputs. A rebuild from an empty build folder (record r43) ran it on the r37 views and placed the top differently from there on, which showed the hole; commit 604de21 adds the views and the SDC to its record, so make now runs the top again from global placement, and these figures are not what make rebuilds at that commit.
 
 Stages
 ------
