@@ -101,3 +101,15 @@ Own checks on the final databases of r41 and r42, run from the main checkout wit
 - `make -j2 views`: every view of both levels written and read back. `make views-selftest`: pass.
 
 The layout picture runs/enza_rpt_final.png was drawn from this database.
+
+Tap balance trial
+-----------------
+
+One change to the tap balance was tried at the tree stage only, in build v18 on the r41 views with the global placement run again at commit 604de21 (gplace 319 s, scan 13 s, place 138 s, cts 2,194 s), and not landed: in a round where any lane tap is early by more than the tolerance, every early lane tap gets a stage, and a stage that leaves its lane farther from its links than none is taken out again. The stage's report::
+
+  cts: no stage for u_lane0, -1.9 ps left
+  cts: no stage for u_lane2, -5.5 ps left
+  cts: pad16348 BUFx6f_ASAP7_75t_L for u_lane1, 4.6 ps left
+  cts: no stage for u_lane3, -3.4 ps left
+
+The lanes still spread over 10.1 ps on the estimate (r42: 9.8 ps), since the smallest stage of the pad list moves a lane by more than the offsets that are left, so every stage but lane 1's was taken out. Closing the spread needs a finer step than a whole stage, such as sizing each lane's own tap buffer; that was not tried.
