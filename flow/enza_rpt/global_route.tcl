@@ -16,19 +16,17 @@ read_sdc $::env(FLOW_SDC)
 write_stage_summary [file join $output_dir before_repair.txt]
 
 # TIMING REPAIR ON ROUTED WIRES
-# Only the nets that repair and legalization change are routed again.
-global_route -start_incremental
+# The design is routed again from scratch after repair, as in the lane. The incremental route of the nets
+# that repair and legalization changed stopped with GRT-0228 (an edge usage of 65535 against 3300) on the
+# top placed anew on the r41 lane's views at commit 604de21, as it had in the trial of record r40.
 # Sign-off's extraction read 34 pins over the 320 ps slew limit (worst 476 ps) where this estimate had
 # passed them, so the repair keeps a margin below the limits.
 repair_design -slew_margin 25 -cap_margin 15
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $::env(FLOW_HOLD_MARGIN) -max_buffer_percent 40 -verbose
 detailed_placement
-file delete [file join $output_dir congestion_repair.rpt]
-global_route -end_incremental -congestion_report_file [file join $output_dir congestion_repair.rpt]
-set ::routing_overflow [routing_overflow [file join $output_dir congestion_repair.rpt]]
 check_placement -verbose
-estimate_parasitics -global_routing
+global_route_all [file join $output_dir congestion_repair.rpt]
 
 # REPORTS
 report_stage_timing [file join $output_dir timing.rpt]

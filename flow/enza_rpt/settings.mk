@@ -97,12 +97,15 @@ TOP_ROUTE_SETTINGS = FLOW_ROUTING_ADJUSTMENTS="$(TOP_ROUTING_ADJUSTMENTS)"
 
 # ECO
 # The routed top is repaired on extracted wires (margins in ps for setup, percent of the limit for slew and
-# capacitance) and routed again from its guides, as the lane is. Sign-off's first look at the routed top
-# read setup -20.5 ps, hold -11.8 ps and two pins over the slew limit.
+# capacitance) and routed again from a fresh global route, as the lane is. Sign-off's first look at the
+# routed top read setup -20.5 ps, hold -11.8 ps and two pins over the slew limit. In the trial of record
+# r40 the repair inside an incremental global route (guides) stopped with GRT-0703 (no segment at a pin
+# position) once the groute stage routed the whole top again after its repair; the detailed route
+# redraws every wire either way.
 TOP_ECO_SETUP_MARGIN = 15
 TOP_ECO_SLEW_MARGIN = 20
 TOP_ECO_ROUTE_ITERATIONS = 20
-TOP_ECO_ROUTE = guides
+TOP_ECO_ROUTE = fresh
 # Rounds of the mend stage, each a detailed route of the whole top with the marked nets taken out.
 TOP_MEND_ROUNDS = 3
 # Setup and hold margins (ps) of the flavour swaps after the ECO.
