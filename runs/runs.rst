@@ -356,3 +356,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers, kit DRC clean
      - 89,708
      - RTL 6378972 with the lane of a0f309c, flow 6237d8c
+   * - r43 v17 (record r43)
+     - both
+     - make signoff from an empty build folder: lane byte for byte as r37, top placed anew from global placement, whole sign-off runs at both levels
+     - -1.1 (top)
+     - -1.1
+     - +2.1 (top)
+     - 0
+     - 0 router markers, kit DRC clean at both levels
+     - 89,708
+     - 009e644 (flow be41543)

@@ -2,38 +2,38 @@
 
 Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline. It takes a 256-bit valid/ready stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and reads each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit descriptor on the bypass port. The keys of every other block are sliced across four identical hardened lanes, which classify them against the active job's splitters and pack (key, row ID) entries into 512-bit lines. A merge unit sends one line per cycle to the DMA writer and keeps each range's output in block order. The design is ASAP7 at 1.0 GHz: a top `enza_rpt` with three SRAMs and four lanes `rpt_lane` with eight register-file banks each, 35 macros in all.
 
-![Routed top level with the four lanes as abstracts (record r38)](runs/enza_rpt_final.png)
+![Routed top level with the four lanes as abstracts (record r42)](runs/enza_rpt_final.png)
 
-![Routed lane (record r37)](runs/rpt_lane_final.png)
+![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r37, build v14) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r38, build v14), rebuilt by make on the r37 lane's views, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure.
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r42, build v15), rebuilt by make on the r41 lane's views, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The top's figures have not yet been reproduced from an empty build folder: the one such rebuild, of the flow before the r41 change (record r43), ended SIGNOFF FAIL at the top on 1.1 ps of setup.
 
 ## Targets and results
 
-Lane figures come from record r37: RTL of commit `a0f309c`, the flow of commit `be41543` run by make at eight threads (build v14, from the ECO stage on, the earlier stages matching their records), and `signoff run signoff/rpt_lane.toml -j 6 --record`, whole. Top figures come from record r38: the same RTL and flow, run by make at eight threads (`make top-final top-gds LANE_ABSTRACT_FROM=final`, build v14, from placement on, the earlier stages matching their records) on the r37 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole. Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty.
+Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole. Top figures come from record r42: the same RTL and flow, run by make at eight threads (`make top-gds LANE_ABSTRACT_FROM=final`, build v15, from placement on; the earlier stages are those of r38, and its global placement and scan stitch those of record r33, see Status) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole; the top's flow has changed since (commits `604de21` and `589bb3f`, see Status), so make at this commit does not give these top figures. Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r43 rebuilt both levels from an empty build folder at commit `009e644` (the flow before this landing): it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run (see Status), and its top failed setup at sign-off by 1.1 ps on one input path.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sustained throughput (`keys_per_cycle`) | at least 7.0 | 7.79 | bench, in the whole runs |
-| block latency (`block_latency_cycles`) | at most 9 | 7 | bench; `make latency-check` on RTL, `latency-check-netlist` on the r37 lane netlist and the r38 top netlist |
-| setup at 1.0 GHz, lane | no violation | +22.1 ps | r37 |
-| hold, lane | no violation | +3.9 ps at FF | r37 |
-| setup at 1.0 GHz, top | no violation | +12.1 ps | r38 |
-| hold, top | no violation | +4.1 ps at FF | r38 |
-| clock pin slew (sign-off, registers at TT) | at most 60 ps | lane 59.1 ps at `reset_n`; top 55.1 ps | r37, r38 |
-| port skew | at most 50 ps | lane 38.8 ps; top 41.1 ps | r37, r38 |
-| slew, capacitance | within Liberty limits | lane passes; top passes | r37, r38 |
-| routing, DRC | clean | lane no router marker, kit DRC clean; top no router marker, kit DRC clean | r37, r38 |
-| LVS | clean | lane clean; top clean | r37, r38 |
-| static IR drop (own check at the specification's macro power) | 0.5% lane, 2.0% top | lane 0.288% VDD, 0.276% VSS (r37); top 1.451% VDD, 1.356% VSS (r38); 1.739% for both levels against 2.5% | `make ir-own`; sign-off's `ir` cannot run (Status) |
-| lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 26,774 synthesized, 30,635 final | r37 |
-| lane utilization | 54% at the start | 56% placed, 58% final | r37 |
-| top size | 32,100 (1.5 x 21,400) | 27,122 synthesized, 42,425 final | r38 |
-| top die area (goal) | at most 89,709 um2 | 89,708 um2 | r38 |
-| SLVT share | at most 35% per level | lane 10.0% (3,054 of 30,635), top 4.2% (1,781 of 42,425) | `make slvt-check`, r37, r38 |
-| top floorplan (2:1, channels, pin sides, chains, layers) | as specified | every check passes on the routed top but one: the splitter SRAM's pin edge (east, MY) faces 480 of its connected cells and 806 lie beyond its west edge | `make top-layout-check OWN_STAGE=final`, r38 |
-| scan chains | at most 350 flops | lane 20 chains, longest 260, shift passes on the r37 netlist; top 112 chains through the lanes, longest 260, all shift on the r38 netlist with the r37 lanes | `make scan-check`, `make scan-check-top` |
-| flat timing across both levels | budgets met, top link registers within 15 ps of each lane's mean on average | budgets met in all four placements; func setup +15.6 ps at SS, hold +3.9 ps at FF; the window holds in func (-15.0 to +0.8 ps) and in shift at SS, and misses in shift at FF for lane 1 (-17.9 ps) | `make flat-timing FLAT_SOURCE=signoff`, r37 and r38 |
+| block latency (`block_latency_cycles`) | at most 9 | 7 | bench; `make latency-check` on RTL, `latency-check-netlist` on the r41 lane netlist and the r42 top netlist |
+| setup at 1.0 GHz, lane | no violation | +7.8 ps | r41 |
+| hold, lane | no violation | +4.0 ps at FF | r41 |
+| setup at 1.0 GHz, top | no violation | +4.8 ps | r42 |
+| hold, top | no violation | +4.2 ps at FF | r42 |
+| clock pin slew (sign-off, registers at TT) | at most 60 ps | lane 34.8 ps; top 54.3 ps | r41, r42 |
+| port skew | at most 50 ps | lane 41.3 ps; top 41.9 ps | r41, r42 |
+| slew, capacitance | within Liberty limits | lane passes; top passes | r41, r42 |
+| routing, DRC | clean | lane no router marker, kit DRC clean; top no router marker, kit DRC clean | r41, r42 |
+| LVS | clean | lane clean; top clean | r41, r42 |
+| static IR drop (own check at the specification's macro power) | 0.5% lane, 2.0% top | lane 0.318% VDD, 0.282% VSS (r41); top 1.455% VDD, 1.360% VSS (r42); 1.773% for both levels against 2.5% | `make ir-own`; sign-off's `ir` cannot run (Status) |
+| lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 26,774 synthesized, 30,734 final | r41 |
+| lane utilization | 54% at the start | 56% placed, 58% final | r41 |
+| top size | 32,100 (1.5 x 21,400) | 27,122 synthesized, 41,924 final | r42 |
+| top die area (goal) | at most 89,709 um2 | 89,708 um2 | r42 |
+| SLVT share | at most 35% per level | lane 9.8% (3,001 of 30,734), top 4.2% (1,772 of 41,924) | `make slvt-check`, r41, r42 |
+| top floorplan (2:1, channels, pin sides, chains, layers) | as specified | every check passes on the routed top but one: the splitter SRAM's pin edge (east, MY) faces 480 of its connected cells and 806 lie beyond its west edge | `make top-layout-check OWN_STAGE=final`, r42 |
+| scan chains | at most 350 flops | lane 20 chains, longest 260, shift passes on the r41 netlist; top 112 chains through the lanes, longest 260, all shift on the r42 netlist with the r41 lanes | `make scan-check`, `make scan-check-top` |
+| flat timing across both levels | budgets met, top link registers within 15 ps of each lane's mean on average | budgets met in all four placements; func setup +7.8 ps at SS, hold +1.0 ps at SS and +4.2 ps at FF; the window misses four times: func at FF lane 1 (-16.1 ps), shift at SS lane 0 (+16.8 ps), shift at FF lanes 1 and 2 (-23.6, -15.0 ps) | `make flat-timing FLAT_SOURCE=signoff`, r41 and r42 |
 
 `NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (runs/r01_lane_sizing.rst). The top die is 423.792 x 211.680 um (89,708 um2, 2.002:1), the lane 206.064 x 57.78 um.
 
@@ -44,26 +44,28 @@ RTL freeze: the RTL was frozen at commit `6378972`. One change has been made sin
 Closed:
 - Interface specification, plan and review table (`doc/`), reference model and ordering models.
 - Full RTL of both levels. The bench passes on the RTL and on the netlists, mutants are caught, and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
-- Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
-- Lane (record r37): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The ECO's route now runs to 40 iterations at most, and it ended with no marker at the 27th (r35 had stopped at 20 with one).
-- Top (record r38): every sign-off check that can run passes (26): setup +12.1 ps, hold +4.1 ps, port skew 41.1 ps, clock pin slew 55.1 ps, kit DRC, routing and LVS. The r36 hold miss on a scan path with no cell between its registers is mended by the trim stage, which now tries the launching register: it moved `u_slicer.sl_data[174]` to RVT and then read +12.8 ps on that endpoint.
+- Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a mend stage that routes again the nets of any marker the ECO's route leaves (record r41), a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
+- Lane (record r41): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The tree stage now cuts every register leaf net, the net into `reset_n` among them (register clock pin slew at TT 34.8 ps, against r37's 59.1 ps at `reset_n`). The ECO's route left one M2 short after its 40 iterations; the new mend stage routed the two nets again and left no marker.
+- Top (record r42): every sign-off check that can run passes (26): setup +4.8 ps, hold +4.2 ps, port skew 41.9 ps, clock pin slew 54.3 ps, kit DRC, routing and LVS.
 - Own checks, each with a self-test: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`).
-- Own checks that pass: IR at both levels (1.739% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, and every lane budget in flat timing.
-- Release runs: `signoff run --release` ends SIGNOFF FAIL at both levels, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane (r37) with 26 passed, failed power and ir; the top (r38) with 27 passed, failed power, ir and levels.
+- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, and every lane budget in flat timing.
+- Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. They were not run on r41 and r42.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc` and `362dc95`. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), a fault inside the command that the project does not work round. The commits since `35145dc` add only the trial records r39 and r40, their rows in the run table and this file's account of them.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644` and `c4f1488`. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
-- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again this session with signoff 1.6d: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
+- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again on 2026-12-27 with signoff 1.6d, on the r37 lane and in the r41 lane's whole run: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Flat timing (r38 top, r37 lanes): the link window misses in shift at FF for lane 1 (-17.9 ps against 15 ps; r36 -15.1 ps). Budgets, setup and hold pass.
-- Own clock slew check at the flow's 50 ps at SS. Top (r38): 7 register clock pins over, all on the leaf of `u_slicer.g_entry[1]`'s gated clock (63.6 ps at SS, 55.1 ps at TT), whose 16 registers lie in two clumps 50 um apart; no tree pin is over. Lane (r37): 18 pins over, worst 67.0 ps at bank 6's write clock pin. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). Eight leaf buffer inputs and `reset_n` (65.1 ps) share one uncut net, because the tree stage counts a leaf buffer that also drives the builder's dummy loads as another kind of load. Trials in build folders of their own, none landed: a wide routing rule, mirrored banks and the dummy-load fix in the lane (record r39; the fix clears the leaf and `reset_n` misses, but its ECO left one router marker), and split wide leaves at the top (record r40; no register pin over, 4 group buffer inputs still over at 54.8 ps, and sign-off's hold failed at FF by 3.7 ps).
+- Flat timing (r42 top, r41 lanes): the link window misses four times, in func at FF for lane 1 (-16.1 ps against 15 ps), in shift at SS for lane 0 (+16.8 ps) and in shift at FF for lanes 1 and 2 (-23.6 and -15.0 ps); on r37 and r38 it missed only in shift at FF for lane 1 (-17.9 ps). The lane taps at SS now differ by up to 17 ps, where r38's lay within 3.5 ps: the tree stage's tap balance left lanes 0 and 3 without a delay stage, since on its estimate they lay within its 5 ps tolerance (record r42). Budgets, setup and hold pass.
+- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Top (r42): 5 register clock pins over (r38: 7), all on the leaf of `u_slicer.g_entry[1]`'s gated clock (63.0 ps at SS, 54.3 ps at TT), whose 16 registers lie in two clumps 50 um apart; no tree pin is over. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
 - Own top floorplan check: the splitter SRAM's pin edge faces fewer of its connected cells than its other edge (480 against 806).
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
+- The top of record r42 (as that of r38) kept the global placement of record r33, made on the r32 lane's views, because global placement, which is timing-driven, did not record the lane's views and the SDC as inputs. Commit `604de21` records them, so make now builds the top again from global placement, and the r42 figures are not those that make rebuilds at this commit. That rebuild, started at `604de21` in build v18, stopped in the groute stage's incremental global route with GRT-0228 (as in record r40); commit `589bb3f` therefore routes the whole top again after repair at groute and from a fresh global route at the ECO, as the trial of record r40 did and as the lane does. The rebuild at `589bb3f` (build v18, from the groute stage on) was still running when this was written, so the top's figures at this commit are not known.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
-- Not run at this commit: a `make signoff` from an empty build folder (a full rebuild of both levels, about five hours in sequence).
+- Not run at this commit: a `make signoff` from an empty build folder. Record r43 ran one at commit `009e644`, the flow before this landing: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
+- The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
 
 ## Use
 
