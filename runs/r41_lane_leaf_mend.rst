@@ -12,7 +12,7 @@ Changes
 Run
 ---
 
-Build v15, whose stages up to placement are those of r37 (same records), by make at eight threads: `make lane-gds lane-abstract LANE_ABSTRACT_FROM=final` from the tree stage on (the stages up to the ECO ran in the session of record r39, the mend stage and after in this one). Figures from each stage's own summary, on its extraction (ECO, mend, trim) or on global route wires (groute).
+Build v15, whose stages up to placement are those of r37 (same records), by make at eight threads: `make lane-gds lane-abstract LANE_ABSTRACT_FROM=final` from the tree stage on (the stages up to the ECO ran for record r39, the mend stage and the later ones for this record). Figures from each stage's own summary, on its extraction (ECO, mend, trim) or on global route wires (groute).
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ Sign-off
   OPEN  ir           0 of 1 items passed, 576 s
   SIGNOFF OPEN rpt_lane (not signed off): 25 passed; open: power, ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-`power` and `ir` still end in the command's refusal of the locked negative macro power ("fakeregfile_128x64 must be a macro of the layout, with a power above zero"), tried again in this session on the r37 lane as well (`--only power,ir`, its own output folder).
+`power` and `ir` still end in the command's refusal of the locked negative macro power ("fakeregfile_128x64 must be a macro of the layout, with a power above zero"), tried again on 2026-12-27 on the r37 lane as well (`--only power,ir`, its own output folder).
 
 .. list-table::
    :header-rows: 1
