@@ -53,21 +53,30 @@ Each step of the script with its verdict and time (`build/signoff_all/result`):
    * - ir-own
      - PASS
      - 234
-   * - views, views-selftest, lane-pins-check, lane-pins-selftest
-     - still running when this record was written
-     -
+   * - views
+     - PASS
+     - 280
+   * - views-selftest
+     - PASS
+     - 74
+   * - lane-pins-check
+     - PASS
+     - 3
+   * - lane-pins-selftest
+     - PASS
+     - 6
 
-The step `make signoff` fails as a whole (top-signoff, lane-final-check and clock-slew-check failed).
+`make signoff` ended "signoff: 14 passed, 3 failed" and exit 1, after 20,082 s (5 h 35 min) in all.
 
 Lane
 ----
 
-Every lane stage from synthesis to the final database gave the same bytes as build v14 (records r37 and earlier): the synthesis netlist and the databases of the floorplan, swap, pdn, pins, gplace, scan, place, cts, groute, route, eco, trim and final stages and the four views (LEF, Liberty at SS, FF and TT) were compared with `cmp` and are equal. The GDS differs only from byte 16, the stream's date in its header. The lane's sign-off run gave the figures of r37 (setup +22.1 ps, hold +3.9 ps, cell area 4,572.4 um2), its `record` check passed against runs/signoff.csv, and it ended SIGNOFF OPEN with 25 passed, open on `power` and `ir`, `lock` not applicable.
+Every lane stage from synthesis to the final database gave the same bytes as build v14 (records r37 and earlier): the synthesis netlist and the databases of the floorplan, swap, pdn, pins, gplace, scan, place, cts, groute, route, eco, trim and final stages and the four views (LEF, Liberty at SS, FF and TT) were compared with `cmp` and are equal. The GDS has the same length and differs in 1,376 bytes, all inside the date fields of its library and structure headers (BGNLIB and BGNSTR records, read with a short script). The lane's sign-off run gave the figures of r37 (setup +22.1 ps, hold +3.9 ps, cell area 4,572.4 um2), its `record` check passed against runs/signoff.csv, and it ended SIGNOFF OPEN with 25 passed, open on `power` and `ir`, `lock` not applicable.
 
 Top
 ---
 
-The top's synthesis netlist and its floorplan, pdn and pins databases equal those of build v14. Its global placement does not: the stage is timing-driven and reads the lane's views, which were those of r37 here, while build v14 still held the global placement of record r33, made on the r32 lane's views, because the stage did not record the views as inputs (fixed in commit 604de21, see record r42). From there on the top is a placement of its own.
+The top's synthesis netlist and its floorplan, swap, pdn and pins databases equal those of build v14. Its global placement does not: the stage is timing-driven and reads the lane's views, which were those of r37 here, while build v14 still held the global placement of record r33, made on the r32 lane's views, because the stage did not record the views as inputs (fixed in commit 604de21, see record r42). From there on the top is a placement of its own.
 
 .. list-table::
    :header-rows: 1
