@@ -62,7 +62,7 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of record r42 (as that of r38) kept the global placement of record r33, made on the r32 lane's views, because global placement, which is timing-driven, did not record the lane's views and the SDC as inputs. Commit `604de21` records them, so make now builds the top again from global placement, and the r42 figures are not those that make rebuilds at this commit. That rebuild, started at `604de21` in build v18, stopped in the groute stage's incremental global route with GRT-0228 (as in record r40); commit `589bb3f` therefore routes the whole top again after repair at groute and from a fresh global route at the ECO, as the trial of record r40 did and as the lane does. The rebuild at `589bb3f` (build v18, from the groute stage on) passed the groute stage (528 s, no overflow, setup -5.2 ps and hold +2.6 ps at FF on global-route wires) and was in detailed routing when this was written, so the top's figures at this commit are not known.
+- The top of record r42 (as that of r38) kept the global placement of record r33, made on the r32 lane's views, because global placement, which is timing-driven, did not record the lane's views and the SDC as inputs. Commit `604de21` records them, so make now builds the top again from global placement, and the r42 figures are not those that make rebuilds at this commit. That rebuild, started at `604de21` in build v18, stopped in the groute stage's incremental global route with GRT-0228 (as in record r40); commit `589bb3f` therefore routes the whole top again after repair at groute and from a fresh global route at the ECO, as the trial of record r40 did and as the lane does. The rebuild at `589bb3f` (build v18, from the groute stage on) passed the groute stage (528 s, no overflow, setup -5.2 ps and hold +2.6 ps at FF on global-route wires) and was stopped in detailed routing at this landing, so the top's figures at this commit are not known; build v18 keeps its stages through groute.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - Not run at this commit: a `make signoff` from an empty build folder. Record r43 ran one at commit `009e644`, the flow before this landing: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
