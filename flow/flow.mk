@@ -202,6 +202,26 @@ $(eval $(call flow_view,$(LANE),ff,$(LANE)_ff.lib,$(LANE_ABSTRACT_DB),$(LANE_SDC
 # The typical view takes the TT cells in the slow corner's place, for the top's typical corner.
 $(eval $(call flow_view,$(LANE),tt,$(LANE)_tt.lib,$(LANE_ABSTRACT_DB),$(LANE_SDC),$(LANE_ABSTRACT_ENV) FLOW_LIBS_SLOW="$(call asap7_libs,TT) $(LANE_MACRO_LIB)"))
 
+# The lane's mean register clock arrival in each mode, from the database of its views, for the top's tap
+# stage, in a session a corner as the views are. With ideal clocks there is none, and the file says so.
+# $(1) ss or ff, $(2) the corner's name in the session
+define lane_clock_means
+$(LANE_DIR)/abstract/clock_means_$(1).sha256: $(LANE_ABSTRACT_DB) $(LANE_SDC) flow/rpt_lane/clock_means.tcl $(FLOW_COMMON_TCL) flow-force
+	@mkdir -p $$(@D)
+	@{ $(call flow_hashes,$(LANE_ABSTRACT_DB) $(LANE_SDC) flow/rpt_lane/clock_means.tcl $(FLOW_COMMON_TCL)); \
+	  $(call flow_settings,$(LANE_ABSTRACT_ENV) FLOW_CORNERS=$(2)); $(OPENROAD) -version; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(LANE_DIR)/abstract/clock_means_$(1).txt: $(LANE_DIR)/abstract/clock_means_$(1).sha256
+	@rm -f $$@
+	@env $(LANE_ABSTRACT_ENV) FLOW_CORNERS=$(2) FLOW_DESIGN=$(LANE) FLOW_INPUT=$(LANE_ABSTRACT_DB) FLOW_OUTPUT=$$@ \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) -log $$(@D)/clock_means_$(1).log flow/rpt_lane/clock_means.tcl \
+	  > $$(@D)/clock_means_$(1).out 2>&1 || { grep -v STA-1111 $$(@D)/clock_means_$(1).out | tail -n 20; exit 1; }
+	@echo $$@
+endef
+$(eval $(call lane_clock_means,ss,slow))
+$(eval $(call lane_clock_means,ff,fast))
+
 # EARLY SIGN-OFF ON THE STITCHED GLOBAL PLACEMENT
 $(LANE_DIR)/early/verdict.txt: $(LANE_DIR)/scan/$(LANE).odb signoff/rpt_lane.toml flow/rpt_lane/func.sdc flow/rpt_lane/shift.sdc
 	@mkdir -p $(@D)
@@ -232,7 +252,8 @@ lane-trim: $(LANE_DIR)/trim/$(LANE).odb
 lane-final: $(LANE_DIR)/final/$(LANE).odb
 lane-gds: $(LANE_DIR)/final/$(LANE).gds
 lane-final-check: $(LANE_DIR)/final/layout.txt
-lane-abstract: $(LANE_DIR)/abstract/$(LANE).lef $(LANE_DIR)/abstract/$(LANE)_ss.lib $(LANE_DIR)/abstract/$(LANE)_ff.lib $(LANE_DIR)/abstract/$(LANE)_tt.lib
+lane-abstract: $(LANE_DIR)/abstract/$(LANE).lef $(LANE_DIR)/abstract/$(LANE)_ss.lib $(LANE_DIR)/abstract/$(LANE)_ff.lib $(LANE_DIR)/abstract/$(LANE)_tt.lib \
+  $(LANE_DIR)/abstract/clock_means_ss.txt $(LANE_DIR)/abstract/clock_means_ff.txt
 lane-check: $(LANE_DIR)/check/layout.txt
 lane-early: $(LANE_DIR)/early/verdict.txt
 lane-ci: lane-check lane-early layout-check-selftest

@@ -84,7 +84,11 @@ $(eval $(call flow_stage,$(TOP),cts,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/place/$(TOP).
 TOP_ROUTE_ENV := $(TOP_TREE_ENV) $(TOP_ROUTE_SETTINGS)
 $(eval $(call flow_stage,$(TOP),groute,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/cts/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
 $(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/groute/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV)))
-$(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) $(TOP_ECO_SETTINGS)))
+# The taps stage sizes each lane's branch on the routed wires, from the lane's clock means in both modes.
+TOP_LANE_CLOCK_MEANS := $(TOP_LANE_VIEW_DIR)/clock_means_ss.txt $(TOP_LANE_VIEW_DIR)/clock_means_ff.txt
+$(eval $(call flow_stage,$(TOP),taps,$(TOP_FLOW)/taps.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS) $(TOP_LANE_CLOCK_MEANS),$(TOP_ROUTE_ENV) $(TOP_TAPS_SETTINGS) \
+  TOP_LANE_CLOCK_MEANS_SS=$(word 1,$(TOP_LANE_CLOCK_MEANS)) TOP_LANE_CLOCK_MEANS_FF=$(word 2,$(TOP_LANE_CLOCK_MEANS))))
+$(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/taps/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) $(TOP_ECO_SETTINGS)))
 # The mend stage routes again the nets of any marker that the ECO's route left.
 $(eval $(call flow_stage,$(TOP),mend,$(FLOW_COMMON)/mend.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) \
   FLOW_MEND_ROUNDS=$(TOP_MEND_ROUNDS) FLOW_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS)))
@@ -126,7 +130,7 @@ $(TOP_DIR)/early/verdict.txt: $(TOP_DIR)/synth/1_synth.v signoff/enza_rpt.toml s
 
 # TARGETS
 .PHONY: top-synth top-floorplan top-pdn top-pins top-gplace top-scan top-place top-bumps top-early \
-  top-cts top-groute top-route top-eco top-mend top-trim top-final top-gds
+  top-cts top-groute top-route top-taps top-eco top-mend top-trim top-final top-gds
 
 top-synth: $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/synth/stat.txt
 top-floorplan: $(TOP_DIR)/pins/$(TOP).odb $(TOP_DIR)/pdn/power_sources.toml
@@ -140,6 +144,7 @@ top-early: $(TOP_DIR)/early/verdict.txt
 top-cts: $(TOP_DIR)/cts/$(TOP).odb
 top-groute: $(TOP_DIR)/groute/$(TOP).odb
 top-route: $(TOP_DIR)/route/$(TOP).odb
+top-taps: $(TOP_DIR)/taps/$(TOP).odb
 top-eco: $(TOP_DIR)/eco/$(TOP).odb
 top-mend: $(TOP_DIR)/mend/$(TOP).odb
 top-trim: $(TOP_DIR)/trim/$(TOP).odb

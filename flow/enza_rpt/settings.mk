@@ -95,6 +95,15 @@ TOP_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(TOP_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(TOP_
 TOP_ROUTING_ADJUSTMENTS = M2-M3 0.15 M4-M7 0.10
 TOP_ROUTE_SETTINGS = FLOW_ROUTING_ADJUSTMENTS="$(TOP_ROUTING_ADJUSTMENTS)"
 
+# LANE TAPS ON ROUTED WIRES
+# The taps stage sizes each lane's feed and tap buffers from this list (and its delay stage, if it has
+# one, from TOP_PAD_BUFFERS) on the routed wires, keeping the nets they drive within TOP_TAP_SLEW (ps),
+# below the 50 ps limit, since the ECO routes those nets again.
+TOP_TAP_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+TOP_TAP_SLEW = 40
+TOP_TAPS_SETTINGS = TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_TAP_SLEW=$(TOP_TAP_SLEW)
+
 # ECO
 # The routed top is repaired on extracted wires (margins in ps for setup, percent of the limit for slew and
 # capacitance) and routed again from a fresh global route, as the lane is. Sign-off's first look at the
