@@ -244,7 +244,7 @@ Signals route on M2 to M5 and the clock on M4 and M5. Global routing leaves 35% 
 
 Every stage that reports on extracted wires (route, eco, the abstract of a routed level, and the top's route) calls `read_extraction` from `flow/common/route_procs.tcl`: it extracts the wires with the platform's rules, writes them as SPEF and reads the file back at each corner. Annotated in the session, the extraction leaves out the coupling capacitance that its own SPEF carries, and the lane's first route read +47.1 ps of setup that way against -114.8 ps from the SPEF, which is also sign-off's figure. The same file holds the global route of every net (`global_route_all`), the detailed route with its marker count (`detailed_route_all`) and the open-net check (`check_routed_nets`), which the groute, route and eco stages share. The groute stage repairs slew and capacitance `LANE_ROUTE_SLEW_MARGIN` percent (20) below their limits, since sign-off read 109 pins over the slew limit after the first route, the write data nets that reach all eight banks among them.
 
-The eco stage repairs the routed lane on extracted wires, since sign-off read it 76 ps worse in setup than the global route estimate, and 109 pins over the slew limit where the estimate had passed them. It removes any fill and reads the extraction back as every stage that extracts does (below). It then repairs slew and capacitance with a margin of `LANE_ECO_SLEW_MARGIN` percent, setup to `LANE_ECO_SETUP_MARGIN` ps and hold as the tree stage does, with the port nets left as they are, and legalizes. Every wire is then removed, and the lane is routed again from a fresh global route (`LANE_ECO_ROUTE = fresh`) with the groute stage's settings, for up to `LANE_ECO_ROUTE_ITERATIONS` detailed iterations. With `guides` the repair runs inside an incremental global route, which restores every net's guides, and the detailed router draws the design again from them. Where repair changed no cell (name, master and location of every instance compared before and after), the routed wires stand and nothing is routed again. The mend stage (`flow/common/mend.tcl`) takes any router marker that the ECO's route left after its last iteration: it reads the nets that each marker of `eco/drc.rpt` names, takes out their wires and runs the detailed router again over the whole lane, which draws those nets anew around the wires that stand, for up to `LANE_MEND_ROUNDS` (3) rounds, and stops on a marker that names no net. The lane with the tree stage's dummy-load fix kept one M2 short between two signal nets after the ECO's 40 iterations; one round of 405 s, with five router iterations, left none (record r41). With no marker in its input the stage copies the ECO's database, extraction and marker report unchanged, so the later stages see the same bytes. The trim stage (`flow/common/trim.tcl`) then mends the last misses on the mend stage's database without touching placement or wires, on the ECO's extraction, which reads as sign-off's. First the driver of every clock net with a pin over the tree's slew limit at SS moves to the SLVT cell of the same footprint, since that moves clock edges. Then every cell on a path short of `LANE_TRIM_SETUP_MARGIN` (3 ps) at SS and the driver of every net with a pin over its slew limit move up to SLVT. Last, an endpoint short of `LANE_TRIM_HOLD_MARGIN` (2 ps) of hold moves the cells of its data path, and then the register that launches it, to a slower flavour, and a move that breaks the setup margin is taken back. The tool times the whole design again after each move, since an incremental read after a register move gave a wrong setup slack (record r37). The final stage fills the trimmed database. The earlier versions are in the lane ECO run record: one took out only the changed nets' wires, and the router stopped on a port net (`ln_data[172]`); one cleared a keep-out column under bank 4 of cells, which moved its markers rather than removing them, so it was taken out again. The top runs the same stage with its own margins (`TOP_ECO_*`), and from a fresh global route too (`TOP_ECO_ROUTE = fresh`), since the repair inside an incremental global route stopped with GRT-0703 in the trial of record r40. For the same kind of fault the top's groute stage routes the whole top again after its repair: its incremental route stopped with GRT-0228 (an edge usage of 65535 against a limit of 3300) on the top placed anew at commit 604de21 (record r42).
+The eco stage repairs the routed lane on extracted wires, since sign-off read it 76 ps worse in setup than the global route estimate, and 109 pins over the slew limit where the estimate had passed them. It removes any fill and reads the extraction back as every stage that extracts does (below). It then repairs slew and capacitance with a margin of `LANE_ECO_SLEW_MARGIN` percent, setup to `LANE_ECO_SETUP_MARGIN` ps and hold as the tree stage does, with the port nets left as they are, and legalizes. Every wire is then removed, and the lane is routed again from a fresh global route (`LANE_ECO_ROUTE = fresh`) with the groute stage's settings, for up to `LANE_ECO_ROUTE_ITERATIONS` detailed iterations. With `guides` the repair runs inside an incremental global route, which restores every net's guides, and the detailed router draws the design again from them. Where repair changed no cell (name, master and location of every instance compared before and after), the routed wires stand and nothing is routed again. The mend stage (`flow/common/mend.tcl`) takes any router marker that the ECO's route left after its last iteration: it reads the nets that each marker of `eco/drc.rpt` names, takes out their wires and runs the detailed router again over the whole lane, which draws those nets anew around the wires that stand, for up to `LANE_MEND_ROUNDS` (3) rounds, and stops on a marker that names no net. The lane with the tree stage's dummy-load fix kept one M2 short between two signal nets after the ECO's 40 iterations; one round of 405 s, with five router iterations, left none (record r41). With no marker in its input the stage copies the ECO's database, extraction and marker report unchanged, so the later stages see the same bytes. The trim stage (`flow/common/trim.tcl`) then mends the last misses on the mend stage's database without touching placement or wires, on the ECO's extraction, which reads as sign-off's. First the driver of every clock net with a pin over the tree's slew limit at SS moves to the SLVT cell of the same footprint, since that moves clock edges. Then every cell on a path short of `LANE_TRIM_SETUP_MARGIN` (3 ps) at SS and the driver of every net with a pin over its slew limit move up to SLVT. Last, an endpoint short of `LANE_TRIM_HOLD_MARGIN` (2 ps) of hold moves the cells of its data path, and then the register that launches it, to a slower flavour, and a move that breaks the setup margin is taken back. The tool times the whole design again after each move, since an incremental read after a register move gave a wrong setup slack (record r37). The final stage fills the trimmed database. The earlier versions are in the lane ECO run record: one took out only the changed nets' wires, and the router stopped on a port net (`ln_data[172]`); one cleared a keep-out column under bank 4 of cells, which moved its markers rather than removing them, so it was taken out again. The top runs the same stage with its own margins (`TOP_ECO_*`), and from a fresh global route too (`TOP_ECO_ROUTE = fresh`), since the repair inside an incremental global route stopped with GRT-0703 in the trial of record r40. For the same kind of fault the top's groute stage routes the whole top again after its repair: its incremental route stopped with GRT-0228 (an edge usage of 65535 against a limit of 3300) on the top placed anew at commit 604de21 (record r42). Between its route and ECO the top has a stage of its own, taps (`flow/enza_rpt/taps.tcl`), which sizes each lane's clock branch on the routed wires (integration notes, Clocking); the ECO's input is its database, and since it takes out the wires of the branches it changed, an ECO whose repair changed no cell would stop on its open-net check rather than keep them.
 
 The banks block M1 to M4 over the top 33.6 um of the bank row, and only M5, a vertical layer, crosses them. Every horizontal wire of that part therefore runs in the 22.4 um band below the banks. With one channel per bank and no rows in the channels, no net has pins in two channels, so none has to cross a bank.
 
@@ -265,7 +265,7 @@ Abstract
 
 The LEF comes from `write_abstract_lef -bloat_occupied_layers`, so the top sees M1 to M5 blocked over the lane and routes above it. Each Liberty view is written by `write_timing_model` in a session with only its corner loaded, since with both loaded a view takes the slow corner's clock to output. The views are written from the flow's func SDC without drivers on any port (`FLOW_VIEW` is set), because `write_timing_model` counts a port's driver into every arc.
 
-`make lane-abstract LANE_ABSTRACT_FROM=final` writes the views from the final database, with the tree built (`FLOW_CLOCK_TREE_BUILT=1`, so the clock is propagated and the port budgets count from the mean arrival) and the wires extracted with the platform's rules, written as SPEF and read back. Each view of the routed lane ends with a comment that gives the mean clock arrival of the lane's registers at its corner (`mean_register_clock_arrival_ps`), which the top's tree stage balances the lane taps to. Without the variable the views come from the placed database with ideal clocks and estimated wires. That is what the checks on every landing use, since they must not wait for routing, and such views are estimates. The views of either source replace each other at the same paths, and their records (`abstract/*.sha256`) hold the source database, so a change of source writes them again. The top records the lane's LEF as an input of its floorplan and the Liberty views as inputs of its placement and every later stage. A change of the lane's timing alone therefore runs the top again from placement. The LEF of the placed lane differs from the routed lane's only in the height of its layer obstructions (57.533 against 57.749 um, where routed wires pass the straps' ends), so a top placed on the placed lane's views is floorplanned again once the routed lane's are written.
+`make lane-abstract LANE_ABSTRACT_FROM=final` writes the views from the final database, with the tree built (`FLOW_CLOCK_TREE_BUILT=1`, so the clock is propagated and the port budgets count from the mean arrival) and the wires extracted with the platform's rules, written as SPEF and read back. Each view of the routed lane ends with a comment that gives the mean clock arrival of the lane's registers at its corner (`mean_register_clock_arrival_ps`), which the top's tree stage balances the lane taps to. Beside the views, `clock_means_ss.txt` and `clock_means_ff.txt` (`flow/rpt_lane/clock_means.tcl`, one session a corner, from the same database) give that mean with `scan_en` low and high and the count of registers in each, for the top's taps stage; from the placed database they say only `ideal`. Without the variable the views come from the placed database with ideal clocks and estimated wires. That is what the checks on every landing use, since they must not wait for routing, and such views are estimates. The views of either source replace each other at the same paths, and their records (`abstract/*.sha256`) hold the source database, so a change of source writes them again. The top records the lane's LEF as an input of its floorplan and the Liberty views as inputs of its placement and every later stage. A change of the lane's timing alone therefore runs the top again from placement. The LEF of the placed lane differs from the routed lane's only in the height of its layer obstructions (57.533 against 57.749 um, where routed wires pass the straps' ends), so a top placed on the placed lane's views is floorplanned again once the routed lane's are written.
 
 Checks in CI
 ------------

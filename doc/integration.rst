@@ -219,6 +219,8 @@ The top's tree stage pads each lane tap until the lane's registers, at the tap's
 
 The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. Flat timing on the sign-off layouts of records r41 and r42 put the top's link registers -5.7 to +7.9 ps from each lane's mean on average at SS and -16.1 to -7.5 ps at FF in the functional mode, and -23.6 to +16.8 ps in the shift mode. Four averages lie outside the 15 ps window: lane 1 at FF in func (-16.1 ps), lane 0 at SS in shift (+16.8 ps), and lanes 1 and 2 at FF in shift (-23.6 and -15.0 ps). On the r37 and r38 layouts only lane 1 at FF in shift was outside (-17.9 ps). Lanes 0 and 3 now have taps 16 to 17 ps earlier than lanes 1 and 2 at SS, where r38's four taps lay within 3.5 ps: on the tree stage's estimate lanes 0 and 3 lay within its 5 ps tolerance (`TOP_TAP_TOLERANCE`) and got no delay stage, while lanes 1 and 2 got one each (record r42).
 
+Since that stage works on the wire estimate and in whole delay stages, the top's taps stage (`flow/enza_rpt/taps.tcl`, between route and eco) sets the taps again on the routed wires. It extracts the routed top and reads, for each lane, the mean clock arrival of the top's link registers less the lane's mean, in func and in shift, at SS and FF: the link registers are traced as the flat run traces them (through enabled arcs, with `scan_en` held low or high), and the lane's mean is the tap's arrival at its `clk` pin plus the view's mean, plus, in shift, the difference between the modes that the lane's clock means files give (`clock_means_ss.txt`, `clock_means_ff.txt`, written from the same database as the views, a session a corner). In shift mode the timer passes no rising edge through a clock gate whose test enable is held high, so only the lane's ungated registers count there: 3,339 of 5,192 on the r41 lane, whose shift mean is 5.0 ps later at SS and 5.3 ps at FF. Each buffer of a lane's branch (feed, tap and delay stage) in turn then takes the size of `TOP_TAP_SIZES` (the delay stage of `TOP_PAD_BUFFERS`) that leaves the smallest of the four offsets' worst, with the branch's nets within `TOP_TAP_SLEW` (40 ps); a delay stage whose removal would do better goes. The ECO that follows routes the whole top again. On the final database of record r42 the stage's readings stood within 1.7 ps (SS) and 0.8 ps (FF) of the r42 flat run in both modes, and its sizing took the worst offset from 22.8 ps (lane 1, shift at FF) to 12.0 ps, with lane 1's delay stage removed; that database was not routed again.
+
 In the shift mode the same tree runs at 10 ns (100 MHz). `scan_en` high opens every clock gate through its test enable, so every register is clocked in every shift cycle.
 
 Reset
