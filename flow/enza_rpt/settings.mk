@@ -117,8 +117,11 @@ TOP_ECO_ROUTE_ITERATIONS = 20
 TOP_ECO_ROUTE = fresh
 # Rounds of the mend stage, each a detailed route of the whole top with the marked nets taken out.
 TOP_MEND_ROUNDS = 3
-# Setup and hold margins (ps) of the flavour swaps after the ECO.
-TOP_TRIM_SETUP_MARGIN = 3
+# Setup and hold margins (ps) of the flavour swaps after the ECO. In record r43 the trim stage read +3.4 ps
+# on an input path (in_data[72]) that sign-off read -1.1 ps, and in r42 +5.2 ps against +4.8 ps, so the
+# setup margin stands above that 4.5 ps gap. The trim session loads both corners, so its input delays may
+# count from another reference register than sign-off's, a corner a session (not traced).
+TOP_TRIM_SETUP_MARGIN = 6
 TOP_TRIM_HOLD_MARGIN = 2
 TOP_ECO_SETTINGS = FLOW_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) FLOW_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   FLOW_ECO_ROUTE=$(TOP_ECO_ROUTE) FLOW_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS)
