@@ -98,11 +98,17 @@ TOP_ROUTE_SETTINGS = FLOW_ROUTING_ADJUSTMENTS="$(TOP_ROUTING_ADJUSTMENTS)"
 # LANE TAPS ON ROUTED WIRES
 # The taps stage sizes each lane's feed and tap buffers from this list (and its delay stage, if it has
 # one, from TOP_PAD_BUFFERS) on the routed wires, keeping the nets they drive within TOP_TAP_SLEW (ps),
-# below the 50 ps limit, since the ECO routes those nets again.
-TOP_TAP_SIZES = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+# below the 50 ps limit, since the ECO routes those nets again. The RVT cells give steps between the LVT
+# ones: with seven LVT sizes, lane 0 of build v18 was left at 14.5 ps of its 15 ps window.
+tap_sizes = BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+TOP_TAP_SIZES = $(foreach vt,L R,$(addsuffix _ASAP7_75t_$(vt),$(tap_sizes)))
 TOP_TAP_SLEW = 40
-TOP_TAPS_SETTINGS = TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_TAP_SLEW=$(TOP_TAP_SLEW)
+# The stage's readings less the flat run's on the r42 top (ps), the same to 0.1 ps on all four lanes in
+# both modes.
+TOP_TAP_FLAT_BIAS_SS = 1.7
+TOP_TAP_FLAT_BIAS_FF = 0.8
+TOP_TAPS_SETTINGS = TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_TAP_SLEW=$(TOP_TAP_SLEW) \
+  TOP_TAP_FLAT_BIAS_SS=$(TOP_TAP_FLAT_BIAS_SS) TOP_TAP_FLAT_BIAS_FF=$(TOP_TAP_FLAT_BIAS_FF)
 
 # ECO
 # The routed top is repaired on extracted wires (margins in ps for setup, percent of the limit for slew and

@@ -160,14 +160,17 @@ foreach lane $lanes {
 
 # The four offsets of a lane (func SS, func FF, shift SS, shift FF): its link registers' mean less its
 # registers' mean, in ps, as the flat run gives them. The timer's arrivals are brought up to date first;
-# a path query at the pin alone read the arrivals from before a change (seen on the r42 top).
+# a path query at the pin alone read the arrivals from before a change (seen on the r42 top). On the r42
+# top every one of the sixteen readings stood 1.7 ps (SS) or 0.8 ps (FF) above the flat run's, within
+# 0.1 ps: the lane's mean in its own session counts from a clock edge at its pin without the tap's slew.
+# Those offsets (TOP_TAP_FLAT_BIAS_SS, _FF) are taken off, so the stage centres what the flat run reads.
 proc offsets {lane} {
   sta::worst_slack_cmd max
   set lane_arrival [arrivals [get_pins $lane/clk]]
   set values {}
   foreach mode {func shift} {
-    foreach corner {slow fast} {
-      lappend values [expr {($::link_mean($lane,$mode,$corner) - [dict get $lane_arrival $corner] - $::lane_mean($mode,$corner)) * 1e12}]
+    foreach corner {slow fast} bias [list $::env(TOP_TAP_FLAT_BIAS_SS) $::env(TOP_TAP_FLAT_BIAS_FF)] {
+      lappend values [expr {($::link_mean($lane,$mode,$corner) - [dict get $lane_arrival $corner] - $::lane_mean($mode,$corner)) * 1e12 - $bias}]
     }
   }
   return $values
@@ -206,10 +209,11 @@ proc branch_slew {lane} {
 set channel [open [file join $output_dir taps.rpt] w]
 puts $channel "lane means from its clock means files (func, shift): [format {%.1f, %.1f ps at SS, %.1f, %.1f ps at FF} \
   [expr {$lane_mean(func,slow) * 1e12}] [expr {$lane_mean(shift,slow) * 1e12}] [expr {$lane_mean(func,fast) * 1e12}] [expr {$lane_mean(shift,fast) * 1e12}]]"
-puts $channel "offsets are the link registers' mean less the lane's mean (ps), on the routed wires"
+puts $channel [format "offsets are the link registers' mean less the lane's mean (ps), on the routed wires, less %s ps at SS and %s ps at FF" \
+  $::env(TOP_TAP_FLAT_BIAS_SS) $::env(TOP_TAP_FLAT_BIAS_FF)]
 puts $channel [format "%-8s %5s %5s %9s %9s %9s %9s %6s  %s" lane func shift "func SS" "func FF" "shift SS" "shift FF" slew buffers]
 proc report_row {channel lane stage} {
-  set names [lmap inst [branch $lane] {regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {}}]
+  set names [lmap inst [branch $lane] {regsub {_ASAP7_75t_} [[$inst getMaster] getName] {_}}]
   puts $channel [format "%-8s %5d %5d %9.1f %9.1f %9.1f %9.1f %6.1f  %s (%s)" $lane [llength $::links($lane,func)] \
     [llength $::links($lane,shift)] {*}[offsets $lane] [branch_slew $lane] [join $names /] $stage]
 }
