@@ -3,7 +3,7 @@ Enza-RPT integration notes
 
 Enza-RPT is delivered as one hard macro, `enza_rpt`, of 423.792 x 211.680 um in ASAP7, closed for a single clock at 1.0 GHz. The accelerator carries eight of them, one for each scan pipeline. Each holds four hardened copies of the lane `rpt_lane` (`u_lane0` to `u_lane3`), three SRAMs of its own and 32 register-file banks inside the lanes. The chip sees only the top: its ports, its clock pin, its M9 supply straps and its views. These notes give what the chip needs around it. The functional rules at the ports are in the Enza-RPT interface document, the floorplan and budgets behind them in the implementation plan.
 
-The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r41 and top figures from the top of record r42, built on that lane's views, whose databases are the current final ones. Neither level is signed off, so these are not release figures.
+The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r41 and top figures from the top of record r44, built on that lane's views, whose databases are the current final ones. Neither level is signed off, so these are not release figures.
 
 Hand-off views
 --------------
@@ -52,7 +52,7 @@ A few properties of the views matter to their users:
 - The SDC files source `/opt/signoff/sdc.tcl`, the sign-off command's helper, for `at_mean_arrival`, which picks the register nearest the mean clock arrival as the reference pin of every input and output delay. A chip flow without it must replace `{*}$outside` with `-clock clk` and take the mean arrival from the Liberty comment into the budgets. The lane's SDC also reads the variables `FLOW_SCAN_EN_FREE` and `FLOW_VIEW` of our flow. Read without them, as sign-off and the read-back do, they give the sign-off constraints.
 - The clock tree's dummy loads (`clkload*`) drive no net, so the SPEF has nothing for them. These are the only unannotated drivers (134 in the lane, 158 in the top).
 
-The last run of `make -j2 views` ran on the final databases of records r41 and r42, beside the top's sign-off run. Every read-back passed, and its report stands in the manifest. `make views-selftest` passed on the same views; `make lane-pins-selftest` was not run again on them (it took 62 s on the databases of records r14 and r24).
+The last run of `make -j2 views` ran on the final databases of records r41 and r44, beside the top's sign-off run. Every read-back passed, and its report stands in the manifest. `make views-selftest` passed on the same views; `make lane-pins-selftest` was not run again on them (it took 62 s on the databases of records r14 and r24).
 
 Instantiation and ports
 -----------------------
@@ -145,14 +145,14 @@ The budgets are the specification's. In the functional mode each port gets an ou
 
 `out_desc_data` bits 63 to 29 are zero by the interface. In the shift mode every output and every clocked input has 2,000 ps outside in the 10,000 ps period.
 
-Sign-off of record r42 met every top port budget at SS, TT and FF (setup +4.8 ps at SS, hold +4.2 ps at FF), and its port skew is 41.9 ps at SS against the limit of 50 ps.
+Sign-off of record r44 met every top port budget at SS, TT and FF (setup +9.9 ps at SS, hold +2.0 ps at FF), and its port skew is 44.8 ps at SS against the limit of 50 ps.
 
 Clocking
 --------
 
 `clk` enters on the west edge at the spine's centre line. A trunk of BUFx12f cells runs along the spine to the die's centre, where it feeds the tree of the top's own registers and clock gates and one branch on each side. Each branch ends in a tap buffer beside a lane's `clk` pin, which sits in the middle of the lane's spine edge (x = 103.068 um in the lane). The SRAM clock pins hang on the tree with a buffer each. Inside the lane, the banks get a branch of their own from the clock input buffer and are clocked ahead of the registers.
 
-Every port budget counts from the mean clock arrival of the level's registers, so the chip should balance its own registers at the ports to that arrival. The figures below were measured by `make views` on the final databases of records r41 and r42, with their extracted wires, OCV derates and no driver on `clk`. A register's arrival is the midpoint of its early and late arrival, and macros are left out of the mean. The clock tree path is that of the level's Liberty view, from `clk` to the earliest and latest clock pin of any kind (banks, SRAMs and lane pins included).
+Every port budget counts from the mean clock arrival of the level's registers, so the chip should balance its own registers at the ports to that arrival. The figures below were measured by `make views` on the final databases of records r41 and r44, with their extracted wires, OCV derates and no driver on `clk`. A register's arrival is the midpoint of its early and late arrival, and macros are left out of the mean. The clock tree path is that of the level's Liberty view, from `clk` to the earliest and latest clock pin of any kind (banks, SRAMs and lane pins included).
 
 .. list-table::
    :header-rows: 1
@@ -179,23 +179,23 @@ Every port budget counts from the mean clock arrival of the level's registers, s
      - 193.16
    * - top
      - SS
-     - 210.5 to 579.7
-     - 498.3 to 572.5
-     - 542.85
+     - 224.4 to 592.2
+     - 495.7 to 584.4
+     - 547.24
    * - top
      - TT
-     - 163.7 to 183.1
-     - 374.0 to 431.3
-     - 407.63
+     - 172.2 to 446.1
+     - 372.8 to 440.7
+     - 410.94
    * - top
      - FF
-     - 137.0 to 153.1
-     - 302.1 to 350.6
-     - 330.65
+     - 142.7 to 362.9
+     - 302.8 to 358.7
+     - 333.31
 
-At TT and FF the top's view gives a latest clock tree path of 183.1 and 153.1 ps, about the lane taps' arrival, where its registers' latest arrival is 431.3 and 350.6 ps; at SS the latest path lies 7.2 ps after the latest register (record r38 had this at FF only). The cause was not found; a chip flow should take the FF insertion of the top's registers from the mean arrival in the view's comment.
+In record r42 the top's view gave a latest clock tree path at TT and FF of only 183.1 and 153.1 ps, about the lane taps' arrival, below its registers' latest arrival; in r44 the latest path (446.1 and 362.9 ps) lies a few ps past the latest register (440.7 and 358.7 ps), as at SS. The cause was not traced; a chip flow should take the insertion of the top's registers from the mean arrival in the view's comment.
 
-The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The result in place on the routed top of record r42, against the mean of all top registers:
+The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The taps stage then sizes each lane's branch on the routed wires (below). The result in place on the routed top of record r44, against the mean of all top registers:
 
 .. list-table::
    :header-rows: 1
@@ -205,21 +205,21 @@ The top's tree stage pads each lane tap until the lane's registers, at the tap's
      - lane registers in place (ps)
      - top registers' mean (ps)
    * - SS
-     - 214.6, 231.7, 231.1, 215.5
-     - 525.0 to 542.1
-     - 542.8
+     - 233.5, 233.5, 235.3, 228.6
+     - 539.0 to 545.7
+     - 547.2
    * - TT
-     - 166.8, 180.2, 178.8, 168.3
-     - 402.4 to 415.8
-     - 407.6
+     - 178.5, 179.7, 180.4, 175.3
+     - 410.9 to 416.0
+     - 410.9
    * - FF
-     - 139.3, 150.8, 148.8, 141.3
-     - 332.5 to 344.0
-     - 330.6
+     - 146.9, 148.8, 149.1, 145.1
+     - 338.3 to 342.3
+     - 333.3
 
-The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. Flat timing on the sign-off layouts of records r41 and r42 put the top's link registers -5.7 to +7.9 ps from each lane's mean on average at SS and -16.1 to -7.5 ps at FF in the functional mode, and -23.6 to +16.8 ps in the shift mode. Four averages lie outside the 15 ps window: lane 1 at FF in func (-16.1 ps), lane 0 at SS in shift (+16.8 ps), and lanes 1 and 2 at FF in shift (-23.6 and -15.0 ps). On the r37 and r38 layouts only lane 1 at FF in shift was outside (-17.9 ps). Lanes 0 and 3 now have taps 16 to 17 ps earlier than lanes 1 and 2 at SS, where r38's four taps lay within 3.5 ps: on the tree stage's estimate lanes 0 and 3 lay within its 5 ps tolerance (`TOP_TAP_TOLERANCE`) and got no delay stage, while lanes 1 and 2 got one each (record r42).
+The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. On the r41 and r42 layouts, with the tree stage alone, flat timing put four of the sixteen averages (four lanes, two modes, SS and FF) outside the 15 ps window, worst lane 1 in shift at FF (-23.6 ps): lanes 0 and 3 lay within the tree stage's 5 ps tolerance on its estimate (`TOP_TAP_TOLERANCE`) and got no delay stage, while lanes 1 and 2 got one each (record r42). On the r44 layout, with the taps stage, all sixteen lie within the window: -12.2 to +2.1 ps in func and -10.2 to +11.1 ps in shift (record r44).
 
-Since that stage works on the wire estimate and in whole delay stages, the top's taps stage (`flow/enza_rpt/taps.tcl`, between route and eco) sets the taps again on the routed wires. It extracts the routed top and reads, for each lane, the mean clock arrival of the top's link registers less the lane's mean, in func and in shift, at SS and FF: the link registers are traced as the flat run traces them (through enabled arcs, with `scan_en` held low or high), and the lane's mean is the tap's arrival at its `clk` pin plus the view's mean, plus, in shift, the difference between the modes that the lane's clock means files give (`clock_means_ss.txt`, `clock_means_ff.txt`, written from the same database as the views, a session a corner). In shift mode the timer passes no rising edge through a clock gate whose test enable is held high, so only the lane's ungated registers count there: 3,339 of 5,192 on the r41 lane, whose shift mean is 5.0 ps later at SS and 5.3 ps at FF. Each buffer of a lane's branch (feed, tap and delay stage) in turn then takes the size of `TOP_TAP_SIZES` (the delay stage of `TOP_PAD_BUFFERS`) that leaves the smallest of the four offsets' worst, with the branch's nets within `TOP_TAP_SLEW` (40 ps); a delay stage whose removal would do better goes. The ECO that follows routes the whole top again. On the final database of record r42 the stage's readings stood within 1.7 ps (SS) and 0.8 ps (FF) of the r42 flat run in both modes, and its sizing took the worst offset from 22.8 ps (lane 1, shift at FF) to 12.0 ps, with lane 1's delay stage removed; that database was not routed again.
+Since that stage works on the wire estimate and in whole delay stages, the top's taps stage (`flow/enza_rpt/taps.tcl`, between route and eco) sets the taps again on the routed wires. It extracts the routed top and reads, for each lane, the mean clock arrival of the top's link registers less the lane's mean, in func and in shift, at SS and FF: the link registers are traced as the flat run traces them (through enabled arcs, with `scan_en` held low or high), and the lane's mean is the tap's arrival at its `clk` pin plus the view's mean, plus, in shift, the difference between the modes that the lane's clock means files give (`clock_means_ss.txt`, `clock_means_ff.txt`, written from the same database as the views, a session a corner). In shift mode the timer passes no rising edge through a clock gate whose test enable is held high, so only the lane's ungated registers count there: 3,339 of 5,192 on the r41 lane, whose shift mean is 5.0 ps later at SS and 5.3 ps at FF. Each buffer of a lane's branch (feed, tap and delay stage) in turn then takes the size of `TOP_TAP_SIZES` (the delay stage of `TOP_PAD_BUFFERS`) that leaves the smallest of the four offsets' worst, with the branch's nets within `TOP_TAP_SLEW` (40 ps); a delay stage whose removal would do better goes. The ECO that follows routes the whole top again. On the final database of record r42 the stage's readings stood within 1.7 ps (SS) and 0.8 ps (FF) of the r42 flat run in both modes, and its sizing took the worst offset from 22.8 ps (lane 1, shift at FF) to 12.0 ps, with lane 1's delay stage removed; that database was not routed again. The stage's readings there stood a constant 1.7 ps (SS) and 0.8 ps (FF) above the flat run's on all sixteen offsets, within 0.1 ps (the lane's own session counts its mean from a clock edge without the tap's slew), so the stage takes those figures off (`TOP_TAP_FLAT_BIAS_SS`, `_FF`); the RVT sizes give steps between the LVT ones. On the r44 top (record r44) it brought the worst of lane 0's offsets from 24.8 to 12.2 ps and every lane within 12.2 ps, and the flat run of the routed and ECO'd top read them within 1.2 ps of that.
 
 In the shift mode the same tree runs at 10 ns (100 MHz). `scan_en` high opens every clock gate through its test enable, so every register is clocked in every shift cycle.
 
@@ -366,12 +366,12 @@ The drops of the two levels add, so the budget of 2.5% is shared as 0.5% for the
    * - top
      - 2.0
      - 1.455 (VDD), 1.360 (VSS)
-     - r42
+     - r44
      - not run
    * - sum
      - 2.5
      - 1.773
-     - r41 and r42
+     - r41 and r44
      - not run
 
 These figures come from `make ir-own`, not from sign-off's `ir`, which cannot run (the README's Status). It takes sign-off's workload power table, sets each macro to the specification's figure and feeds the grid at the bump sites as sign-off does. The sign-off limits set each macro to the specification's figure for IR:
@@ -407,9 +407,9 @@ Lanes inside the top
 
 The lanes are placed in two rows about the spine, `u_lane0` and `u_lane1` in the north row R0 and `u_lane2` and `u_lane3` in the south row MX, with their origins at (0, 153.9), (217.728, 153.9), (0, 0) and (217.728, 0) um. The mirror turns each south lane's pin edge up towards the spine and keeps every pin's x, so one pin plan serves all four placements. Lane origins lie on 0.432 um in x, so every lane pin is on a top-level M5 track in both orientations.
 
-The lane pin assignment is in the lane pin note. `make lane-pins-check` holds the note against the lane's final LEF and the top's final DEF: the outline, every pin's layer, shape and edge, the pins of each group with their order, first and last x and zone, the spacings, the supply straps, and, in each of the four placements, the orientation, the pins' x from the lane's west edge, the edge that faces the spine and the top's M5 tracks. `make lane-pins-selftest` feeds it a note with one pin figure moved, a LEF with one pin off its track, a top with a south lane placed R0 and a truncated LEF, and requires each to fail. On the LEF of record r41 (byte for byte that of r37) and the DEF of record r42, all 17 checks pass. The note's strap extent (y = 0.25 to 57.52 um) is rounded, where the LEF gives VDD straps from 0.261 to 57.519 um and VSS straps from 0.247 to 57.533 um.
+The lane pin assignment is in the lane pin note. `make lane-pins-check` holds the note against the lane's final LEF and the top's final DEF: the outline, every pin's layer, shape and edge, the pins of each group with their order, first and last x and zone, the spacings, the supply straps, and, in each of the four placements, the orientation, the pins' x from the lane's west edge, the edge that faces the spine and the top's M5 tracks. `make lane-pins-selftest` feeds it a note with one pin figure moved, a LEF with one pin off its track, a top with a south lane placed R0 and a truncated LEF, and requires each to fail. On the LEF of record r41 (byte for byte that of r37) and the DEF of record r44, all 17 checks pass. The note's strap extent (y = 0.25 to 57.52 um) is rounded, where the LEF gives VDD straps from 0.261 to 57.519 um and VSS straps from 0.247 to 57.533 um.
 
-Every lane pin is registered on both sides, and one set of budgets serves all four placements: 550 ps outside the lane on every link pin in both directions (the slice link, the line link, `rst_n` and, in the functional mode, the scan ports), with a minimum of 0, counted from the lane's mean register arrival, which leaves the lane 450 ps inside. In the shift mode the lane has 2,000 ps outside on every pin. Flat timing on the sign-off layouts of records r41 and r42 (`make flat-timing FLAT_SOURCE=signoff`) met every lane budget in all four placements. Its tightest parts at SS in the functional mode:
+Every lane pin is registered on both sides, and one set of budgets serves all four placements: 550 ps outside the lane on every link pin in both directions (the slice link, the line link, `rst_n` and, in the functional mode, the scan ports), with a minimum of 0, counted from the lane's mean register arrival, which leaves the lane 450 ps inside. In the shift mode the lane has 2,000 ps outside on every pin. Flat timing on the sign-off layouts of records r41 and r44 (`make flat-timing FLAT_SOURCE=signoff`) met every lane budget in all four placements. Its tightest parts at SS in the functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -420,19 +420,19 @@ Every lane pin is registered on both sides, and one set of budgets serves all fo
      - where
    * - top, into a lane
      - 550
-     - 479.8
-     - `sl_row[5]` of `u_lane0`
+     - 454.2
+     - `rst_n` of `u_lane2`
    * - lane, into a lane
      - 450
-     - 409.8
+     - 408.9
      - `sl_valid` of `u_lane2`
    * - lane, out of a lane
      - 450
-     - 370.1
+     - 374.4
      - `ln_mask[7]` of `u_lane2`
    * - top, out of a lane
      - 550
-     - 387.2
+     - 365.3
      - `ln_valid` of `u_lane2`
 
 No lane budget has changed since the flat result.

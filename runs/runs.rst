@@ -366,3 +366,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers, kit DRC clean at both levels
      - 89,708
      - 009e644 (flow be41543)
+   * - r44 v18 (record r44)
+     - top
+     - rebuild from global placement on the r41 lane with the landed flow: whole routes at groute and ECO, new taps stage (lane branches sized on the routed wires), mend (nothing to mend), trim at a 6 ps setup margin, GDS, whole sign-off run: open only on power, ir and levels; flat timing passes, window included
+     - +9.9
+     - 0
+     - +2.0
+     - 0
+     - 0 router markers, kit DRC clean
+     - 89,708
+     - RTL 6378972 with the lane of a0f309c, flow 91a1f9b

@@ -2,38 +2,38 @@
 
 Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline. It takes a 256-bit valid/ready stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and reads each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit descriptor on the bypass port. The keys of every other block are sliced across four identical hardened lanes, which classify them against the active job's splitters and pack (key, row ID) entries into 512-bit lines. A merge unit sends one line per cycle to the DMA writer and keeps each range's output in block order. The design is ASAP7 at 1.0 GHz: a top `enza_rpt` with three SRAMs and four lanes `rpt_lane` with eight register-file banks each, 35 macros in all.
 
-![Routed top level with the four lanes as abstracts (record r42)](runs/enza_rpt_final.png)
+![Routed top level with the four lanes as abstracts (record r44)](runs/enza_rpt_final.png)
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r42, build v15), rebuilt by make on the r41 lane's views, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The top's figures have not yet been reproduced from an empty build folder: the one such rebuild, of the flow before the r41 change (record r43), ended SIGNOFF FAIL at the top on 1.1 ps of setup.
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. Neither level has been rebuilt from an empty build folder at this flow: the one such rebuild, of an older flow (record r43), ended SIGNOFF FAIL at the top on 1.1 ps of setup.
 
 ## Targets and results
 
-Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole. Top figures come from record r42: the same RTL and flow, run by make at eight threads (`make top-gds LANE_ABSTRACT_FROM=final`, build v15, from placement on; the earlier stages are those of r38, and its global placement and scan stitch those of record r33, see Status) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole; the top's flow has changed since (commits `604de21` and `589bb3f`, see Status), so make at this commit does not give these top figures. Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r43 rebuilt both levels from an empty build folder at commit `009e644` (the flow before this landing): it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run (see Status), and its top failed setup at sign-off by 1.1 ps on one input path.
+Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole; the lane's stages and views are the same at this commit, which adds only its clock means files beside the views. Top figures come from record r44: the same RTL with the flow of commit `91a1f9b`, run by make at eight threads (`make top-gds LANE_ABSTRACT_FROM=final`, build v18, from global placement on; synthesis to pins are r38's stages, whose records are unchanged) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole. The stages before the new taps stage ran at earlier commits whose records for them are the same (record r44). Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r43 rebuilt both levels from an empty build folder at commit `009e644`, an older flow: it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run (see Status), and its top failed setup at sign-off by 1.1 ps on one input path.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sustained throughput (`keys_per_cycle`) | at least 7.0 | 7.79 | bench, in the whole runs |
-| block latency (`block_latency_cycles`) | at most 9 | 7 | bench; `make latency-check` on RTL, `latency-check-netlist` on the r41 lane netlist and the r42 top netlist |
+| block latency (`block_latency_cycles`) | at most 9 | 7 | bench; `make latency-check` on RTL, `latency-check-netlist` on the r41 lane netlist and the r44 top netlist |
 | setup at 1.0 GHz, lane | no violation | +7.8 ps | r41 |
 | hold, lane | no violation | +4.0 ps at FF | r41 |
-| setup at 1.0 GHz, top | no violation | +4.8 ps | r42 |
-| hold, top | no violation | +4.2 ps at FF | r42 |
-| clock pin slew (sign-off, registers at TT) | at most 60 ps | lane 34.8 ps; top 54.3 ps | r41, r42 |
-| port skew | at most 50 ps | lane 41.3 ps; top 41.9 ps | r41, r42 |
-| slew, capacitance | within Liberty limits | lane passes; top passes | r41, r42 |
-| routing, DRC | clean | lane no router marker, kit DRC clean; top no router marker, kit DRC clean | r41, r42 |
-| LVS | clean | lane clean; top clean | r41, r42 |
-| static IR drop (own check at the specification's macro power) | 0.5% lane, 2.0% top | lane 0.318% VDD, 0.282% VSS (r41); top 1.455% VDD, 1.360% VSS (r42); 1.773% for both levels against 2.5% | `make ir-own`; sign-off's `ir` cannot run (Status) |
+| setup at 1.0 GHz, top | no violation | +9.9 ps | r44 |
+| hold, top | no violation | +2.0 ps at FF | r44 |
+| clock pin slew (sign-off, registers at TT) | at most 60 ps | lane 34.8 ps; top 41.2 ps | r41, r44 |
+| port skew | at most 50 ps | lane 41.3 ps; top 44.8 ps | r41, r44 |
+| slew, capacitance | within Liberty limits | lane passes; top passes | r41, r44 |
+| routing, DRC | clean | lane no router marker, kit DRC clean; top no router marker, kit DRC clean | r41, r44 |
+| LVS | clean | lane clean; top clean | r41, r44 |
+| static IR drop (own check at the specification's macro power) | 0.5% lane, 2.0% top | lane 0.318% VDD, 0.282% VSS (r41); top 1.455% VDD, 1.360% VSS (r44); 1.773% for both levels against 2.5% | `make ir-own`; sign-off's `ir` cannot run (Status) |
 | lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 26,774 synthesized, 30,734 final | r41 |
 | lane utilization | 54% at the start | 56% placed, 58% final | r41 |
-| top size | 32,100 (1.5 x 21,400) | 27,122 synthesized, 41,924 final | r42 |
-| top die area (goal) | at most 89,709 um2 | 89,708 um2 | r42 |
-| SLVT share | at most 35% per level | lane 9.8% (3,001 of 30,734), top 4.2% (1,772 of 41,924) | `make slvt-check`, r41, r42 |
-| top floorplan (2:1, channels, pin sides, chains, layers) | as specified | every check passes on the routed top but one: the splitter SRAM's pin edge (east, MY) faces 480 of its connected cells and 806 lie beyond its west edge | `make top-layout-check OWN_STAGE=final`, r42 |
-| scan chains | at most 350 flops | lane 20 chains, longest 260, shift passes on the r41 netlist; top 112 chains through the lanes, longest 260, all shift on the r42 netlist with the r41 lanes | `make scan-check`, `make scan-check-top` |
-| flat timing across both levels | budgets met, top link registers within 15 ps of each lane's mean on average | budgets met in all four placements; func setup +7.8 ps at SS, hold +1.0 ps at SS and +4.2 ps at FF; the window misses four times: func at FF lane 1 (-16.1 ps), shift at SS lane 0 (+16.8 ps), shift at FF lanes 1 and 2 (-23.6, -15.0 ps) | `make flat-timing FLAT_SOURCE=signoff`, r41 and r42 |
+| top size | 32,100 (1.5 x 21,400) | 27,122 synthesized, 41,632 final (25,409 without buffers and ties, as sign-off counts) | r44 |
+| top die area (goal) | at most 89,709 um2 | 89,708 um2 | r44 |
+| SLVT share | at most 35% per level | lane 9.8% (3,001 of 30,734), top 4.3% (1,778 of 41,632) | `make slvt-check`, r41, r44 |
+| top floorplan (2:1, channels, pin sides, chains, layers) | as specified | every check passes on the routed top, the splitter SRAM's pin edge within its 25% margin (485 of its connected cells beyond the pin edge, 800 beyond the other) | `make top-layout-check OWN_STAGE=final`, r44 |
+| scan chains | at most 350 flops | lane 20 chains, longest 260, shift passes on the r41 netlist; top 112 chains through the lanes, longest 260, all shift on the r44 netlist with the r41 lanes | `make scan-check`, `make scan-check-top` |
+| flat timing across both levels | budgets met, top link registers within 15 ps of each lane's mean on average | budgets met in all four placements; func setup +7.8 ps at SS, hold +2.9 ps at SS and +2.6 ps at FF; every link window met, worst -12.2 ps (lane 0, func at FF) | `make flat-timing FLAT_SOURCE=signoff`, r41 and r44 |
 
 `NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (runs/r01_lane_sizing.rst). The top die is 423.792 x 211.680 um (89,708 um2, 2.002:1), the lane 206.064 x 57.78 um.
 
@@ -46,25 +46,25 @@ Closed:
 - Full RTL of both levels. The bench passes on the RTL and on the netlists, mutants are caught, and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
 - Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a mend stage that routes again the nets of any marker the ECO's route leaves (record r41), a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
 - Lane (record r41): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The tree stage now cuts every register leaf net, the net into `reset_n` among them (register clock pin slew at TT 34.8 ps, against r37's 59.1 ps at `reset_n`). The ECO's route left one M2 short after its 40 iterations; the new mend stage routed the two nets again and left no marker.
-- Top (record r42): every sign-off check that can run passes (26): setup +4.8 ps, hold +4.2 ps, port skew 41.9 ps, clock pin slew 54.3 ps, kit DRC, routing and LVS.
+- Top (record r44): every sign-off check that can run passes (26): setup +9.9 ps, hold +2.0 ps, port skew 44.8 ps, clock pin slew 41.2 ps, kit DRC, routing and LVS.
+- Lane taps on the routed top (record r44): a new taps stage between route and ECO reads each lane's link-register offsets in both modes at SS and FF on the extracted routed top, as the flat run defines them, and sizes the lane's feed and tap buffers (LVT and RVT) to centre them. On r44 it took the worst from +24.8 ps (lane 0, shift at SS) to 12.2 ps, and flat timing of the finished top read every one of the sixteen averages within 15 ps (worst -12.2 ps), against four misses on r42.
 - Own checks, each with a self-test: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`).
-- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, and every lane budget in flat timing.
-- Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. They were not run on r41 and r42.
+- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, and flat timing with every lane budget and link window.
+- Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. On the r41 lane (2026-12-27, 749 s) it ended the same way: SIGNOFF FAIL, 26 passed, failed power and ir. The top's release run on r44 is reported in record r44.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e` and `8bf8840` (the commits after it change only records and this file). At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e` `8bf8840` and `bb4746f` (the first with the taps stage; the commits after it change only the taps stage's sizes and bias, records and docs). At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again on 2026-12-27 with signoff 1.6d, on the r37 lane and in the r41 lane's whole run: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Flat timing (r42 top, r41 lanes): the link window misses four times, in func at FF for lane 1 (-16.1 ps against 15 ps), in shift at SS for lane 0 (+16.8 ps) and in shift at FF for lanes 1 and 2 (-23.6 and -15.0 ps); on r37 and r38 it missed only in shift at FF for lane 1 (-17.9 ps). The lane taps at SS now differ by up to 17 ps, where r38's lay within 3.5 ps: the tree stage's tap balance left lanes 0 and 3 without a delay stage, since on its estimate they lay within its 5 ps tolerance (record r42). Budgets, setup and hold pass.
-- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Top (r42): 5 register clock pins over (r38: 7), all on the leaf of `u_slicer.g_entry[1]`'s gated clock (63.0 ps at SS, 54.3 ps at TT), whose 16 registers lie in two clumps 50 um apart; no tree pin is over. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
-- Own top floorplan check: the splitter SRAM's pin edge faces fewer of its connected cells than its other edge (480 against 806).
+- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of record r42 (as that of r38) kept the global placement of record r33, made on the r32 lane's views, because global placement, which is timing-driven, did not record the lane's views and the SDC as inputs. Commit `604de21` records them, so make now builds the top again from global placement, and the r42 figures are not those that make rebuilds at this commit. That rebuild, started at `604de21` in build v18, stopped in the groute stage's incremental global route with GRT-0228 (as in record r40); commit `589bb3f` therefore routes the whole top again after repair at groute and from a fresh global route at the ECO, as the trial of record r40 did and as the lane does. The rebuild at `589bb3f` (build v18, from the groute stage on) passed the groute stage (528 s, no overflow, setup -5.2 ps and hold +2.6 ps at FF on global-route wires) and was stopped in detailed routing at this landing, so the top's figures at this commit are not known; build v18 keeps its stages through groute.
+- The top of r44 was built by make at four commits in turn (record r44): global placement to the tree stage at `604de21`, groute and route at `589bb3f`, the rest at `91a1f9b`; make at `91a1f9b` found the records of the earlier stages unchanged, so it is what make builds at this flow from global placement on. A rebuild of the top from an empty top folder at `91a1f9b` (build v19, same lane) was run to compare its databases with r44's; its result is in record r44.
+- The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
-- Not run at this commit: a `make signoff` from an empty build folder. Record r43 ran one at commit `009e644`, the flow before this landing: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
+- Not run at this commit: a `make signoff` from an empty build folder (about 5.5 hours). Record r43 ran one at commit `009e644`, an older flow: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
 
 ## Use
