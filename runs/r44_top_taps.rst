@@ -133,3 +133,8 @@ On the final databases of r41 and r44, from the main checkout with `LANE_ABSTRAC
 - `make -j2 views` and `make views-selftest`: pass. The top's views give a mean register clock arrival of 547.24, 410.94 and 333.31 ps at SS, TT and FF, and lane taps at SS of 233.5, 233.5, 235.3 and 228.6 ps (r42: 214.6 to 231.7 ps).
 
 The layout picture runs/enza_rpt_final.png was drawn from this database.
+
+Release runs
+------------
+
+`signoff run signoff/enza_rpt.toml -j 8 --release`, whole, in its own output folder (1,502 s): SIGNOFF FAIL, 27 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults. Under the release bars a pending row holds nothing open, so the three items that the command cannot run (power and ir) or that follow the lane's run (levels) fail; every other check passes, `lock` and `record` among them. The lane's release run on r41 (`signoff run signoff/rpt_lane.toml -j 4 --release`, 749 s) ended the same way: SIGNOFF FAIL, 26 passed; failed: power, ir. Both as on records r37 and r38.
