@@ -107,12 +107,8 @@ TOP_TAP_SLEW = 40
 # both modes.
 TOP_TAP_FLAT_BIAS_SS = 1.7
 TOP_TAP_FLAT_BIAS_FF = 0.8
-# The stage also upsizes any clock buffer whose net has a pin over this slew (ps) at SS on the routed
-# wires, 5 ps inside the flow's 50 ps, since the ECO then routes the net again.
-TOP_CLOCK_LEAF_SLEW = 45
 TOP_TAPS_SETTINGS = TOP_TAP_SIZES="$(TOP_TAP_SIZES)" TOP_TAP_SLEW=$(TOP_TAP_SLEW) \
-  TOP_TAP_FLAT_BIAS_SS=$(TOP_TAP_FLAT_BIAS_SS) TOP_TAP_FLAT_BIAS_FF=$(TOP_TAP_FLAT_BIAS_FF) \
-  TOP_CLOCK_LEAF_SLEW=$(TOP_CLOCK_LEAF_SLEW)
+  TOP_TAP_FLAT_BIAS_SS=$(TOP_TAP_FLAT_BIAS_SS) TOP_TAP_FLAT_BIAS_FF=$(TOP_TAP_FLAT_BIAS_FF)
 
 # ECO
 # The routed top is repaired on extracted wires (margins in ps for setup, percent of the limit for slew and

@@ -286,81 +286,22 @@ foreach lane $lanes {
   report_row $channel $lane after
 }
 puts $channel "delay stages removed: [expr {[llength $removed] ? [join $removed { }] : {none}}]"
-
-# CLOCK LEAVES
-# A clock buffer whose net has a pin over TOP_CLOCK_LEAF_SLEW at SS on the routed wires takes the next
-# larger size of its flavour in TOP_TAP_SIZES, while the net into it stays within that bound too. The trim
-# stage can only swap a flavour in place, which on record r44 left three register pins of a slicer entry's
-# gated leaf at 50.5 to 51.0 ps against the flow's 50 ps at SS; since the ECO routes every net again, a
-# larger footprint is free here. The lanes' branches were sized above and are left out.
-proc net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
-    }
-  }
-  return $worst
-}
-proc ladder {master} {
-  if {![regexp {^(BUF[a-z0-9]+)_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
-    return {}
-  }
-  set cells [lmap cell $::env(TOP_TAP_SIZES) {expr {[string match *_75t_$flavour $cell] ? $cell : [continue]}}]
-  set index [lsearch -exact $cells $master]
-  return [expr {$index < 0 ? {} : [lrange $cells $index+1 end]}]
-}
-set branch_insts [concat {*}[lmap lane $lanes {lmap inst [branch $lane] {$inst getName}}]]
-set leaf_limit $::env(TOP_CLOCK_LEAF_SLEW)
-set resized {}
-sta::worst_slack_cmd max
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {[$inst getName] in $branch_insts || [[$inst getMaster] isBlock]} continue
-  set before [net_slew $net]
-  if {$before <= $leaf_limit} continue
-  set master [[$inst getMaster] getName]
-  set larger [ladder $master]
-  if {![llength $larger]} {
-    puts $channel [format "clock leaf %s %s left: %.1f ps at its loads, not a buffer of TOP_TAP_SIZES below the largest" [$inst getName] $master $before]
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set kept $master
-  foreach cell $larger {
-    $inst swapMaster [[ord::get_db] findMaster $cell]
-    sta::worst_slack_cmd max
-    if {[net_slew $input] > $leaf_limit} break
-    set kept $cell
-    if {[net_slew $net] <= $leaf_limit} break
-  }
-  $inst swapMaster [[ord::get_db] findMaster $kept]
-  sta::worst_slack_cmd max
-  if {$kept eq $master} {
-    puts $channel [format "clock leaf %s %s left: %.1f ps at its loads, no larger size within the bound" [$inst getName] $master $before]
-    continue
-  }
-  lappend resized [$inst getName]
-  puts $channel [format "clock leaf %s %s to %s: %.1f to %.1f ps at its loads" [$inst getName] $master $kept $before [net_slew $net]]
-}
-puts $channel "clock leaf buffers resized: [llength $resized]"
 close $channel
 puts [exec cat [file join $output_dir taps.rpt]]
 
 # PLACEMENT AND WIRES
 # A resized buffer may overlap its neighbours, so the rows are legalized again. The wires of the nets on
-# the resized buffers no longer meet their pins and are taken out, so that the ECO, which routes every net
+# the lanes' branches no longer meet their pins and are taken out, so that the ECO, which routes every net
 # again once its repair has changed a cell, finds them open should it route nothing.
 detailed_placement
 check_placement -verbose
-foreach name [concat $branch_insts $resized] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+foreach lane $lanes {
+  foreach inst [branch $lane] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }
