@@ -376,3 +376,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers, kit DRC clean
      - 89,708
      - RTL 6378972 with the lane of a0f309c, flow 91a1f9b
+   * - r45 trial, v20 (record r45)
+     - top
+     - r44's route with clock leaf upsizing in the taps stage, ECO, trim, GDS; sign-off slack and clocks only: fails hold at FF (1 endpoint)
+     - +6.9
+     - 0
+     - -2.4 (sign-off)
+     - 0
+     - 0 router markers
+     - 89,708
+     - not landed (flow of 1cf2d0f, reverted by bf17d5b)

@@ -57,7 +57,7 @@ CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again on 2026-12-27 with signoff 1.6d, on the r37 lane and in the r41 lane's whole run: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
+- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Upsizing the clock buffers over 45 ps in the taps stage (record r45) brought the worst clock slew after the ECO to 46.9 ps but failed hold by 2.4 ps at FF on an input path, and is not landed. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
