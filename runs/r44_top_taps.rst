@@ -3,7 +3,7 @@ Top rebuilt with the taps stage
 
 This record is the top of build v18, run by make at eight threads on the views of the r41 lane with the flow of commit 91a1f9b: global placement again (it records the lane's views and the SDC since commit 604de21), a whole global route after repair at groute and a fresh global route at the ECO (commit 589bb3f), the new taps stage between route and ECO (commits a132385 and 91a1f9b), and a trim setup margin of 6 ps (commit bb4746f). Its lane is r41's (build v15, linked).
 
-Build v18 ran in a worktree at each of those commits in turn. Global placement, scan stitch and placement ran at 604de21 and the tree stage at 604de21 too, whose inputs are the same as 91a1f9b's for those stages (every one of their records is unchanged from 604de21 to 91a1f9b); groute and route ran at 589bb3f, whose route inputs are also unchanged. The taps stage first ran at a132385 (seven LVT sizes, no flat bias): it left lane 0 at 14.5 ps of the window on its own reading, so the ECO it had started was stopped, the sizes and the bias of commit 91a1f9b were added, and taps, eco, mend, trim and final ran again at 91a1f9b. A rebuild of this top from an empty top folder at 91a1f9b (build v19, on the same lane) was started to compare its databases with these; see the end of this record.
+Build v18 ran in a worktree at each of those commits in turn. Global placement, scan stitch and placement ran at 604de21 and the tree stage at 604de21 too, whose inputs are the same as 91a1f9b's for those stages (every one of their records is unchanged from 604de21 to 91a1f9b); groute and route ran at 589bb3f, whose route inputs are also unchanged. The taps stage first ran at a132385 (seven LVT sizes, no flat bias): it left lane 0 at 14.5 ps of the window on its own reading, so the ECO it had started was stopped, the sizes and the bias of commit 91a1f9b were added, and taps, eco, mend, trim and final ran again at 91a1f9b. A rebuild of this top from an empty top folder at 91a1f9b (build v19, on the same lane) gave the same databases byte for byte; see the end of this record.
 
 Stages
 ------
@@ -138,3 +138,8 @@ Release runs
 ------------
 
 `signoff run signoff/enza_rpt.toml -j 8 --release`, whole, in its own output folder (1,502 s): SIGNOFF FAIL, 27 passed; failed: power, ir, levels; not applicable: frozen, antenna, rebuilt, faults. Under the release bars a pending row holds nothing open, so the three items that the command cannot run (power and ir) or that follow the lane's run (levels) fail; every other check passes, `lock` and `record` among them. The lane's release run on r41 (`signoff run signoff/rpt_lane.toml -j 4 --release`, 749 s) ended the same way: SIGNOFF FAIL, 26 passed; failed: power, ir. Both as on records r37 and r38.
+
+Rebuild from an empty top folder
+--------------------------------
+
+A clean clone at commit 91a1f9b with an empty top folder (build v19, its lane folder linked to build v15's r41 lane) ran `make top-gds LANE_ABSTRACT_FROM=final` at eight threads in 7,751 s: synth 31, floorplan 11, swap 11, pdn 14, pins 10, gplace 163, scan 11, place 109, cts 1,925, groute 511, route 2,191, taps 175, eco 2,341, mend 24, trim 50, final 154 s, with GDS. Every stage's database (floorplan to final), the synthesis netlist, the final DEF and the stage summaries compared with `cmp` are equal to build v18's, and so are the taps stage's and the tree stage's reports. The GDS has the same length and differs in 1,260 bytes, all inside BGNLIB and BGNSTR records (6 and 1,254 bytes), which hold the library's and the structures' dates (read with a short script). So make at this flow gives the r44 top from nothing on the r41 lane; the lane itself was not rebuilt from nothing at this flow (record r43 did so at an older flow, byte for byte). Sign-off was not run on build v19, since its databases are r44's.

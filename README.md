@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. Neither level has been rebuilt from an empty build folder at this flow: the one such rebuild, of an older flow (record r43), ended SIGNOFF FAIL at the top on 1.1 ps of setup.
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The top was rebuilt from an empty top folder at this flow on the r41 lane and came out byte for byte as r44 (record r44); a whole `make signoff` from an empty build folder has not been run at this flow (the one such run, of an older flow in record r43, ended SIGNOFF FAIL at the top on 1.1 ps of setup).
 
 ## Targets and results
 
@@ -61,10 +61,10 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of r44 was built by make at three commits in turn (record r44): global placement to the tree stage at `604de21`, groute and route at `589bb3f`, the rest at `91a1f9b`; make at `91a1f9b` found the records of the earlier stages unchanged, so it is what make builds at this flow from global placement on. A rebuild of the top from an empty top folder at `91a1f9b` (build v19, same lane) was run to compare its databases with r44's; its result is in record r44.
+- The top of r44 was built by make at three commits in turn (record r44): global placement to the tree stage at `604de21`, groute and route at `589bb3f`, the rest at `91a1f9b`; make at `91a1f9b` found the records of the earlier stages unchanged, so it is what make builds at this flow from global placement on. A rebuild of the top from an empty top folder at `91a1f9b` (build v19, same lane, 7,751 s) gave every stage's database byte for byte as r44's; its GDS differs only in the date fields (record r44).
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
-- Not run at this commit: a `make signoff` from an empty build folder (about 5.5 hours). Record r43 ran one at commit `009e644`, an older flow: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
+- Not run at this commit: a `make signoff` from an empty build folder (about 5.5 hours), which would also rebuild the lane. Record r43 ran one at commit `009e644`, an older flow: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
 
 ## Use
