@@ -1,8 +1,8 @@
 # LANE TAP TRIM ON ROUTED WIRES
 # The tree stage balances each lane's tap against the top's link registers on its wire estimate, in steps
 # of a whole delay stage. On the routed top of record r42 the link registers' mean then stood up to 23.6 ps
-# off the lane's mean in the flat run, against the 15 ps window to which the architecture sets the taps
-# (architecture document, Floorplan: clock tree). This stage reads the routed wires, measures each lane's
+# off the lane's mean in the flat run, against the 15 ps window to which the taps are tuned (Enza-RPT
+# architecture plan, Partitions and floorplan: clock tree). This stage reads the routed wires, measures each lane's
 # four offsets (func and shift, SS and FF) as the flat run defines them, and sizes the lane's feed and tap
 # buffers, and its delay stage if it has one, to centre them. Only those buffers change, and a delay stage
 # may go; the ECO that follows routes the whole top again.
@@ -227,7 +227,7 @@ flush $channel
 # the smallest worst offset while the nets of the branch stay within TOP_TAP_SLEW, twice over. A delay
 # stage whose removal (estimated as its own delay, taken off at each corner) would leave a smaller worst
 # offset goes, and the rest are sized again. The feeds of a side share one branch net, so a second round
-# lets each lane see its neighbour's choice. Each trial times the whole top again (about 2 s).
+# lets each lane see its neighbour's choice. Each trial times the whole top again (about 0.2 s here).
 proc size_branch {lane} {
   for {set pass 0} {$pass < 2} {incr pass} {
     foreach inst [branch $lane] {
