@@ -65,6 +65,7 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - Not run at this commit: a `make signoff` from an empty build folder (about 5.5 hours), which would also rebuild the lane. Record r43 ran one at commit `009e644`, an older flow: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
+- When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
 
 ## Use
