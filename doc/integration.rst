@@ -219,7 +219,7 @@ The top's tree stage pads each lane tap until the lane's registers, at the tap's
 
 The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. On the r41 and r42 layouts, with the tree stage alone, flat timing put four of the sixteen averages (four lanes, two modes, SS and FF) outside the 15 ps window, worst lane 1 in shift at FF (-23.6 ps): lanes 0 and 3 lay within the tree stage's 5 ps tolerance on its estimate (`TOP_TAP_TOLERANCE`) and got no delay stage, while lanes 1 and 2 got one each (record r42). On the r44 layout, with the taps stage, all sixteen lie within the window: -12.2 to +2.1 ps in func and -10.2 to +11.1 ps in shift (record r44).
 
-Since that stage works on the wire estimate and in whole delay stages, the top's taps stage (`flow/enza_rpt/taps.tcl`, between route and eco) sets the taps again on the routed wires. It extracts the routed top and reads, for each lane, the mean clock arrival of the top's link registers less the lane's mean, in func and in shift, at SS and FF: the link registers are traced as the flat run traces them (through enabled arcs, with `scan_en` held low or high), and the lane's mean is the tap's arrival at its `clk` pin plus the view's mean, plus, in shift, the difference between the modes that the lane's clock means files give (`clock_means_ss.txt`, `clock_means_ff.txt`, written from the same database as the views, a session a corner). In shift mode the timer passes no rising edge through a clock gate whose test enable is held high, so only the lane's ungated registers count there: 3,339 of 5,192 on the r41 lane, whose shift mean is 5.0 ps later at SS and 5.3 ps at FF. Each buffer of a lane's branch (feed, tap and delay stage) in turn then takes the size of `TOP_TAP_SIZES` (the delay stage of `TOP_PAD_BUFFERS`) that leaves the smallest of the four offsets' worst, with the branch's nets within `TOP_TAP_SLEW` (40 ps); a delay stage whose removal would do better goes. The ECO that follows routes the whole top again. On the final database of record r42 the stage's readings stood within 1.7 ps (SS) and 0.8 ps (FF) of the r42 flat run in both modes, and its sizing took the worst offset from 22.8 ps (lane 1, shift at FF) to 12.0 ps, with lane 1's delay stage removed; that database was not routed again. The stage's readings there stood a constant 1.7 ps (SS) and 0.8 ps (FF) above the flat run's on all sixteen offsets, within 0.1 ps (the lane's own session counts its mean from a clock edge without the tap's slew), so the stage takes those figures off (`TOP_TAP_FLAT_BIAS_SS`, `_FF`); the RVT sizes give steps between the LVT ones. On the r44 top (record r44) it brought the worst of lane 0's offsets from 24.8 to 12.2 ps and every lane within 12.2 ps, and the flat run of the routed and ECO'd top read them within 1.2 ps of that. A trial that let the same stage upsize every clock buffer whose net had a pin over 45 ps at SS (record r45) took the worst clock slew after the ECO from 56.1 to 46.9 ps but left an input path 2.4 ps short of hold at FF, so it is not in the flow; on r44 three register pins of `u_slicer.g_entry[3]`'s gated leaf stay at 50.5 to 51.0 ps against the flow's 50 ps.
+Since that stage works on the wire estimate and in whole delay stages, the top's taps stage (`flow/enza_rpt/taps.tcl`, between route and eco) sets the taps again on the routed wires. It extracts the routed top and reads, for each lane, the mean clock arrival of the top's link registers less the lane's mean, in func and in shift, at SS and FF: the link registers are traced as the flat run traces them (through enabled arcs, with `scan_en` held low or high), and the lane's mean is the tap's arrival at its `clk` pin plus the view's mean, plus, in shift, the difference between the modes that the lane's clock means files give (`clock_means_ss.txt`, `clock_means_ff.txt`, written from the same database as the views, a session a corner). In shift mode the timer passes no rising edge through a clock gate whose test enable is held high, so only the lane's ungated registers count there: 3,339 of 5,192 on the r41 lane, whose shift mean is 5.0 ps later at SS and 5.3 ps at FF. Each buffer of a lane's branch (feed, tap and delay stage) in turn then takes the size of `TOP_TAP_SIZES` (the delay stage of `TOP_PAD_BUFFERS`) that leaves the smallest of the four offsets' worst, with the branch's nets within `TOP_TAP_SLEW` (40 ps); a delay stage whose removal would do better goes. The ECO that follows routes the whole top again. On the final database of record r42 the stage's readings stood within 1.7 ps (SS) and 0.8 ps (FF) of the r42 flat run in both modes, and its sizing took the worst offset from 22.8 ps (lane 1, shift at FF) to 12.0 ps, with lane 1's delay stage removed; that database was not routed again. The stage's readings there stood a constant 1.7 ps (SS) and 0.8 ps (FF) above the flat run's on all sixteen offsets, within 0.1 ps (likely because the lane's own session counts its mean from a clock edge without the tap's slew; not traced), so the stage takes those figures off (`TOP_TAP_FLAT_BIAS_SS`, `_FF`); the RVT sizes give steps between the LVT ones. On the r44 top (record r44) it brought the worst of lane 0's offsets from 24.8 to 12.2 ps and every lane within 12.2 ps, and the flat run of the routed and ECO'd top read them within 1.2 ps of that. A trial that let the same stage upsize every clock buffer whose net had a pin over 45 ps at SS (record r45) took the worst clock slew after the ECO from 56.1 to 46.9 ps but left an input path 2.4 ps short of hold at FF, so it is not in the flow; on r44 three register pins of `u_slicer.g_entry[3]`'s gated leaf stay at 50.5 to 51.0 ps against the flow's 50 ps.
 
 In the shift mode the same tree runs at 10 ns (100 MHz). `scan_en` high opens every clock gate through its test enable, so every register is clocked in every shift cycle.
 

@@ -162,8 +162,8 @@ foreach lane $lanes {
 # registers' mean, in ps, as the flat run gives them. The timer's arrivals are brought up to date first;
 # a path query at the pin alone read the arrivals from before a change (seen on the r42 top). On the r42
 # top every one of the sixteen readings stood 1.7 ps (SS) or 0.8 ps (FF) above the flat run's, within
-# 0.1 ps: the lane's mean in its own session counts from a clock edge at its pin without the tap's slew.
-# Those offsets (TOP_TAP_FLAT_BIAS_SS, _FF) are taken off, so the stage centres what the flat run reads.
+# 0.1 ps, likely because the lane's mean in its own session counts from a clock edge at its pin without
+# the tap's slew (not traced). Those offsets (TOP_TAP_FLAT_BIAS_SS, _FF) are taken off, so the stage centres what the flat run reads.
 proc offsets {lane} {
   sta::worst_slack_cmd max
   set lane_arrival [arrivals [get_pins $lane/clk]]
