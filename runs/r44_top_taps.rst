@@ -143,3 +143,5 @@ Rebuild from an empty top folder
 --------------------------------
 
 A clean clone at commit 91a1f9b with an empty top folder (build v19, its lane folder linked to build v15's r41 lane) ran `make top-gds LANE_ABSTRACT_FROM=final` at eight threads in 7,751 s: synth 31, floorplan 11, swap 11, pdn 14, pins 10, gplace 163, scan 11, place 109, cts 1,925, groute 511, route 2,191, taps 175, eco 2,341, mend 24, trim 50, final 154 s, with GDS. Every stage's database (floorplan to final), the synthesis netlist, the final DEF and the stage summaries compared with `cmp` are equal to build v18's, and so are the taps stage's and the tree stage's reports. The GDS has the same length and differs in 1,260 bytes, all inside BGNLIB and BGNSTR records (6 and 1,254 bytes), which hold the library's and the structures' dates (read with a short script). So make at this flow gives the r44 top from nothing on the r41 lane; the lane itself was not rebuilt from nothing at this flow (record r43 did so at an older flow, byte for byte). Sign-off was not run on build v19, since its databases are r44's.
+
+Commits 8bda386 and 1792035 change only comments of the taps stage. `make top-gds LANE_ABSTRACT_FROM=final` at 1792035 on build v18 ran the taps stage again (176 s) and wrote the same database byte for byte, and the mend stage again (23 s, its pass-through copy; see the README), with every later database unchanged, so the r44 figures hold at that commit.
