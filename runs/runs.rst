@@ -386,3 +386,23 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers
      - 89,708
      - not landed (flow of 1cf2d0f, reverted by bf17d5b)
+   * - r46 v21 (record r46)
+     - both
+     - release run: make signoff from an empty build folder, make views, signoff run --release at both levels; every stage database equal to r41 and r44; sign-off OPEN at both levels, release FAIL on power, ir (and levels at the top)
+     - +7.8 (lane), +9.9 (top)
+     - 0
+     - +4.0 (lane), +2.0 (top)
+     - 0
+     - 0 router markers, kit DRC clean at both levels
+     - 11,906 (lane), 89,708 (top)
+     - bc637a7 (flow 91a1f9b)
+   * - r47 trial, v22 (record r47)
+     - lane
+     - bank clock pin buffers in the channel tops, fitted clock wire model, long tree nets split; from the grid stage to the ECO: no clock pin over 50 ps at SS, but 31 router markers at the foot of channel 0, which the mend stage refuses
+     - -3.9 (ECO)
+     - -3.9
+     - +7.1
+     - 0
+     - 31 router markers
+     - 11,906
+     - not landed (branch lane-channel-clock, 2a11e8b)

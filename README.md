@@ -6,11 +6,11 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The top was rebuilt from an empty top folder at this flow on the r41 lane and came out byte for byte as r44 (record r44); a whole `make signoff` from an empty build folder has not been run at this flow (the one such run, of an older flow in record r43, ended SIGNOFF FAIL at the top on 1.1 ps of setup).
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed.
 
 ## Targets and results
 
-Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole; the lane's stages and views are the same at this commit, which adds only its clock means files beside the views. Top figures come from record r44: the same RTL with the flow of commit `91a1f9b`, run by make at eight threads (`make top-gds LANE_ABSTRACT_FROM=final`, build v18, from global placement on; synthesis to pins are r38's stages, whose records are unchanged) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole. The stages before the new taps stage ran at earlier commits whose records for them are the same (record r44). Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r43 rebuilt both levels from an empty build folder at commit `009e644`, an older flow: it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run (see Status), and its top failed setup at sign-off by 1.1 ps on one input path.
+Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole; the lane's stages and views are the same at this commit, which adds only its clock means files beside the views. Top figures come from record r44: the same RTL with the flow of commit `91a1f9b`, run by make at eight threads (`make top-gds LANE_ABSTRACT_FROM=final`, build v18, from global placement on; synthesis to pins are r38's stages, whose records are unchanged) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole. The stages before the new taps stage ran at earlier commits whose records for them are the same (record r44). Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r46, the release run, rebuilt both levels from an empty build folder at commit `bc637a7` by `make signoff` and wrote every stage's database of r41 and r44 again byte for byte, so every figure of this table is also that run's; its sign-off runs gave the same figures. Record r43 had rebuilt both levels from an empty build folder at commit `009e644`, an older flow: it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run, and its top failed setup at sign-off by 1.1 ps on one input path.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -50,21 +50,21 @@ Closed:
 - Lane taps on the routed top (record r44): a new taps stage between route and ECO reads each lane's link-register offsets in both modes at SS and FF on the extracted routed top, as the flat run defines them, and sizes the lane's feed and tap buffers (LVT and RVT) to centre them. On r44 it took the worst from +24.8 ps (lane 0, shift at SS) to 12.2 ps, and flat timing of the finished top read every one of the sixteen averages within 15 ps (worst -12.2 ps), against four misses on r42.
 - Own checks, each with a self-test: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`).
 - Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, and flat timing with every lane budget and link window.
-- Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. On the r41 lane (2026-12-27, 749 s) it ended the same way: SIGNOFF FAIL, 26 passed, failed power and ir. The top's on r44 (1,502 s) also: SIGNOFF FAIL, 27 passed, failed power, ir and levels (record r44).
+- Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. On the r41 lane (2026-12-27, 749 s) it ended the same way: SIGNOFF FAIL, 26 passed, failed power and ir. The top's on r44 (1,502 s) also: SIGNOFF FAIL, 27 passed, failed power, ir and levels (record r44). The release procedure of record r46 (2026-12-27 and 28, at commit `bc637a7`, from an empty build folder) ended the same way at both levels: lane SIGNOFF FAIL with 26 passed, failed power and ir; top SIGNOFF FAIL with 27 passed, failed power, ir and levels.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a` and `9b1e6a6` (the commits after it change only records and this file). Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
-- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again on 2026-12-27 with signoff 1.6d, on the r37 lane and in the r41 lane's whole run: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
+- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 47 um of wire (1.12 kohm into 25 fF). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Upsizing the clock buffers over 45 ps in the taps stage (record r45) brought the worst clock slew after the ECO to 46.9 ps but failed hold by 2.4 ps at FF on an input path, and is not landed. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
+- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Upsizing the clock buffers over 45 ps in the taps stage (record r45) brought the worst clock slew after the ECO to 46.9 ps but failed hold by 2.4 ps at FF on an input path, and is not landed. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
 - The top of r44 was built by make at three commits in turn (record r44): global placement to the tree stage at `604de21`, groute and route at `589bb3f`, the rest at `91a1f9b`; make at `91a1f9b` found the records of the earlier stages unchanged, so it is what make builds at this flow from global placement on. A rebuild of the top from an empty top folder at `91a1f9b` (build v19, same lane, 7,751 s) gave every stage's database byte for byte as r44's; its GDS differs only in the date fields (record r44).
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
-- Not run at this commit: a `make signoff` from an empty build folder (about 5.5 hours), which would also rebuild the lane. Record r43 ran one at commit `009e644`, an older flow: the lane came out byte for byte as r37; the top, placed anew from global placement on, ended SIGNOFF FAIL with setup -1.1 ps at SS on `in_data[72]` into `u_ingress.a_data[72]` (the trim stage had read +3.4 ps on the ECO's extraction, against its 3 ps margin).
+- `make signoff` from an empty build folder at commit `bc637a7` (record r46, 4 h 57 min) ended "signoff: 15 passed, 2 failed": every step passed but two own checks, which fail as in r41 and r44: the lane's final layout check (utilization 58.1%) and the clock slew check (lane 10 pins, top 3 pins over 50 ps at SS). An earlier such run (record r43, commit `009e644`, an older flow) placed the top anew and failed setup at sign-off by 1.1 ps.
 - When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
 
