@@ -102,14 +102,14 @@ Build v22 by make at eight threads, `make lane-gds lane-abstract LANE_ABSTRACT_F
      - "marker net VDD is a supply net, which the router does not draw"
      -
 
-The ECO's detailed route went from 20,258 violations to 100 at its 15th iteration and then only slowly: 50 at the 26th, 31 at the 40th (r41's ECO: 6 at the 10th iteration, 1 at the end). Every one of the 31 markers lies within x = 90 to 100 um and y = 10 to 40 um, at the foot of channel 0 and under bank 0's pin edge, and 14 of them name VDD or VSS: shorts, spacing and end-of-line markers on M2, M3 and M4 among bank 0's read data nets, write data nets, other signal nets and the grid. r41's route stage had 13 of its 30 markers in the same 10 um square, which its ECO then cleared, so the foot of channel 0 was already the lane's densest spot; what makes it worse here was not traced. The placement differs from r41's from global placement on, since the grid stage's database is new; two of the new branch buffers stand within 10 um of the channel's foot (at 85.6, 22.1 and 93.3, 13.2 um).
+The ECO's detailed route went from 20,258 violations to 100 at its 15th iteration and then only slowly: 50 at the 26th, 31 at the 40th (r41's ECO: 6 at the 10th iteration, 1 at the end). Every one of the 31 markers lies within x = 90 to 100 um and y = 10 to 40 um, at the foot of channel 0 and under bank 0's pin edge, and 14 of them name VDD or VSS: shorts, spacing and end-of-line markers on M2, M3 and M4 among bank 0's read data nets, write data nets, other signal nets and the grid. r41's route stage had 13 of its 30 markers in the same 10 um square, which its ECO then cleared, so the foot of channel 0 was already the lane's densest spot. On the ECO's database the 15 x 13 um under it (x 85 to 100 um, y 10 to 23 um) holds 800 cells with 4,197 pins (r41: 694 and 3,643), 92 of them hold buffers (r41: 32), and 60 of those lie on paths from bank 0's read data pins (`rdata_out`), where r41 has none. The register tree's largest latency rose by about 61 ps and the banks' earliest by about 31 ps (above), so the registers that capture bank read data are clocked later against the bank than in r41, which is the likely reason for the new hold buffers; it was not timed path by path. Two of the new branch buffers also stand within 10 um of the channel's foot (at 85.6, 22.1 and 93.3, 13.2 um).
 
-On the ECO's extraction the lane's largest network latency at SS is 433.5 ps (r41's route stage: 377.2 ps), and the banks' earliest 208.7 ps (184.3 ps): the fitted wire model builds a deeper tree. Sign-off and the own checks were not run on this lane, since it has markers.
+On the ECO's extraction the lane's largest network latency at SS is 433.5 ps (r41's ECO: 372.8 ps), and the banks' earliest 208.7 ps (177.5 ps): the fitted wire model builds a deeper tree. Sign-off and the own checks were not run on this lane, since it has markers.
 
 Next
 ----
 
-Trace the markers at the foot of channel 0 on the ECO's database (which nets, which grid shapes, and whether the branch buffers or the changed placement put them there), fix them in the stage that makes them, and run the lane again from that stage; then sign-off, the own checks and the top on the new lane's views.
+Time the bank read paths of the ECO's database against r41's, and keep the banks' lead over the registers that the r41 tree gave them (for example by building the macro branch to the register tree's latency less that lead, or by splitting the register tree's upper nets without the fitted model's extra depth), so the hold repair adds no buffers at the channels' feet; then run the lane again from the tree stage, sign-off, the own checks and the top on the new lane's views.
 
 Repeatability
 -------------
