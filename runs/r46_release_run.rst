@@ -1,7 +1,7 @@
 Release run: make signoff from an empty build folder, the views and signoff run --release at both levels
 =======================================================================================================
 
-This record is the release procedure of the hand-off issue run once at commit bc637a7 (the flow of records r41 and r44): a fresh clone beside the project, `build` linked to an empty folder (build v21), `make signoff` (the script `scripts/signoff.sh`: both levels to GDS, the sign-off command at both levels, the own checks and `make views`), then `signoff run signoff/NAME.toml --release -j 8` at both levels, each with an output folder of its own. It started at 21:17 on 2026-12-27 and ran beside the lane build of record r47 (eight threads each). The lane's release run was started as soon as the script's lane steps had ended, beside the top's build; it reads the same final database as the script's lane step.
+This record is the release procedure, run once at commit bc637a7 (the flow of records r41 and r44): a fresh clone beside the project, `build` linked to an empty folder (build v21), `make signoff` (the script `scripts/signoff.sh`: both levels to GDS, the sign-off command at both levels, the own checks and `make views`), then `signoff run signoff/NAME.toml --release -j 8` at both levels, each with an output folder of its own. It started at 21:17 on 2026-12-27 and ran beside the lane build of record r47 (eight threads each). The lane's release run was started as soon as the script's lane steps had ended, beside the top's build; it reads the same final database as the script's lane step.
 
 Steps of `scripts/signoff.sh`
 -----------------------------
@@ -71,7 +71,7 @@ Each step of the script with its verdict and time (`build/signoff_all/result`):
 Databases
 ---------
 
-Every stage of both levels gave the databases of the landed records byte for byte, compared with `cmp`: the lane's synthesis netlist, the databases of its floorplan, swap, pdn, pins, gplace, scan, place, cts, groute, route, eco, mend, trim and final stages and its views (LEF, Liberty at SS, TT and FF, the clock means files at SS and FF) equal those of r41 (build v15); the top's synthesis netlist and the databases of its stages from floorplan to final equal those of r44 (build v18). The GDS files differ only in their dates.
+Every stage of both levels gave the databases of the landed records byte for byte, compared with `cmp`: the lane's synthesis netlist, the databases of its floorplan, swap, pdn, pins, gplace, scan, place, cts, groute, route, eco, mend, trim and final stages and its views (LEF, Liberty at SS, TT and FF, the clock means files at SS and FF) equal those of r41 (build v15); the top's synthesis netlist, the databases of all 15 of its stages and its final DEF equal those of r44 (build v18). The GDS files of both levels have the same records as r41's and r44's but for the data of their BGNLIB and BGNSTR records, the dates (read with a short script).
 
 Sign-off
 --------

@@ -55,7 +55,7 @@ Trials on the way, not landed
 -----------------------------
 
 - A soft blockage over the channel rows: the place stage's legalizer put 31 cells into them, write-mask ties and wire buffers among them. A hard blockage over the taps failed the legalizer's check (`DPL-0004`, placed in rows, for the 48 taps), since it reads a cell inside a blockage as outside the rows; the blockage therefore leaves the taps and the pin buffers out.
-- The bank grid with its sides open and no clean-up: the route stage left 134 markers (r41: 30), 88 of them within 5 um of the two new via stacks at the foot of channel 0 (setup -26.8 ps at SS, hold +3.5 ps at FF, worst clock pin 48.3 ps at SS on its extraction). That build was stopped in the ECO stage.
+- The bank grid with its sides open and no clean-up: the route stage left 134 markers (r41: 30), 88 of them in the 5 um square at the foot of channel 0 (x 90 to 95 um, y 20 to 25 um) that holds two of the new via stacks (setup -26.8 ps at SS, hold +3.5 ps at FF, worst clock pin 48.3 ps at SS on its extraction). That build was stopped in the ECO stage.
 
 Run
 ---
