@@ -406,3 +406,23 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 31 router markers
      - 11,906
      - not landed (branch lane-channel-clock, 2a11e8b)
+   * - r48 trial, v22 (record r48)
+     - lane
+     - r47's lane with a delay stage ahead of the bank branch and a mend stage that routes each marker's neighbourhood again; sign-off: own clock slew passes (49.3 ps at SS), but 3 router markers at bank 0's pin edge, 8 channel-top rows without a well tap, port skew 54.5 ps at SS and 4 slew pins at FF fail
+     - +7.9
+     - 0
+     - +3.9
+     - 0
+     - 3 router markers
+     - 11,906
+     - not landed (branch lane-channel-clock, 7bc25a3)
+   * - r49 trial, v27 (record r49)
+     - top
+     - r44's placement, tree stage splitting wide register leaves by copies of their buffer between group and driver, at four threads on the r41 lane's views; sign-off: slack, clocks and the own clock slew check (46.6 ps at SS) pass, routing and drc fail on two M4 markers at one spot that the flow's route did not report
+     - +6.4
+     - 0
+     - +2.5
+     - 0
+     - 2 sign-off markers
+     - 89,708
+     - not landed (branch top-wide-leaves, 1757d1c)

@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed.
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Its follow-up (record r48) adds a delay stage ahead of the bank branch, with which the ECO ended with 4 router markers (r47: 31), and a mend stage that routes each marker's neighbourhood again; on sign-off's extraction it passes the own clock slew check (worst 49.3 ps at SS), but sign-off fails on 3 router markers at bank 0's pin edge, the channel-top rows' well taps, port skew (54.5 ps at SS) and 4 slew pins at FF, so it is not landed either. A top trial (record r49, at four threads on r44's placement) splits the top's wide register leaves by copies of their buffer placed between group and driver: on its sign-off extraction no clock pin is over 50 ps at SS (worst 46.6 ps), setup +6.4 ps and hold +2.5 ps pass, but routing and drc fail on two M4 markers at one spot that the flow's own route had not reported, so it is not landed.
 
 ## Targets and results
 
@@ -55,10 +55,10 @@ Closed:
 CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a`, `9b1e6a6` and `8ca99b4` (the release run's records; the commits after it change only records and this file). Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
-- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
+- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and once more that day with `--only power` on the r41 lane: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Upsizing the clock buffers over 45 ps in the taps stage (record r45) brought the worst clock slew after the ECO to 46.9 ps but failed hold by 2.4 ps at FF on an input path, and is not landed. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed.
-- Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed).
+- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Record r48 (same branch) traces those markers to the banks' lead over the registers, which r47's tree had raised by 39 ps at FF (flow extraction), and adds a delay stage ahead of the bank branch that balances the banks' read-path hold at SS against their write-path hold at FF; on its sign-off extraction the own check passes (worst 49.3 ps at SS, no bank clock pin over 28.6 ps), but that lane fails sign-off on routing (3 markers at bank 0's pin edge), LVS wells (the channel-top rows, since mended on the branch), port skew (54.5 ps at SS) and 4 slew pins at FF. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Upsizing the clock buffers over 45 ps in the taps stage (record r45) brought the worst clock slew after the ECO to 46.9 ps but failed hold by 2.4 ps at FF on an input path, and is not landed. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed. Record r49 splits them after the cut into groups and places each buffer between its group and the input net's driver: on its sign-off extraction the top's own check passes (worst 46.6 ps at SS) with no hold miss, but sign-off found two M4 markers at (321.5, 148.2) um on a data net (routing and drc), and the trial ran at four threads.
+- Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed); 58.2% on record r48's lane. On r41, 1,743 of the lane's 1,973 hold buffers (143.8 um2, 1.2% of the core) drive scan inputs; freeing the platform's HB delay cells for hold repair took 24.6 um2 (0.21%) off the tree stage's hold buffers in a trial judged at that stage only (record r48), and is not in the flow.
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
 - The top of r44 was built by make at three commits in turn (record r44): global placement to the tree stage at `604de21`, groute and route at `589bb3f`, the rest at `91a1f9b`; make at `91a1f9b` found the records of the earlier stages unchanged, so it is what make builds at this flow from global placement on. A rebuild of the top from an empty top folder at `91a1f9b` (build v19, same lane, 7,751 s) gave every stage's database byte for byte as r44's; its GDS differs only in the date fields (record r44).
