@@ -111,7 +111,7 @@ Build v22, `make lane-abstract lane-gds LANE_ABSTRACT_FROM=final` at eight threa
      - 49.3
      -
 
-The ECO's route left four markers: three M4 spacing or short markers at bank 0's pin edge (x 93.8 um, `bank_write_data[13]` with VSS and `read_data[31]`) and one M4 short between `_10693_` and a VSS via stack at (168.6, 12.7) um. The first mend run, which took out only the markers' signal nets, stopped with `DRT-1231` on `u_drain.item_mask[159]`'s scan input; with the retry it cleared the two bank 0 markers but kept the short at x 168.6 um through three rounds. With the neighbourhood (354 nets in its first round) the short went, but each round left markers at bank 0's pin edge: 3, 3 and then 6, all M4 spacing or end-of-line spacing between a net and the bank (`read_data[25]`, `read_data[33]`, `bank_write_data[0]`, `bank_write_data[26]`, y 27.5 to 34.0 um). The stage ends after its rounds with what is left, so the later stages ran. The neighbourhood counted bank 0 itself as a cell near the markers at its edge, so each round took out all 154 of the bank's nets (rounds 2 and 3 took 154 nets in all, as many as the bank has); the branch's commit 17797fc leaves a macro's nets out of the neighbourhood, and was not run.
+The ECO's route left four markers: three M4 spacing or short markers at bank 0's pin edge (x 93.8 um, `bank_write_data[13]` with VSS and `read_data[31]`) and one M4 short between `_10693_` and a VSS via stack at (168.6, 12.7) um. The first mend run, which took out only the markers' signal nets, stopped with `DRT-1231` on `u_drain.item_mask[159]`'s scan input; with the retry its first round cleared the three bank 0 markers, but the short at x 168.6 um stood through that round and the second (which left two markers), and that run was stopped in its third. With the neighbourhood (354 nets in its first round) the short went, but each round left markers at bank 0's pin edge: 3, 3 and then 6, all M4 spacing or end-of-line spacing between a net and the bank (`read_data[25]`, `read_data[33]`, `bank_write_data[0]`, `bank_write_data[26]`, y 27.5 to 34.0 um). The stage ends after its rounds with what is left, so the later stages ran. The neighbourhood counted bank 0 itself as a cell near the markers at its edge, so each round took out all 154 of the bank's nets (rounds 2 and 3 took 154 nets in all, as many as the bank has); the branch's commit 17797fc leaves a macro's nets out of the neighbourhood, and was not run.
 
 Sign-off and own checks
 -----------------------
