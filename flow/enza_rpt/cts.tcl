@@ -189,6 +189,55 @@ foreach inst [$block getInsts] {
   lassign [between_site {*}[lrange [lindex $roots 0] 1 2] $gate_x $gate_y [input_loads [[$root findITerm Y] getNet]]] x y
   $root setLocation $x $y
 }
+
+# WIDE LEAVES
+# The tree builder clusters sparse registers of the spine far wider than its cluster diameter: on the
+# routed top of record r44, 24 leaf nets spanned over 40 um (up to 77 um, 16 registers on one BUFx8), and
+# the three register clock pins over 50 ps at SS (up to 51.0 ps) hung on one of them, under the gate of
+# slicer entry 3. The loads of a leaf net wider than TOP_CLOCK_REGISTER_SPAN are halved along the longer
+# side as far as needed; the leaf buffer keeps the first group and a copy of it on the same input net
+# drives each other group. The split follows the cut into groups, and each buffer stands between its
+# group's centre and the input net's driver, where the longer of its two wires is shortest, as a group
+# buffer does. The trial of record r40 split the leaves before the cut and put the copies at the groups'
+# centres; a net into six group buffers then read 62.2 ps at global route. Every register keeps its
+# number of stages.
+proc load_centre {group} {
+  set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+  return [list $x $y]
+}
+
+set wide_leaves 0
+set leaf_copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set leaf [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+  set groups [split_loads [input_loads $net] [um_to_dbu $::env(TOP_CLOCK_REGISTER_SPAN)]]
+  if {[llength $groups] < 2} continue
+  set input_net [[$leaf findITerm A] getNet]
+  lassign [[$input_net getFirstOutput] getAvgXY] found driver_x driver_y
+  $leaf setLocation {*}[between_site {*}[load_centre [lindex $groups 0]] $driver_x $driver_y [lindex $groups 0]]
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    incr part
+    set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_part$part]
+    set copy_net [odb::dbNet_create $block [$net getName]_part$part]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm Y] connect $copy_net
+    foreach load $group {
+      set iterm [$block findITerm [lindex $load 0]]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[between_site {*}[load_centre $group] $driver_x $driver_y $group]
+    $copy setPlacementStatus PLACED
+    incr leaf_copies
+  }
+  incr wide_leaves
+}
+puts "cts: $wide_leaves leaf nets wider than $::env(TOP_CLOCK_REGISTER_SPAN) um split with $leaf_copies copies of their buffers"
 detailed_placement
 
 # FAR GROUPS
