@@ -88,7 +88,9 @@ $(eval $(call flow_stage,$(TOP),route,$(TOP_FLOW)/detail_route.tcl,$(TOP_DIR)/gr
 TOP_LANE_CLOCK_MEANS := $(TOP_LANE_VIEW_DIR)/clock_means_ss.txt $(TOP_LANE_VIEW_DIR)/clock_means_ff.txt
 $(eval $(call flow_stage,$(TOP),taps,$(TOP_FLOW)/taps.tcl,$(TOP_DIR)/route/$(TOP).odb,$(TOP_TREE_INPUTS) $(TOP_LANE_CLOCK_MEANS),$(TOP_ROUTE_ENV) $(TOP_TAPS_SETTINGS) \
   TOP_LANE_CLOCK_MEANS_SS=$(word 1,$(TOP_LANE_CLOCK_MEANS)) TOP_LANE_CLOCK_MEANS_FF=$(word 2,$(TOP_LANE_CLOCK_MEANS))))
-$(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/taps/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) $(TOP_ECO_SETTINGS)))
+# Its keep-outs are spots where sign-off's routing check found a marker that the router's did not.
+$(eval $(call flow_stage,$(TOP),eco,$(FLOW_COMMON)/eco.tcl,$(TOP_DIR)/taps/$(TOP).odb,$(TOP_TREE_INPUTS) $(TOP_ROUTE_KEEPOUTS),$(TOP_ROUTE_ENV) \
+  $(TOP_ECO_SETTINGS) FLOW_ROUTE_KEEPOUTS=$(TOP_ROUTE_KEEPOUTS) FLOW_ROUTE_KEEPOUT=$(TOP_ROUTE_KEEPOUT)))
 # The mend stage routes again the nets of any marker that the ECO's route left.
 $(eval $(call flow_stage,$(TOP),mend,$(FLOW_COMMON)/mend.tcl,$(TOP_DIR)/eco/$(TOP).odb,$(TOP_TREE_INPUTS),$(TOP_ROUTE_ENV) \
   FLOW_MEND_ROUNDS=$(TOP_MEND_ROUNDS) FLOW_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS)))

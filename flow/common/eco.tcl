@@ -58,6 +58,55 @@ if {$eco_route eq "guides"} {
   write_stage_summary [file join $output_dir global_route.txt]
 }
 
+# KEEP-OUTS FOR THE DETAILED ROUTE
+# FLOW_ROUTE_KEEPOUTS, when set, names a file of spots where sign-off's routing check found a marker on a
+# finished database of this flow and the router's own check found none: on the tops of records r49 and
+# r50, an M4 end-of-line and spacing marker between a VDD via stack and a data net at (321.543, 148.209)
+# um, on the edge between two of the router's cells (y 148.2 um), so that neither cell's check saw it.
+# Each line gives a layer and the spot's x and y in um; '#' starts a comment. The detailed route runs with
+# an obstruction of FLOW_ROUTE_KEEPOUT um about each spot on its layer, which keeps every wire off it
+# whichever cell draws it, and the obstructions are removed after the route.
+proc route_keepouts {} {
+  if {![info exists ::env(FLOW_ROUTE_KEEPOUTS)] || $::env(FLOW_ROUTE_KEEPOUTS) eq ""} {
+    return {}
+  }
+  set path $::env(FLOW_ROUTE_KEEPOUTS)
+  set half $::env(FLOW_ROUTE_KEEPOUT)
+  if {![string is double -strict $half] || $half <= 0} {
+    error "eco: FLOW_ROUTE_KEEPOUT is '$half', not a distance"
+  }
+  if {![file readable $path]} {
+    error "eco: no keep-out file $path"
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set obstructions {}
+  foreach line $lines {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
+      error "eco: a keep-out is not 'layer x y': $line"
+    }
+    lassign $line name x y
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "eco: keep-out layer $name is not in the technology"
+    }
+    puts "eco: keep-out of $half um about ($x, $y) um on $name for the detailed route"
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr {round(($x - $half) * $dbu)}] [expr {round(($y - $half) * $dbu)}] \
+      [expr {round(($x + $half) * $dbu)}] [expr {round(($y + $half) * $dbu)}]]
+  }
+  if {![llength $obstructions]} {
+    error "eco: the keep-out file $path lists no spot"
+  }
+  return $obstructions
+}
+
 # ROUTE AGAIN
 # A first version took out only the wires of the nets that repair had changed, and the detailed router
 # stopped on a port net of the lane (ln_data[172], checkConnectivity break), so every wire goes. Where
@@ -76,7 +125,11 @@ if {[placement_record] eq $placed_before} {
     global_route_all [file join $output_dir congestion.rpt]
     write_stage_summary [file join $output_dir global_route.txt]
   }
+  set keepouts [route_keepouts]
   detailed_route_all [file join $output_dir drc.rpt] $::env(FLOW_ROUTE_ITERATIONS)
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
 }
 check_routed_nets eco
 

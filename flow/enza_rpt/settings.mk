@@ -124,6 +124,11 @@ TOP_ECO_SETUP_MARGIN = 15
 TOP_ECO_SLEW_MARGIN = 20
 TOP_ECO_ROUTE_ITERATIONS = 20
 TOP_ECO_ROUTE = fresh
+# Spots where sign-off's routing check found a marker on a finished top and the router's own check did
+# not (flow/common/eco.tcl), and the half size of the obstruction that keeps the ECO's detailed route off
+# each (um): 0.1 um covers the spot and the M4 track on either side of it.
+TOP_ROUTE_KEEPOUTS = flow/enza_rpt/route_keepouts.txt
+TOP_ROUTE_KEEPOUT = 0.1
 # Rounds of the mend stage, each a detailed route of the whole top with the marked nets taken out.
 TOP_MEND_ROUNDS = 3
 # Setup and hold margins (ps) of the flavour swaps after the ECO. In record r43 the trim stage read +3.4 ps
