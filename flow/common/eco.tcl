@@ -121,11 +121,13 @@ if {[placement_record] eq $placed_before} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # Before the global route, whose pin access loads the design into the detailed router: that copy
+  # stands for the rest of the session, and an obstruction made after it is not seen (record r50).
+  set keepouts [route_keepouts]
   if {$eco_route eq "fresh"} {
     global_route_all [file join $output_dir congestion.rpt]
     write_stage_summary [file join $output_dir global_route.txt]
   }
-  set keepouts [route_keepouts]
   detailed_route_all [file join $output_dir drc.rpt] $::env(FLOW_ROUTE_ITERATIONS)
   foreach obstruction $keepouts {
     odb::dbObstruction_destroy $obstruction
