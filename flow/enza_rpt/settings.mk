@@ -44,6 +44,9 @@ TOP_CLOCK_CLUSTER_DIAMETER = 20
 TOP_GATE_CLUSTER_SIZE = 4
 TOP_GATE_CLUSTER_DIAMETER = 30
 TOP_CLOCK_LEAF_SPAN = 40
+# A leaf buffer whose registers span more than this half perimeter (um) gets a copy on the same input for
+# each further group of them.
+TOP_CLOCK_REGISTER_SPAN = 40
 # Trunk and branch buffers stand at most this far apart (um) along the spine.
 TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 TOP_TRUNK_SPAN = 70
@@ -82,7 +85,7 @@ TOP_SETTINGS = TOP_MAX_CHANNEL=$(TOP_MAX_CHANNEL) TOP_MACRO_HALO=$(TOP_MACRO_HAL
 TOP_TREE_SETTINGS = FLOW_CLOCK_SLEW=$(TOP_CLOCK_SLEW) FLOW_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" \
   FLOW_CLOCK_CLUSTER_SIZE=$(TOP_CLOCK_CLUSTER_SIZE) FLOW_CLOCK_CLUSTER_DIAMETER=$(TOP_CLOCK_CLUSTER_DIAMETER) \
   TOP_GATE_CLUSTER_SIZE=$(TOP_GATE_CLUSTER_SIZE) TOP_GATE_CLUSTER_DIAMETER=$(TOP_GATE_CLUSTER_DIAMETER) \
-  TOP_CLOCK_LEAF_SPAN=$(TOP_CLOCK_LEAF_SPAN) \
+  TOP_CLOCK_LEAF_SPAN=$(TOP_CLOCK_LEAF_SPAN) TOP_CLOCK_REGISTER_SPAN=$(TOP_CLOCK_REGISTER_SPAN) \
   TOP_TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) TOP_TRUNK_SPAN=$(TOP_TRUNK_SPAN) TOP_FAR_GROUP=$(TOP_FAR_GROUP) \
   FLOW_MACRO_CLOCK_BUFFER=$(TOP_SRAM_CLOCK_BUFFER) TOP_CLOCK_GATE=$(TOP_CLOCK_GATE) \
   TOP_PAD_BUFFERS="$(TOP_PAD_BUFFERS)" TOP_TAP_TOLERANCE=$(TOP_TAP_TOLERANCE) \
@@ -121,6 +124,11 @@ TOP_ECO_SETUP_MARGIN = 15
 TOP_ECO_SLEW_MARGIN = 20
 TOP_ECO_ROUTE_ITERATIONS = 20
 TOP_ECO_ROUTE = fresh
+# Spots where sign-off's routing check found a marker on a finished top and the router's own check did
+# not (flow/common/eco.tcl), and the half size of the obstruction that keeps the ECO's detailed route off
+# each (um): 0.1 um covers the spot and the M4 track on either side of it.
+TOP_ROUTE_KEEPOUTS = flow/enza_rpt/route_keepouts.txt
+TOP_ROUTE_KEEPOUT = 0.1
 # Rounds of the mend stage, each a detailed route of the whole top with the marked nets taken out.
 TOP_MEND_ROUNDS = 3
 # Setup and hold margins (ps) of the flavour swaps after the ECO. In record r43 the trim stage read +3.4 ps
