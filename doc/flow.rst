@@ -233,6 +233,8 @@ Clock tree
 
 The tree is built by `clock_tree_synthesis` with buffers of the LVT flavour (BUFx4, BUFx8 and BUFx12, BUFx12 at the root), sink clusters of at most 16 registers within 10 um, and no wider routing rule. Clock wires are estimated with M5's resistance, and clock nets route on M4 and M5 only. The session sets a clock slew limit of 50 ps, below sign-off's 60 ps at typical, so the tree is built to it at the slow corner. A BUFx12 beside the `clk` pin drives the tree's roots, which the tree builder leaves tens of um from the pin. The builder joins its last sink clusters with one unbuffered net, so every net into the leaf buffers of registers (with any registers and dummy loads `clkload*` of the builder on it) is then cut into groups no wider than `LANE_CLOCK_LEAF_SPAN` (40 um), each with a buffer of its own. Until record r41 a leaf buffer that also drove a dummy load was taken for a load of another kind, which left its net whole: in record r37 the net into `reset_n` and 13 leaf buffers, 4.29 kohm, read 65.1 ps at `reset_n` at SS.
 
+At the top, after the nets into leaf buffers and gates are cut into groups, every register leaf net wider than `TOP_CLOCK_REGISTER_SPAN` (40 um, half perimeter) has its loads halved along the longer side as far as needed. The leaf buffer keeps the first group, and a copy of it on the same input drives each other group, placed between its group's centre and the input net's driver where the longer of its two wires is shortest (records r49 and r50). On r44 a slicer entry's gated leaf of 16 registers in two clumps 50 um apart read 51.0 ps at SS.
+
 The banks are taken off the clock net before the tree is built and get a branch of their own afterwards. A bank's clock pin loads 25 fF, as much as 20 register clock pins, and the tree builder would give the banks a macro tree of its own. The branch starts at the clock input buffer and is built from BUFx24 cells: a head buffer halfway to the bank row, a trunk buffer below each half of the row, one column buffer below each channel and one buffer for each clock pin. The channels hold no rows, so all of them stand in the band below the banks, and each pin buffer's net runs up its channel alone (34 um into 25 fF). The banks are clocked ahead of the registers, so their inputs, which need 50 ps of hold, meet it from the clock without hold buffers, and their read and write paths keep hundreds of ps of setup slack. Starting the branch at the clock input buffer rather than below the tree's first delay stages, and splitting its trunk, took 50 ps off the bank clock at FF on global-route wires (lane floorplan run record).
 
 The stage then sets `::clock_tree_built`, propagates the clock, estimates the wires and reads the SDC again, so that the port budgets count from the register nearest the mean arrival (without wires that choice was 30 to 40 ps off at the top), repairs setup at SS and hold at FF to 10 ps beyond the 8 ps uncertainty, and legalizes. The margin also covers hold inside the lane reading a few ps worse in flat timing than alone.
@@ -245,6 +247,8 @@ Signals route on M2 to M5 and the clock on M4 and M5. Global routing leaves 35% 
 Every stage that reports on extracted wires (route, eco, the abstract of a routed level, and the top's route) calls `read_extraction` from `flow/common/route_procs.tcl`: it extracts the wires with the platform's rules, writes them as SPEF and reads the file back at each corner. Annotated in the session, the extraction leaves out the coupling capacitance that its own SPEF carries, and the lane's first route read +47.1 ps of setup that way against -114.8 ps from the SPEF, which is also sign-off's figure. The same file holds the global route of every net (`global_route_all`), the detailed route with its marker count (`detailed_route_all`) and the open-net check (`check_routed_nets`), which the groute, route and eco stages share. The groute stage repairs slew and capacitance `LANE_ROUTE_SLEW_MARGIN` percent (20) below their limits, since sign-off read 109 pins over the slew limit after the first route, the write data nets that reach all eight banks among them.
 
 The eco stage repairs the routed lane on extracted wires, since sign-off read it 76 ps worse in setup than the global route estimate, and 109 pins over the slew limit where the estimate had passed them. It removes any fill and reads the extraction back as every stage that extracts does (below). It then repairs slew and capacitance with a margin of `LANE_ECO_SLEW_MARGIN` percent, setup to `LANE_ECO_SETUP_MARGIN` ps and hold as the tree stage does, with the port nets left as they are, and legalizes. Every wire is then removed, and the lane is routed again from a fresh global route (`LANE_ECO_ROUTE = fresh`) with the groute stage's settings, for up to `LANE_ECO_ROUTE_ITERATIONS` detailed iterations. With `guides` the repair runs inside an incremental global route, which restores every net's guides, and the detailed router draws the design again from them. Where repair changed no cell (name, master and location of every instance compared before and after), the routed wires stand and nothing is routed again. The mend stage (`flow/common/mend.tcl`) takes any router marker that the ECO's route left after its last iteration: it reads the nets that each marker of `eco/drc.rpt` names, takes out their wires and runs the detailed router again over the whole lane, which draws those nets anew around the wires that stand, for up to `LANE_MEND_ROUNDS` (3) rounds, and stops on a marker that names no net. The lane with the tree stage's dummy-load fix kept one M2 short between two signal nets after the ECO's 40 iterations; one round of 405 s, with five router iterations, left none (record r41). With no marker in its input the stage copies the ECO's database, extraction and marker report unchanged, so the later stages see the same bytes. The trim stage (`flow/common/trim.tcl`) then mends the last misses on the mend stage's database without touching placement or wires, on the ECO's extraction, which reads as sign-off's. First the driver of every clock net with a pin over the tree's slew limit at SS moves to the SLVT cell of the same footprint, since that moves clock edges. Then every cell on a path short of `LANE_TRIM_SETUP_MARGIN` (3 ps) at SS and the driver of every net with a pin over its slew limit move up to SLVT. Last, an endpoint short of `LANE_TRIM_HOLD_MARGIN` (2 ps) of hold moves the cells of its data path, and then the register that launches it, to a slower flavour, and a move that breaks the setup margin is taken back. The tool times the whole design again after each move, since an incremental read after a register move gave a wrong setup slack (record r37). The final stage fills the trimmed database. The earlier versions are in the lane ECO run record: one took out only the changed nets' wires, and the router stopped on a port net (`ln_data[172]`); one cleared a keep-out column under bank 4 of cells, which moved its markers rather than removing them, so it was taken out again. The top runs the same stage with its own margins (`TOP_ECO_*`), and from a fresh global route too (`TOP_ECO_ROUTE = fresh`), since the repair inside an incremental global route stopped with GRT-0703 in the trial of record r40. For the same kind of fault the top's groute stage routes the whole top again after its repair: its incremental route stopped with GRT-0228 (an edge usage of 65535 against a limit of 3300) on the top placed anew at commit 604de21 (record r42). Between its route and ECO the top has a stage of its own, taps (`flow/enza_rpt/taps.tcl`), which sizes each lane's clock branch on the routed wires (integration notes, Clocking); the ECO's input is its database, and since it takes out the wires of the branches it changed, an ECO whose repair changed no cell would stop on its open-net check rather than keep them.
+
+The router's own check can miss a marker that sign-off's routing check finds: on the tops of records r49 and r50 an M4 end-of-line and spacing marker between a VDD via stack and a data net lay on the edge between two of the router's cells (y 148.2 um), and the ECO's route and the mend stage reported none. The ECO stage therefore reads a list of such spots (`TOP_ROUTE_KEEPOUTS`, `flow/enza_rpt/route_keepouts.txt`, written by hand from sign-off's routing report) and runs its detailed route with an obstruction of `TOP_ROUTE_KEEPOUT` (0.1 um) about each spot on its layer, then removes the obstructions. The lane lists none. The mend stage was not used for this: a detailed route in a new session on the finished top found 153 markers across the design where sign-off found one, and ran about five minutes an iteration (record r50).
 
 The banks block M1 to M4 over the top 33.6 um of the bank row, and only M5, a vertical layer, crosses them. Every horizontal wire of that part therefore runs in the 22.4 um band below the banks. With one channel per bank and no rows in the channels, no net has pins in two channels, so none has to cross a bank.
 

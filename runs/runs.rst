@@ -426,3 +426,23 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 2 sign-off markers
      - 89,708
      - not landed (branch top-wide-leaves, 1757d1c)
+   * - r50a, v30 (record r50)
+     - top
+     - r49's change at eight threads on main's flow: every stage's database from the tree stage to the ECO byte for byte r49's; sign-off gives r49's verdict and figures, routing and drc failing on the same M4 spot
+     - +6.4
+     - 0
+     - +2.5
+     - 0
+     - 2 sign-off markers
+     - 89,708
+     - branch top-close, 5a43e05
+   * - r51 trial, v31 (record r51)
+     - lane
+     - r48's lane with delay buffers ahead of early clock gates, a net pin bound in the mend stage's neighbourhood, and a mend stage that starts again in a new session after DRT-1231; sign-off: every check that can run passes except record (wire length); own clock slew passes (47.8 ps at SS)
+     - +8.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 11,906
+     - not landed (branch lane-split-balance, c91a544); the top is being rebuilt on it

@@ -2,38 +2,38 @@
 
 Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline. It takes a 256-bit valid/ready stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and reads each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit descriptor on the bypass port. The keys of every other block are sliced across four identical hardened lanes, which classify them against the active job's splitters and pack (key, row ID) entries into 512-bit lines. A merge unit sends one line per cycle to the DMA writer and keeps each range's output in block order. The design is ASAP7 at 1.0 GHz: a top `enza_rpt` with three SRAMs and four lanes `rpt_lane` with eight register-file banks each, 35 macros in all.
 
-![Routed top level with the four lanes as abstracts (record r44)](runs/enza_rpt_final.png)
+![Routed top level with the four lanes as abstracts (record r50)](runs/enza_rpt_final.png)
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r44, build v18), rebuilt by make from global placement on the r41 lane's views with the flow of this landing, ends SIGNOFF OPEN with 26 checks passed, open on `power`, `ir` and `levels`, the last because the lane's run is open; its flat timing across both levels now passes, the 15 ps link window included. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each pass the own clock slew check on their sign-off extraction but fail other sign-off checks, and are not landed (Open, own clock slew).
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r50, build v30), rebuilt by make from the tree stage on (its earlier stages those of r44) on the r41 lane's views, ends SIGNOFF OPEN with 25 checks passed (its run wrote the `record` figures rather than comparing them), open on `power`, `ir` and `levels`, the last because the lane's run is open. Its flat timing across both levels passes, the 15 ps link window included, and so does its own clock slew check, which r44 failed. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each passed the own clock slew check on their sign-off extraction but failed other sign-off checks. The top's was run again at eight threads with a keep-out for its one sign-off marker, and is landed as record r50. A lane trial (record r51) passes every sign-off check that can run and the own clock slew check, and waits for a top rebuilt on its views (Open, own clock slew).
 
 ## Targets and results
 
-Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole; the lane's stages and views are the same at this commit, which adds only its clock means files beside the views. Top figures come from record r44: the same RTL with the flow of commit `91a1f9b`, run by make at eight threads (`make top-gds LANE_ABSTRACT_FROM=final`, build v18, from global placement on; synthesis to pins are r38's stages, whose records are unchanged) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole. The stages before the new taps stage ran at earlier commits whose records for them are the same (record r44). Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r46, the release run, rebuilt both levels from an empty build folder at commit `bc637a7` by `make signoff` and wrote every stage's database of r41 and r44 again byte for byte, so every figure of this table is also that run's; its sign-off runs gave the same figures. Record r43 had rebuilt both levels from an empty build folder at commit `009e644`, an older flow: it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run, and its top failed setup at sign-off by 1.1 ps on one input path.
+Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole; the lane's stages and views are the same at this commit, which adds only its clock means files beside the views. Top figures come from record r50: the same RTL with the flow of commit `bc6e2f2` (branch `top-close`, merged here), run by make at eight threads (build v30, from the tree stage on, the earlier stages r44's with the same records; the ECO stage and those after it ran again after the ECO's keep-out) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole. Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r46, the release run, rebuilt both levels from an empty build folder at commit `bc637a7` by `make signoff` and wrote every stage's database of r41 and r44 again byte for byte, so its lane figures are those of this table; its top was r44, not r50, and no release run has been made at the flow of r50. Record r43 had rebuilt both levels from an empty build folder at commit `009e644`, an older flow: it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run, and its top failed setup at sign-off by 1.1 ps on one input path.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | sustained throughput (`keys_per_cycle`) | at least 7.0 | 7.79 | bench, in the whole runs |
-| block latency (`block_latency_cycles`) | at most 9 | 7 | bench; `make latency-check` on RTL, `latency-check-netlist` on the r41 lane netlist and the r44 top netlist |
+| block latency (`block_latency_cycles`) | at most 9 | 7 | bench; `make latency-check` on RTL, `latency-check-netlist` on the r41 lane netlist and the r50 top netlist |
 | setup at 1.0 GHz, lane | no violation | +7.8 ps | r41 |
 | hold, lane | no violation | +4.0 ps at FF | r41 |
-| setup at 1.0 GHz, top | no violation | +9.9 ps | r44 |
-| hold, top | no violation | +2.0 ps at FF | r44 |
-| clock pin slew (sign-off, registers at TT) | at most 60 ps | lane 34.8 ps; top 41.2 ps | r41, r44 |
-| port skew | at most 50 ps | lane 41.3 ps; top 44.8 ps | r41, r44 |
-| slew, capacitance | within Liberty limits | lane passes; top passes | r41, r44 |
-| routing, DRC | clean | lane no router marker, kit DRC clean; top no router marker, kit DRC clean | r41, r44 |
-| LVS | clean | lane clean; top clean | r41, r44 |
-| static IR drop (own check at the specification's macro power) | 0.5% lane, 2.0% top | lane 0.318% VDD, 0.282% VSS (r41); top 1.455% VDD, 1.360% VSS (r44); 1.773% for both levels against 2.5% | `make ir-own`; sign-off's `ir` cannot run (Status) |
+| setup at 1.0 GHz, top | no violation | +4.0 ps | r50 |
+| hold, top | no violation | +2.4 ps at FF | r50 |
+| clock pin slew (sign-off, registers at TT) | at most 60 ps | lane 34.8 ps; top 37.8 ps | r41, r50 |
+| port skew | at most 50 ps | lane 41.3 ps; top 43.7 ps | r41, r50 |
+| slew, capacitance | within Liberty limits | lane passes; top passes | r41, r50 |
+| routing, DRC | clean | lane no router marker, kit DRC clean; top no router marker, kit DRC clean | r41, r50 |
+| LVS | clean | lane clean; top clean | r41, r50 |
+| static IR drop (own check at the specification's macro power) | 0.5% lane, 2.0% top | lane 0.318% VDD, 0.282% VSS (r41); top 1.455% VDD, 1.360% VSS (r50, as r44); 1.773% for both levels against 2.5% | `make ir-own`; sign-off's `ir` cannot run (Status) |
 | lane size (estimate 27,000 cells) | 54,000 (1.5 x 36,000) | 26,774 synthesized, 30,734 final | r41 |
 | lane utilization | 54% at the start | 56% placed, 58% final | r41 |
-| top size | 32,100 (1.5 x 21,400) | 27,122 synthesized, 41,632 final (25,409 without buffers and ties, as sign-off counts) | r44 |
-| top die area (goal) | at most 89,709 um2 | 89,708 um2 | r44 |
-| SLVT share | at most 35% per level | lane 9.8% (3,001 of 30,734), top 4.3% (1,778 of 41,632) | `make slvt-check`, r41, r44 |
-| top floorplan (2:1, channels, pin sides, chains, layers) | as specified | every check passes on the routed top, the splitter SRAM's pin edge within its 25% margin (485 of its connected cells beyond the pin edge, 800 beyond the other) | `make top-layout-check OWN_STAGE=final`, r44 |
-| scan chains | at most 350 flops | lane 20 chains, longest 260, shift passes on the r41 netlist; top 112 chains through the lanes, longest 260, all shift on the r44 netlist with the r41 lanes | `make scan-check`, `make scan-check-top` |
-| flat timing across both levels | budgets met, top link registers within 15 ps of each lane's mean on average | budgets met in all four placements; func setup +7.8 ps at SS, hold +2.9 ps at SS and +2.6 ps at FF; every link window met, worst -12.2 ps (lane 0, func at FF) | `make flat-timing FLAT_SOURCE=signoff`, r41 and r44 |
+| top size | 32,100 (1.5 x 21,400) | 27,122 synthesized, 41,555 final (25,409 without buffers and ties, as sign-off counts) | r50 |
+| top die area (goal) | at most 89,709 um2 | 89,708 um2 | r50 |
+| SLVT share | at most 35% per level | lane 9.8% (3,001 of 30,734), top 4.3% (1,787 of 41,555) | `make slvt-check`, r41, r50 |
+| top floorplan (2:1, channels, pin sides, chains, layers) | as specified | every check passes on the routed top, the splitter SRAM's pin edge within its 25% margin (485 of its connected cells beyond the pin edge, 800 beyond the other) | `make top-layout-check OWN_STAGE=final`, r50 |
+| scan chains | at most 350 flops | lane 20 chains, longest 260, shift passes on the r41 netlist; top 112 chains through the lanes, longest 260, all shift on the r50 netlist with the r41 lanes | `make scan-check`, `make scan-check-top` |
+| flat timing across both levels | budgets met, top link registers within 15 ps of each lane's mean on average | budgets met in all four placements; func setup +4.0 ps at SS, hold +4.9 ps at SS and +2.4 ps at FF; every link window met, worst -13.7 ps (lane 0, func at FF) | `make flat-timing FLAT_SOURCE=signoff`, r41 and r50 |
 
 `NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (runs/r01_lane_sizing.rst). The top die is 423.792 x 211.680 um (89,708 um2, 2.002:1), the lane 206.064 x 57.78 um.
 
@@ -46,22 +46,23 @@ Closed:
 - Full RTL of both levels. The bench passes on the RTL and on the netlists, mutants are caught, and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
 - Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a mend stage that routes again the nets of any marker the ECO's route leaves (record r41), a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
 - Lane (record r41): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The tree stage now cuts every register leaf net, the net into `reset_n` among them (register clock pin slew at TT 34.8 ps, against r37's 59.1 ps at `reset_n`). The ECO's route left one M2 short after its 40 iterations; the new mend stage routed the two nets again and left no marker.
-- Top (record r44): every sign-off check that can run passes (26): setup +9.9 ps, hold +2.0 ps, port skew 44.8 ps, clock pin slew 41.2 ps, kit DRC, routing and LVS.
-- Lane taps on the routed top (record r44): a new taps stage between route and ECO reads each lane's link-register offsets in both modes at SS and FF on the extracted routed top, as the flat run defines them, and sizes the lane's feed and tap buffers (LVT and RVT) to centre them. On r44 it took the worst from +24.8 ps (lane 0, shift at SS) to 12.2 ps, and flat timing of the finished top read every one of the sixteen averages within 15 ps (worst -12.2 ps), against four misses on r42.
+- Top (record r50): every sign-off check that can run passes (25, with `record` written by the run): setup +4.0 ps, hold +2.4 ps, port skew 43.7 ps, clock pin slew 37.8 ps, kit DRC, routing and LVS. The tree stage splits every register leaf wider than 40 um by copies of its buffer, each between its group and the input's driver (record r49). The own clock slew check now passes at the top (worst 46.2 ps at SS, r44: 3 pins over, 51.0 ps). The one sign-off marker of r49 lay on the edge between two of the router's cells, where the router's own check does not see it. The ECO stage now routes around a listed keep-out there (written by hand from sign-off's routing report), and sign-off finds no marker.
+- Lane taps on the routed top (record r44, the same stage on r50): a new taps stage between route and ECO reads each lane's link-register offsets in both modes at SS and FF on the extracted routed top, as the flat run defines them, and sizes the lane's feed and tap buffers (LVT and RVT) to centre them. On r44 it took the worst from +24.8 ps (lane 0, shift at SS) to 12.2 ps, and flat timing of the finished top read every one of the sixteen averages within 15 ps (worst -12.2 ps), against four misses on r42.
 - Own checks, each with a self-test: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`).
-- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, and flat timing with every lane budget and link window.
+- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, flat timing with every lane budget and link window, and the top's clock slew check (record r50). On r50's top all of these ran again except the hand-off views and the lane pin check, last run on r44's top and the r41 lane (record r46).
 - Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. On the r41 lane (2026-12-27, 749 s) it ended the same way: SIGNOFF FAIL, 26 passed, failed power and ir. The top's on r44 (1,502 s) also: SIGNOFF FAIL, 27 passed, failed power, ir and levels (record r44). The release procedure of record r46 (2026-12-27 and 28, at commit `bc637a7`, from an empty build folder) ended the same way at both levels: lane SIGNOFF FAIL with 26 passed, failed power and ir; top SIGNOFF FAIL with 27 passed, failed power, ir and levels. Its `make signoff` (4 h 57 min) ended "signoff: 15 passed, 2 failed", the two being the own checks open below (the lane's final utilization and the clock slew check), as on r41 and r44; an earlier such run (record r43, commit `009e644`, an older flow) had placed the top anew and failed setup at sign-off by 1.1 ps.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a`, `9b1e6a6`, `8ca99b4` (the release run's records) and `d3dd3ac` (records r48 and r49, in 8 minutes); the commits after `8ca99b4` change only records and this file. Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
-- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and once more that day with `--only power` on the r41 lane: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
+- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and twice more that day with `--only power` on the r41 lane, and in the whole runs of records r50 and r51: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Own clock slew check at the flow's 50 ps at SS. Lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Record r48 (same branch) traces those markers to the banks' lead over the registers, which r47's tree had raised by 39 ps at FF (flow extraction), and adds a delay stage ahead of the bank branch that balances the banks' read-path hold at SS against their write-path hold at FF; on its sign-off extraction the own check passes (worst 49.3 ps at SS, no bank clock pin over 28.6 ps), but that lane fails sign-off on routing (3 markers at bank 0's pin edge), LVS wells (the channel-top rows, since mended on the branch), port skew (54.5 ps at SS) and 4 slew pins at FF. Top (r44): 3 register clock pins over at SS (r42: 5), worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf; TT and FF pass; no tree pin is over. On r42 the five were on `u_slicer.g_entry[1]`'s gated leaf (63.0 ps), whose 16 registers lie in two clumps 50 um apart; the trim stage now moves those leaf buffers to SLVT. Upsizing the clock buffers over 45 ps in the taps stage (record r45) brought the worst clock slew after the ECO to 46.9 ps but failed hold by 2.4 ps at FF on an input path, and is not landed. Split wide leaves were tried there (record r40; no register pin over, but 4 group buffer inputs over at 54.8 ps and a hold miss at sign-off) and are not landed. Record r49 splits them after the cut into groups and places each buffer between its group and the input net's driver: on its sign-off extraction the top's own check passes (worst 46.6 ps at SS) with no hold miss, but sign-off found two M4 markers at (321.5, 148.2) um on a data net (routing and drc), and the trial ran at four threads.
+- Own clock slew check at the flow's 50 ps at SS, lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Record r48 (same branch) traces those markers to the banks' lead over the registers, which r47's tree had raised by 39 ps at FF (flow extraction), and adds a delay stage ahead of the bank branch that balances the banks' read-path hold at SS against their write-path hold at FF; on its sign-off extraction the own check passes (worst 49.3 ps at SS, no bank clock pin over 28.6 ps), but that lane fails sign-off on routing (3 markers at bank 0's pin edge), LVS wells (the channel-top rows, since mended on the branch), port skew (54.5 ps at SS) and 4 slew pins at FF. Record r51 (branch `lane-split-balance`, r48's branch with delay buffers ahead of the early clock gates, a pin bound on the mend stage's neighbourhood and a mend stage that starts again in a new session after a pin-access stop) passes every sign-off check that can run except `record` (the new lane's wire length), with port skew 30.6 ps at SS, and the own clock slew check at every corner (worst 47.8 ps at SS). It is not landed: the top's global placement reads the lane's views, so the top must be rebuilt on them and pass sign-off first. That rebuild (branch `both-close`, build v32) started in this session and had reached the top's detailed route when the session's landing time came. The top's part of this item closed with record r50: on r44, 3 register clock pins were over at SS, worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf of 16 registers in two clumps 50 um apart; upsizing the clock buffers in the taps stage (record r45) and splitting wide leaves at the groups' centres (record r40) each failed hold at sign-off.
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed); 58.2% on record r48's lane. On r41, 1,743 of the lane's 1,973 hold buffers (143.8 um2, 1.2% of the core) drive scan inputs; freeing the platform's HB delay cells for hold repair took 24.6 um2 (0.21%) off the tree stage's hold buffers in a trial judged at that stage only (record r48), and is not in the flow.
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of r44 was built by make at three commits in turn (record r44): global placement to the tree stage at `604de21`, groute and route at `589bb3f`, the rest at `91a1f9b`; make at `91a1f9b` found the records of the earlier stages unchanged, so it is what make builds at this flow from global placement on. A rebuild of the top from an empty top folder at `91a1f9b` (build v19, same lane, 7,751 s) gave every stage's database byte for byte as r44's; its GDS differs only in the date fields (record r44).
+- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. No build from an empty folder has been made at this flow (record r46's was at `bc637a7`, with r44's top).
+- The router's own check misses a marker that lies on the edge between two of its cells (record r50). The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
