@@ -3,7 +3,7 @@ Enza-RPT integration notes
 
 Enza-RPT is delivered as one hard macro, `enza_rpt`, of 423.792 x 211.680 um in ASAP7, closed for a single clock at 1.0 GHz. The accelerator carries eight of them, one for each scan pipeline. Each holds four hardened copies of the lane `rpt_lane` (`u_lane0` to `u_lane3`), three SRAMs of its own and 32 register-file banks inside the lanes. The chip sees only the top: its ports, its clock pin, its M9 supply straps and its views. These notes give what the chip needs around it. The functional rules at the ports are in the Enza-RPT interface document, the floorplan and budgets behind them in the implementation plan.
 
-The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r41 and top figures from the top of record r44, built on that lane's views, whose databases are the current final ones. Neither level is signed off, so these are not release figures.
+The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r41 and top figures from the top of record r44, built on that lane's views. The top's current final database is record r50's (split wide clock leaves and an ECO keep-out), and the top figures of these notes (insertion delays, port budgets, views) have not been measured again on it; record r50 gives its sign-off and flat timing figures. Neither level is signed off, so these are not release figures.
 
 Hand-off views
 --------------
