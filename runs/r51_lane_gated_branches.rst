@@ -1,7 +1,7 @@
 Lane clock: delay buffers ahead of early clock gates, and a mend stage that starts again in a new session (trial, not yet landed)
 ==================================================================================================================================
 
-Record r48's lane passed the own clock slew check on its sign-off extraction but failed sign-off on port skew (54.5 ps at SS), routing (3 markers at bank 0's pin edge), LVS wells and 4 slew pins at FF. This record adds two changes on top of r48's branch and runs the lane again from the tree stage. The lane now passes every sign-off check that can run except `record` (its wire length differs from r41's record, as any new lane's does), and it passes the own clock slew check at every corner and mode (worst 47.8 ps at SS, r41: 70.1 ps). It is not landed, because the top must be rebuilt on its views first (the top's global placement reads them); that rebuild started in this session (branch `both-close`).
+Record r48's lane passed the own clock slew check on its sign-off extraction but failed sign-off on port skew (54.5 ps at SS), routing (3 markers at bank 0's pin edge), LVS wells and 4 slew pins at FF. This record adds two changes on top of r48's branch and runs the lane again from the tree stage. The lane now passes every sign-off check that can run except `record` (its wire length differs from r41's record, as any new lane's does), and it passes the own clock slew check at every corner and mode (worst 47.8 ps at SS, r41: 70.1 ps). It is not landed, because the top must be rebuilt on its views first (the top's global placement reads them); that rebuild reached the top's taps stage in this session and was stopped (branch `both-close`).
 
 Changes (branch `lane-split-balance`: r48's branch `lane-channel-clock` at 17797fc, then commits 601c6b9 and c91a544)
 -------------------------------------------------------------------------------------------------------------------
@@ -101,4 +101,4 @@ Not run on this lane: IR, scan shift, the netlist checks, flat timing and the vi
 Decision
 --------
 
-Not landed in this session. The lane passes every check that r41 passes, plus the own clock slew check that r41 fails. Landing it needs the top rebuilt on its views, from global placement on, and that top's sign-off run. Both were started in this session on the branch `both-close`, which merges this branch with the top's branch `top-close` (record r50).
+Not landed in this session. The lane passes every check that r41 passes, plus the own clock slew check that r41 fails. Landing it needs the top rebuilt on its views, from global placement on, and that top's sign-off run. The rebuild ran on the branch `both-close`, which merges this branch with the top's branch `top-close` (record r50), by make at eight threads in build v32 (this lane, the top's stages to pins copied from build v30): it reran the lane's ECO for the changed ECO script, then the top from global placement through the taps stage, and was stopped in the top's ECO stage before landing. It has no sign-off run.

@@ -445,4 +445,4 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0
      - 0
      - 11,906
-     - not landed (branch lane-split-balance, c91a544); the top is being rebuilt on it
+     - not landed (branch lane-split-balance, c91a544); a top rebuilt on it (branch both-close, build v32) reached its taps stage and was stopped
