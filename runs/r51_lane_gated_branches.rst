@@ -102,3 +102,5 @@ Decision
 --------
 
 Not landed in this session. The lane passes every check that r41 passes, plus the own clock slew check that r41 fails. Landing it needs the top rebuilt on its views, from global placement on, and that top's sign-off run. The rebuild ran on the branch `both-close`, which merges this branch with the top's branch `top-close` (record r50), by make at eight threads in build v32 (this lane, the top's stages to pins copied from build v30): it reran the lane's ECO for the changed ECO script, then the top from global placement through the taps stage, and was stopped in the top's ECO stage before landing. It has no sign-off run.
+
+The rebuild was run to the end in the next session, twice; its results are in record r52, and neither top is landed.

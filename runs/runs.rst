@@ -446,3 +446,23 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0
      - 11,906
      - not landed (branch lane-split-balance, c91a544); a top rebuilt on it (branch both-close, build v32) reached its taps stage and was stopped
+   * - r52 run 1, v32 (record r52)
+     - both
+     - the r51 lane (ECO and trim run again, byte for byte r51's; lane sign-off SIGNOFF OPEN, 25 passed) with a top rebuilt from its floorplan on its views; top sign-off fails slack on the stream inputs, since the ECO and trim sessions timed the port budgets from another reference register than sign-off at FF
+     - -6.1
+     - -48.1
+     - -3.9
+     - 0
+     - 0
+     - 89,708
+     - not landed (branch both-close, 960bf31)
+   * - r52 run 2, v32 (record r52)
+     - top
+     - run 1 from the ECO with the port budgets timed by corner (-max from the register nearest the SS mean, -min from the one nearest the FF mean); sign-off: slack and clocks pass, routing and drc fail on one M4 marker at a VDD via stack; own clock slew (13 pins, 68.0 ps at SS), splitter SRAM facing and three link windows fail
+     - +6.2
+     - 0
+     - +1.2
+     - 0
+     - 1 sign-off marker
+     - 89,708
+     - not landed (branch both-close, 1f5ae0f)
