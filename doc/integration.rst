@@ -3,7 +3,7 @@ Enza-RPT integration notes
 
 Enza-RPT is delivered as one hard macro, `enza_rpt`, of 423.792 x 211.680 um in ASAP7, closed for a single clock at 1.0 GHz. The accelerator carries eight of them, one for each scan pipeline. Each holds four hardened copies of the lane `rpt_lane` (`u_lane0` to `u_lane3`), three SRAMs of its own and 32 register-file banks inside the lanes. The chip sees only the top: its ports, its clock pin, its M9 supply straps and its views. These notes give what the chip needs around it. The functional rules at the ports are in the Enza-RPT interface document, the floorplan and budgets behind them in the implementation plan.
 
-The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r41 and top figures from the top of record r44, built on that lane's views. The top's current final database is record r50's (split wide clock leaves and an ECO keep-out), and the top figures of these notes (insertion delays, port budgets, views) have not been measured again on it; record r50 gives its sign-off and flat timing figures. Neither level is signed off, so these are not release figures.
+The design is not signed off (see the README). Figures below name the run record that made them. Lane figures come from the lane of record r41. The top's final database is record r50's (split wide clock leaves and an ECO keep-out), built on that lane's views; its sign-off, flat timing, views, clock arrivals and lane pin check are given here, and figures that name record r44 (the top before it) were not measured again on r50. Neither level is signed off, so these are not release figures.
 
 Hand-off views
 --------------
@@ -52,7 +52,7 @@ A few properties of the views matter to their users:
 - The SDC files source `/opt/signoff/sdc.tcl`, the sign-off command's helper, for `at_mean_arrival`, which picks the register nearest the mean clock arrival as the reference pin of every input and output delay. A chip flow without it must replace `{*}$outside` with `-clock clk` and take the mean arrival from the Liberty comment into the budgets. The lane's SDC also reads the variables `FLOW_SCAN_EN_FREE` and `FLOW_VIEW` of our flow. Read without them, as sign-off and the read-back do, they give the sign-off constraints.
 - The clock tree's dummy loads (`clkload*`) drive no net, so the SPEF has nothing for them. These are the only unannotated drivers (134 in the lane, 158 in the top).
 
-The last run of `make -j2 views` ran on the final databases of records r41 and r44, beside the top's sign-off run. Every read-back passed, and its report stands in the manifest. `make views-selftest` passed on the same views; `make lane-pins-selftest` was not run again on them (it took 62 s on the databases of records r14 and r24).
+The last run of `make -j2 views` ran on the final databases of records r41 and r50 (2026-12-29, 247 s). Every read-back passed, and its report stands in the manifest. `make lane-pins-check` passed on the same databases (17 checks). `make views-selftest` last passed on the views of records r41 and r44, and `make lane-pins-selftest` was not run again on either (it took 62 s on the databases of records r14 and r24).
 
 Instantiation and ports
 -----------------------
@@ -145,14 +145,14 @@ The budgets are the specification's. In the functional mode each port gets an ou
 
 `out_desc_data` bits 63 to 29 are zero by the interface. In the shift mode every output and every clocked input has 2,000 ps outside in the 10,000 ps period.
 
-Sign-off of record r44 met every top port budget at SS, TT and FF (setup +9.9 ps at SS, hold +2.0 ps at FF), and its port skew is 44.8 ps at SS against the limit of 50 ps.
+Sign-off of record r50 met every top port budget at SS, TT and FF (setup +4.0 ps at SS, hold +2.4 ps at FF), and its port skew is 43.7 ps at SS against the limit of 50 ps (r44: +9.9 ps, +2.0 ps and 44.8 ps).
 
 Clocking
 --------
 
 `clk` enters on the west edge at the spine's centre line. A trunk of BUFx12f cells runs along the spine to the die's centre, where it feeds the tree of the top's own registers and clock gates and one branch on each side. Each branch ends in a tap buffer beside a lane's `clk` pin, which sits in the middle of the lane's spine edge (x = 103.068 um in the lane). The SRAM clock pins hang on the tree with a buffer each. Inside the lane, the banks get a branch of their own from the clock input buffer and are clocked ahead of the registers.
 
-Every port budget counts from the mean clock arrival of the level's registers, so the chip should balance its own registers at the ports to that arrival. The figures below were measured by `make views` on the final databases of records r41 and r44, with their extracted wires, OCV derates and no driver on `clk`. A register's arrival is the midpoint of its early and late arrival, and macros are left out of the mean. The clock tree path is that of the level's Liberty view, from `clk` to the earliest and latest clock pin of any kind (banks, SRAMs and lane pins included).
+Every port budget counts from the mean clock arrival of the level's registers, so the chip should balance its own registers at the ports to that arrival. The figures below were measured by `make views` on the final databases of records r41 and r50, with their extracted wires, OCV derates and no driver on `clk`. A register's arrival is the midpoint of its early and late arrival, and macros are left out of the mean. The clock tree path is that of the level's Liberty view, from `clk` to the earliest and latest clock pin of any kind (banks, SRAMs and lane pins included).
 
 .. list-table::
    :header-rows: 1
@@ -179,23 +179,23 @@ Every port budget counts from the mean clock arrival of the level's registers, s
      - 193.16
    * - top
      - SS
-     - 224.4 to 592.2
-     - 495.7 to 584.4
-     - 547.24
+     - 228.2 to 584.5
+     - 498.1 to 577.4
+     - 549.18
    * - top
      - TT
-     - 172.2 to 446.1
-     - 372.8 to 440.7
-     - 410.94
+     - 174.9 to 187.8
+     - 374.4 to 432.9
+     - 412.29
    * - top
      - FF
-     - 142.7 to 362.9
-     - 302.8 to 358.7
-     - 333.31
+     - 144.2 to 155.1
+     - 304.2 to 352.4
+     - 334.51
 
-In record r42 the top's view gave a latest clock tree path at TT and FF of only 183.1 and 153.1 ps, about the lane taps' arrival, below its registers' latest arrival; in r44 the latest path (446.1 and 362.9 ps) lies a few ps past the latest register (440.7 and 358.7 ps), as at SS. The cause was not traced; a chip flow should take the insertion of the top's registers from the mean arrival in the view's comment.
+In record r42 the top's view gave a latest clock tree path at TT and FF of only 183.1 and 153.1 ps, about the lane taps' arrival, below its registers' latest arrival; in r44 the latest path (446.1 and 362.9 ps) lay a few ps past the latest register (440.7 and 358.7 ps), as at SS, and in r50 it is again only 187.8 and 155.1 ps at TT and FF, while at SS (584.5 ps) it lies past the latest register (577.4 ps). The cause was not traced; a chip flow should take the insertion of the top's registers from the mean arrival in the view's comment.
 
-The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The taps stage then sizes each lane's branch on the routed wires (below). The result in place on the routed top of record r44, against the mean of all top registers:
+The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The taps stage then sizes each lane's branch on the routed wires (below). The result in place on the routed top of record r50, against the mean of all top registers (the tap's arrival plus the lane view's mean):
 
 .. list-table::
    :header-rows: 1
@@ -205,17 +205,17 @@ The top's tree stage pads each lane tap until the lane's registers, at the tap's
      - lane registers in place (ps)
      - top registers' mean (ps)
    * - SS
-     - 233.5, 233.5, 235.3, 228.6
-     - 539.0 to 545.7
-     - 547.2
+     - 235.6, 240.9, 237.8, 232.2
+     - 542.6 to 551.3
+     - 549.2
    * - TT
-     - 178.5, 179.7, 180.4, 175.3
-     - 410.9 to 416.0
-     - 410.9
+     - 181.1, 185.1, 182.1, 177.9
+     - 413.5 to 420.7
+     - 412.3
    * - FF
-     - 146.9, 148.8, 149.1, 145.1
-     - 338.3 to 342.3
-     - 333.3
+     - 149.6, 152.9, 150.4, 146.6
+     - 339.8 to 346.1
+     - 334.5
 
 The lane's insertion and the top's tree do not scale alike from SS to FF, so the tree stage splits the offset between the two corners. On the r41 and r42 layouts, with the tree stage alone, flat timing put four of the sixteen averages (four lanes, two modes, SS and FF) outside the 15 ps window, worst lane 1 in shift at FF (-23.6 ps): lanes 0 and 3 lay within the tree stage's 5 ps tolerance on its estimate (`TOP_TAP_TOLERANCE`) and got no delay stage, while lanes 1 and 2 got one each (record r42). On the r44 layout, with the taps stage, all sixteen lie within the window: -12.2 to +2.1 ps in func and -10.2 to +11.1 ps in shift (record r44).
 
@@ -366,7 +366,7 @@ The drops of the two levels add, so the budget of 2.5% is shared as 0.5% for the
    * - top
      - 2.0
      - 1.455 (VDD), 1.360 (VSS)
-     - r44
+     - r44; r50 the same
      - not run
    * - sum
      - 2.5
