@@ -52,7 +52,7 @@ A few properties of the views matter to their users:
 - The SDC files source `/opt/signoff/sdc.tcl`, the sign-off command's helper, for `at_mean_arrival`, which picks the register nearest the mean clock arrival as the reference pin of every input and output delay. A chip flow without it must replace `{*}$outside` with `-clock clk` and take the mean arrival from the Liberty comment into the budgets. The lane's SDC also reads the variables `FLOW_SCAN_EN_FREE` and `FLOW_VIEW` of our flow. Read without them, as sign-off and the read-back do, they give the sign-off constraints.
 - The clock tree's dummy loads (`clkload*`) drive no net, so the SPEF has nothing for them. These are the only unannotated drivers (134 in the lane, 158 in the top).
 
-The last run of `make -j2 views` ran on the final databases of records r41 and r50 (2026-12-29, 247 s). Every read-back passed, and its report stands in the manifest. `make lane-pins-check` passed on the same databases (17 checks). `make views-selftest` last passed on the views of records r41 and r44, and `make lane-pins-selftest` was not run again on either (it took 62 s on the databases of records r14 and r24).
+The last run of `make -j2 views` ran on the final databases of records r41 and r50 (2026-12-29, 247 s). Every read-back passed, and its report stands in the manifest. `make lane-pins-check` passed on the same databases (17 checks). `make views-selftest` and `make lane-pins-selftest` passed on the same views.
 
 Instantiation and ports
 -----------------------

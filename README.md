@@ -49,7 +49,7 @@ Closed:
 - Top (record r50): every sign-off check that can run passes (25, with `record` written by the run): setup +4.0 ps, hold +2.4 ps, port skew 43.7 ps, clock pin slew 37.8 ps, kit DRC, routing and LVS. The tree stage splits every register leaf wider than 40 um by copies of its buffer, each between its group and the input's driver (record r49). The own clock slew check now passes at the top (worst 46.2 ps at SS, r44: 3 pins over, 51.0 ps). The one sign-off marker of r49 lay on the edge between two of the router's cells, where the router's own check does not see it. The ECO stage now routes around a listed keep-out there (written by hand from sign-off's routing report), and sign-off finds no marker.
 - Lane taps on the routed top (record r44, the same stage on r50): a new taps stage between route and ECO reads each lane's link-register offsets in both modes at SS and FF on the extracted routed top, as the flat run defines them, and sizes the lane's feed and tap buffers (LVT and RVT) to centre them. On r44 it took the worst from +24.8 ps (lane 0, shift at SS) to 12.2 ps, and flat timing of the finished top read every one of the sixteen averages within 15 ps (worst -12.2 ps), against four misses on r42.
 - Own checks, each with a self-test: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`).
-- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, flat timing with every lane budget and link window, and the top's clock slew check (record r50). On r50's top all of these ran again; the hand-off views (`make -j2 views`, every read-back passed) and the lane pin check (17 checks) on 2026-12-29, with the r41 lane, in a work tree at commit `ae7f6ac` on build v30 with the lane's ECO database kept by `make -o` (see below). The views' self-test last ran on r44's views.
+- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, flat timing with every lane budget and link window, and the top's clock slew check (record r50). On r50's top all of these ran again; the hand-off views (`make -j2 views`, every read-back passed) and the lane pin check (17 checks) on 2026-12-29, with the r41 lane, in a work tree at commit `ae7f6ac` on build v30 with the lane's ECO database kept by `make -o` (see below). `make views-selftest` and `make lane-pins-selftest` passed on the same databases.
 - Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. On the r41 lane (2026-12-27, 749 s) it ended the same way: SIGNOFF FAIL, 26 passed, failed power and ir. The top's on r44 (1,502 s) also: SIGNOFF FAIL, 27 passed, failed power, ir and levels (record r44). The release procedure of record r46 (2026-12-27 and 28, at commit `bc637a7`, from an empty build folder) ended the same way at both levels: lane SIGNOFF FAIL with 26 passed, failed power and ir; top SIGNOFF FAIL with 27 passed, failed power, ir and levels. Its `make signoff` (4 h 57 min) ended "signoff: 15 passed, 2 failed", the two being the own checks open below (the lane's final utilization and the clock slew check), as on r41 and r44; an earlier such run (record r43, commit `009e644`, an older flow) had placed the top anew and failed setup at sign-off by 1.1 ps.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a`, `9b1e6a6`, `8ca99b4` (the release run's records) `d3dd3ac` (records r48 and r49, in 8 minutes) and `a92c160` (the top of record r50 and its ECO keep-out, in 11 minutes); between `8ca99b4` and the merge of record r50 the commits change only records and this file. Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
