@@ -162,6 +162,6 @@ Run 3 (started, not finished when this record was written): commit b12fdfa on th
 Next
 ----
 
-- Read run 3 (tree stage to final, about 3.5 hours at eight threads), then its sign-off and own checks.
+- Read run 3 (tree stage to final, about 3.5 hours at eight threads), then its sign-off and own checks. Its tree stage (1,738 s) read setup -40.2 ps at SS on the estimate (run 2: -45.6 ps) and a worst clock pin slew of 90.4 ps (run 2: 127.2 ps at `pad16366/A`), now at `u_slicer.sl_data[86]`: the copy `clkbuf_leaf_49_clknet_registers_regs_part2` (BUFx8) that the wide-leaf split made stands at x 98.5 um, beside its input's driver, 32 to 42 um west of its 8 registers (read from the tree stage's database). Run 2's own check had that register at 60.3 ps at SS.
 - The splitter SRAM's facing margin rests on placement; read it on run 3's placement, which is the same as run 2's (the change is in the tree stage).
 - The taps stage's link windows (a tuning aid) on run 3.
