@@ -195,7 +195,7 @@ Every port budget counts from the mean clock arrival of the level's registers, s
 
 In record r42 the top's view gave a latest clock tree path at TT and FF of only 183.1 and 153.1 ps, about the lane taps' arrival, below its registers' latest arrival; in r44 the latest path (446.1 and 362.9 ps) lay a few ps past the latest register (440.7 and 358.7 ps), as at SS, and in r50 it is again only 187.8 and 155.1 ps at TT and FF, while at SS (584.5 ps) it lies past the latest register (577.4 ps). The cause was not traced; a chip flow should take the insertion of the top's registers from the mean arrival in the view's comment.
 
-The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The taps stage then sizes each lane's branch on the routed wires (below). The result in place on the routed top of record r50, against the mean of all top registers (the tap's arrival plus the lane view's mean):
+The top's tree stage pads each lane tap until the lane's registers, at the tap's arrival plus the lane's own mean, stand 15 ps before the mean of the top registers that link to that lane on the stage's wire estimate (`TOP_LINK_TAP_LEAD`): on the routed top of record r33, balanced with no such lead, flat timing put the link registers 15.5 ps before each lane's mean on average. The taps stage then sizes each lane's branch on the routed wires (below). The result in place on the routed top of record r50, against the mean of all top registers; a lane's registers stand at the tap's arrival plus the lane view's mean:
 
 .. list-table::
    :header-rows: 1

@@ -108,7 +108,7 @@ Read on run 1's mend database in a scratch session, the change gave -5.5 ps of s
 Top, run 2: port budgets by corner
 ----------------------------------
 
-The same build, from the ECO stage on (2,552 s; mend passed the ECO's database on with no marker; trim 98 s; final 155 s). The ECO's last hold repair inserted 23 buffers, and its route ended with no router marker. The trim stage moved 9 cells to a slower flavour for hold and 200 to SLVT, for setup and for clock slew.
+The same build, from the ECO stage on (2,552 s; mend passed the ECO's database on with no marker; trim 98 s; final 155 s). The ECO's last hold repair inserted 23 buffers, and its route ended with no router marker. The trim stage moved 9 cells to a slower flavour for hold and 197 to SLVT, for setup and for clock slew.
 
 .. list-table::
    :header-rows: 1
