@@ -101,7 +101,7 @@ The stream inputs have a narrow window at this tree depth. On `in_data[48]` the 
 Change (commit b49313a)
 -----------------------
 
-`flow/common/port_references.tcl`: with `FLOW_PORT_REFERENCES = corner`, the ECO and trim stages read the SDC again once the extraction is in, from a copy in which every `{*}$outside -max` delay counts from the register nearest the mean at SS and every `{*}$outside -min` delay from the one nearest the mean at FF. Any other use of `$outside` stops the stage. The top sets `TOP_PORT_REFERENCES = corner`. The lane does not, and its stages are unchanged (above).
+`flow/common/port_references.tcl`: with `FLOW_PORT_REFERENCES = corner`, the ECO and trim stages read the SDC again once the extraction is in, from a copy in which every `{*}$outside -max` delay counts from the register nearest the mean at SS and every `{*}$outside -min` delay from the one nearest the mean at FF. Any other use of `$outside` stops the stage. The top sets `TOP_PORT_REFERENCES = corner`. The lane does not, and its stages are unchanged (above). The top's tree, groute, route and taps stages still time the port budgets from the SDC's one register, so their hold repair can still act on a window that sign-off does not see.
 
 Read on run 1's mend database in a scratch session, the change gave -5.5 ps of setup at SS on `in_data[48]` and -8.0 ps of hold at FF on `in_data[83]`, against sign-off's -6.1 and -3.9 ps on the trimmed database (the trim stage had moved 44 cells to a slower flavour for hold in between).
 
@@ -130,7 +130,7 @@ The same build, from the ECO stage on (2,552 s; mend passed the ECO's database o
      - +2.1
      - 68.0
 
-`signoff run signoff/enza_rpt.toml -j 8 --record` (1,433 s):
+`signoff run signoff/enza_rpt.toml -j 8 --record` (its last check, drc, ended at 1,433 s):
 
 ::
 
