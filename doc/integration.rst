@@ -371,7 +371,7 @@ The drops of the two levels add, so the budget of 2.5% is shared as 0.5% for the
    * - sum
      - 2.5
      - 1.773
-     - r41 and r44
+     - r41 and r44; r50 the same
      - not run
 
 These figures come from `make ir-own`, not from sign-off's `ir`, which cannot run (the README's Status). It takes sign-off's workload power table, sets each macro to the specification's figure and feeds the grid at the bump sites as sign-off does. The sign-off limits set each macro to the specification's figure for IR:

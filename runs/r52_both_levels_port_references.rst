@@ -157,11 +157,11 @@ Decision
 
 Not landed. Against main (the r41 lane with the r50 top) this pair closes the lane's own clock slew check and lowers the lane's port skew from 41.3 to 30.6 ps, but its top fails sign-off's routing and drc and three own checks that r50's top passes (clock slew, the splitter SRAM's facing, the link windows). The port budgets by corner are kept on the branch: main's make would otherwise run r50's top ECO again with other references, and the landed figures would no longer come from what make builds.
 
-Run 3 (started, not finished when this record was written): commit b12fdfa on the branch puts the register tap's delay stages in front of the tap buffer's input, so that the tap buffer keeps driving its own net, and adds run 2's M4 spot to the top's keep-out list. make runs the top from its tree stage on in build v32.
+Run 3 (stopped in its route stage when the session ended, after its tree stage, 1,738 s, and global route, 579 s): commit b12fdfa on the branch puts the register tap's delay stages in front of the tap buffer's input, so that the tap buffer keeps driving its own net, and adds run 2's M4 spot to the top's keep-out list. make runs the top from its tree stage on in build v32.
 
 Next
 ----
 
-- Read run 3 (tree stage to final, about 3.5 hours at eight threads), then its sign-off and own checks. Its tree stage (1,738 s) read setup -40.2 ps at SS on the estimate (run 2: -45.6 ps) and a worst clock pin slew of 90.4 ps (run 2: 127.2 ps at `pad16366/A`), now at `u_slicer.sl_data[86]`: the copy `clkbuf_leaf_49_clknet_registers_regs_part2` (BUFx8) that the wide-leaf split made stands at x 98.5 um, beside its input's driver, 32 to 42 um west of its 8 registers (read from the tree stage's database). Run 2's own check had that register at 60.3 ps at SS.
+- Run 3 again from its route stage (its tree and global route databases are in build v32 if the build is kept; route, taps, ECO and the rest take about 2.5 hours at eight threads), then its sign-off and own checks. Its tree stage (1,738 s) read setup -40.2 ps at SS on the estimate (run 2: -45.6 ps) and a worst clock pin slew of 90.4 ps (run 2: 127.2 ps at `pad16366/A`), now at `u_slicer.sl_data[86]`: the copy `clkbuf_leaf_49_clknet_registers_regs_part2` (BUFx8) that the wide-leaf split made stands at x 98.5 um, beside its input's driver, 32 to 42 um west of its 8 registers (read from the tree stage's database). Run 2's own check had that register at 60.3 ps at SS.
 - The splitter SRAM's facing margin rests on placement; read it on run 3's placement, which is the same as run 2's (the change is in the tree stage).
 - The taps stage's link windows (a tuning aid) on run 3.

@@ -448,7 +448,7 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - not landed (branch lane-split-balance, c91a544); a top rebuilt on it (branch both-close, build v32) reached its taps stage and was stopped
    * - r52 run 1, v32 (record r52)
      - both
-     - the r51 lane (ECO and trim run again, byte for byte r51's; lane sign-off SIGNOFF OPEN, 25 passed) with a top rebuilt from its floorplan on its views; top sign-off fails slack on the stream inputs, since the ECO and trim sessions timed the port budgets from another reference register than sign-off at FF
+     - the r51 lane (ECO run again, byte for byte r51's; lane sign-off SIGNOFF OPEN, 25 passed) with a top rebuilt from its floorplan on its views; top sign-off fails slack on the stream inputs, since the ECO and trim sessions timed the port budgets from another reference register than sign-off at FF
      - -6.1
      - -48.1
      - -3.9

@@ -57,7 +57,7 @@ CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and twice more that day with `--only power` on the r41 lane, and in the whole runs of records r50 and r51, and in the four whole runs of record r52: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Own clock slew check at the flow's 50 ps at SS, lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Record r48 (same branch) traces those markers to the banks' lead over the registers, which r47's tree had raised by 39 ps at FF (flow extraction), and adds a delay stage ahead of the bank branch that balances the banks' read-path hold at SS against their write-path hold at FF; on its sign-off extraction the own check passes (worst 49.3 ps at SS, no bank clock pin over 28.6 ps), but that lane fails sign-off on routing (3 markers at bank 0's pin edge), LVS wells (the channel-top rows, since mended on the branch), port skew (54.5 ps at SS) and 4 slew pins at FF. Record r51 (branch `lane-split-balance`, r48's branch with delay buffers ahead of the early clock gates, a pin bound on the mend stage's neighbourhood and a mend stage that starts again in a new session after a pin-access stop) passes every sign-off check that can run except `record` (the new lane's wire length), with port skew 30.6 ps at SS, and the own clock slew check at every corner (worst 47.8 ps at SS). It is not landed: the top's global placement reads the lane's views, so the top must be rebuilt on them and pass sign-off first. That rebuild (record r52, branch `both-close`, build v32) ran to the end twice. Its first top failed sign-off's slack on the stream inputs (setup -6.1 ps at SS, hold -3.9 ps at FF): the flow's ECO and trim sessions, which hold both corners, counted the port budgets from one reference register, 60 ps off the register that sign-off takes at FF. With the port budgets timed by corner in those two stages, the second top passes slack (+6.2 ps, hold +1.2 ps) and clocks (port skew 45.6 ps), but fails routing and drc on one M4 marker at a VDD via stack that the ECO's route did not report, the own clock slew check (13 pins over 50 ps at SS, worst 68.0 ps, five of them on one net that a delay stage of the register tap drives over 70 um), the splitter SRAM's facing margin by 1.25 cells and three of the sixteen link-window averages (worst -18.5 ps). Neither top is landed. A third run, with the register tap's delay stages moved in front of its buffer, was started on the branch and had not finished when this was written. The top's part of this item closed with record r50: on r44, 3 register clock pins were over at SS, worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf of 16 registers in two clumps 50 um apart; upsizing the clock buffers in the taps stage (record r45) and splitting wide leaves at the groups' centres (record r40) each failed hold at sign-off.
+- Own clock slew check at the flow's 50 ps at SS, lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Record r48 (same branch) traces those markers to the banks' lead over the registers, which r47's tree had raised by 39 ps at FF (flow extraction), and adds a delay stage ahead of the bank branch that balances the banks' read-path hold at SS against their write-path hold at FF; on its sign-off extraction the own check passes (worst 49.3 ps at SS, no bank clock pin over 28.6 ps), but that lane fails sign-off on routing (3 markers at bank 0's pin edge), LVS wells (the channel-top rows, since mended on the branch), port skew (54.5 ps at SS) and 4 slew pins at FF. Record r51 (branch `lane-split-balance`, r48's branch with delay buffers ahead of the early clock gates, a pin bound on the mend stage's neighbourhood and a mend stage that starts again in a new session after a pin-access stop) passes every sign-off check that can run except `record` (the new lane's wire length), with port skew 30.6 ps at SS, and the own clock slew check at every corner (worst 47.8 ps at SS). It is not landed: the top's global placement reads the lane's views, so the top must be rebuilt on them and pass sign-off first. That rebuild (record r52, branch `both-close`, build v32) ran to the end twice and is not landed: with the port budgets timed by corner in the ECO and trim stages, its second top passes sign-off's slack and clocks but fails routing and drc on one M4 marker and three own checks that r50's top passes (clock slew, the splitter SRAM's facing, three link windows). A third run, with the register tap's delay stages moved in front of its buffer, was stopped in its route stage when the session ended. The top's part of this item closed with record r50: on r44, 3 register clock pins were over at SS, worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf of 16 registers in two clumps 50 um apart; upsizing the clock buffers in the taps stage (record r45) and splitting wide leaves at the groups' centres (record r40) each failed hold at sign-off.
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed); 58.2% on record r48's lane. On r41, 1,743 of the lane's 1,973 hold buffers (143.8 um2, 1.2% of the core) drive scan inputs; freeing the platform's HB delay cells for hold repair took 24.6 um2 (0.21%) off the tree stage's hold buffers in a trial judged at that stage only (record r48), and is not in the flow.
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
