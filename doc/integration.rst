@@ -238,7 +238,7 @@ Inside, `rst_n` clears a two-flop synchronizer at once, whose output clears the 
      - after `rst_n` rises
    * - `in_ready`
      - low from the fall of `rst_n`, asynchronously
-     - rises at the third rising edge after the rise at the earliest
+     - rises at the third rising edge after the rise
    * - `out_line_valid`, `out_desc_valid`
      - low from the fall of `rst_n`, asynchronously
      - low until new traffic has a line or a descriptor to send
@@ -263,7 +263,7 @@ Reset clears every zone-map written bit, every line, descriptor and beat in flig
 Scan
 ----
 
-Every register of both levels is on a scan chain, stitched by location after placement, with at most 350 flops in a chain. The top passes each lane's chains straight to its own ports.
+Every register of both levels but the two flops of the reset synchronizer is on a scan chain, stitched by location after placement, with at most 350 flops in a chain. The synchronizer's flops are kept off the chains (`TOP_SCAN_EXCLUDE`), because their output clears the three port handshake flops asynchronously and a shift through them would clear those flops. The top passes each lane's chains straight to its own ports.
 
 .. list-table::
    :header-rows: 1
@@ -276,19 +276,17 @@ Every register of both levels is on a scan chain, stitched by location after pla
    * - top's own, 32
      - `scan_in[31:0]`, `scan_out[31:0]`
      -
-     - 8,251
-     - 31 of 258, one of 253
+     - 8,249
+     - 31 of 258, one of 251
    * - `u_laneL`, 20 each
      - `scan_in` and `scan_out` bits 32+20L to 32+20L+19
      - `scan_in[19:0]`, `scan_out[19:0]`
      - 5,192 each
      - 19 of 260, one of 252
 
-The 112 chains hold 29,019 flops (chain lists `build/enza_rpt/scan/chains.txt` and `build/rpt_lane/scan/chains.txt`, in scan order from `scan_in` to `scan_out`). The scan flop SDFH has only QN, so the data inverts at each cell. Traced through the lane's final netlist by `scripts/scan_chains.py`, every lane chain arrives at `scan_out` without inversion. The top's own chains have not been traced, since the tracer does not yet pass through the lane instances, and the shift simulation has only run on the lane.
+The 112 chains hold 29,017 flops in the build of records r44 and r50 (chain lists `build/enza_rpt/scan/chains.txt` and `build/rpt_lane/scan/chains.txt`, in scan order from `scan_in` to `scan_out`). The scan flop SDFH has only QN, so the data inverts at each cell. Traced through the lane's final netlist by `scripts/scan_chains.py`, every lane chain arrives at `scan_out` without inversion. `make scan-check-top` traces each of the 112 top chains through the top's flops and the lane chains and shifts all of them with the lanes in place; it passed on the final netlists of records r44 and r50.
 
 The shift mode (`shift.sdc`) runs `clk` at 10 ns with `scan_en` held high by case analysis in the top. Every input and output of the lane, and every input and output of the top but `scan_en` and `rst_n`, has 2,000 ps outside with a minimum of 0. `rst_n` must stay high during shift. In the functional mode `scan_en` is held low, and the scan ports keep a budget of 300 ps at the top and 550 ps at the lane pins, so that a path from a scan port through the top into a lane fits in a cycle.
-
-Hazard, open: the two synchronizer flops and the three handshake flops are on chains too, through a multiplexer in front of D. The synchronizer's output flop (chain 8, cell 134) clears the handshake flops `u_ingress.in_ready` (chain 4, cell 148), `u_merge.out_line_valid` and `u_merge.out_desc_valid` (chain 14, cells 154 and 155) asynchronously. Shifting a 0 through that cell clears them, so any bit that passes those cells of chains 4 and 14 at that time is lost. The chain tracer reports the same three clears. The flow provides `FLOW_SCAN_EXCLUDE` to keep the synchronizer out of scan, and the top must be rebuilt with it. Until then, chains 4 and 14 cannot be relied on in shift.
 
 Power
 -----

@@ -3,7 +3,7 @@ Enza-RPT interface
 
 Enza-RPT takes a 256-bit valid/ready stream of 32-bit keys in blocks, looks up each block's zone map, and either sends the whole block out as one bypass descriptor or classifies its keys into ranges and sends them as 512-bit lines of (key, row ID) entries. This document gives everything that is seen at the ports of the top (`enza_rpt`) and of a lane (`rpt_lane`), and the rules that verification checks. Sizes are those of the package `rpt_pkg`, where `NUM_RANGES` is 23, so each job has 22 splitters.
 
-All ports are synchronous to the rising edge of `clk`. A transfer on a valid/ready port happens at a rising edge where both valid and ready are high. Keys are unsigned.
+All ports are synchronous to the rising edge of `clk`. A transfer on a valid/ready port happens at a rising edge where both valid and ready are high. An output holds its valid and data until its transfer or a reset. Keys are unsigned.
 
 Top ports
 ---------
@@ -138,7 +138,7 @@ The range of a key v under the splitters s_0 to s_21 is the number of i with s_i
 
 A job select flushes every partial line, waits until every line and descriptor of the old job has left both output ports, and then makes the new job active. Blocks behind it are classified with the new job's splitters.
 
-A flush closes every range's partial line. Each closed line leaves as a partial line. A range whose current line holds no key sends nothing.
+A flush closes every range's partial line. Each closed line leaves as a partial line. A range whose current line holds no key sends nothing. A flush ends without waiting for the lines it closes to leave the line port.
 
 Block decision
 ~~~~~~~~~~~~~~
@@ -172,6 +172,8 @@ Order rules on the output ports:
    * - lines and descriptors of different jobs
      - everything of the old job leaves before anything of the new one
 
+A transfer that this table puts before another completes at an earlier rising edge.
+
 Bypass port
 -----------
 
@@ -194,20 +196,20 @@ Bypass port
 Throughput and latency
 ----------------------
 
-One beat can be accepted in every cycle, on data blocks of any length. With both output readies high, a fully split stream fills one line per cycle across the four lanes, which is the line port's rate. Bypassed blocks add no lines. Each bypassed block costs one descriptor, which holds every lane's items at the merge unit from the arrival of its tokens to its transfer, and the descriptor output register takes a new descriptor only when it is empty. A run of one-beat bypassed blocks is therefore limited to about one block in three cycles. The descriptor queue holds four descriptors, and the input stalls while it is full.
+One beat can be accepted in every cycle on split blocks of any length and on bypassed blocks of four beats or more. With both output readies high, a fully split stream fills one line per cycle across the four lanes, which is the line port's rate. Bypassed blocks add no lines. Each bypassed block costs one descriptor, which holds every lane's items at the merge unit from the arrival of its tokens to its transfer. Each bypassed block takes about 3.5 cycles of the descriptor path, so a run of one-beat bypassed blocks passes at two blocks in seven cycles, and bypassed blocks of two and three beats take the same time per block. The figure is set by the line credits: a lane has two, and a token holds one from the cycle it leaves the lane until its descriptor's transfer, so each credit goes round once in seven cycles. The descriptor queue holds four descriptors, and the input stalls once the queue and the beat buffers ahead of it are full. How many blocks that takes is free.
 
-A splitter write is carried out from the input buffer, one word per cycle, and `in_ready` rises in the cycle after the eighth word is written. A job select and a flush wait behind every earlier block in the top.
+A splitter write is carried out from the input buffer, one word per cycle. On an idle design `in_ready` is low for the eight cycles after the splitter write's transfer, and longer when an earlier beat is still in the input buffer. A job select and a flush wait behind every earlier block in the top.
 
-The block latency is counted in rising edges, with the edge of a block's first beat transfer as edge 1, to the edge at which that beat's keys are written into the lanes' slice FIFOs. It is 7 when the block meets no backpressure, and never more than 9. A block meets no backpressure when the design is idle at its first beat: no earlier beat or configuration operation is still inside the top, and every lane can take commands.
+The block latency is counted in rising edges, with the edge of a block's first beat transfer as edge 1, to the edge at which that beat's keys are written into the lanes' slice FIFOs. It is 7 when the block meets no backpressure. A block whose first beat waits behind earlier work that is held up in the top (a full descriptor queue, lanes without slice credits) is later by that wait. A block meets no backpressure when the design is idle at its first beat: no earlier beat or configuration operation is still inside the top, and every lane can take commands.
 
 A line is seen at the line port a fixed time after its last keys reach a lane, when nothing else is in the lanes or the merge unit and `out_line_ready` is high: `out_line_valid` rises at edge L + 8, where L is the edge at which the keys were written into the slice FIFO. So a block whose first beat completes one line in each lane, sent to an idle design, shows its first line at edge 15.
 
 Reset
 -----
 
-`rst_n` is asynchronous. Its fall clears `in_ready`, `out_line_valid` and `out_desc_valid` at once, and it is released inside through a two-flop synchronizer. `rst_n` must stay low for at least four rising edges of `clk`. No port accepts or offers a transfer from the fall of `rst_n` until the third rising edge after it rises, and `in_ready` rises no earlier than that edge.
+`rst_n` is asynchronous. Its fall clears `in_ready`, `out_line_valid` and `out_desc_valid` at once, and it is released inside through a two-flop synchronizer. `rst_n` must stay low for at least four rising edges of `clk`. No port accepts or offers a transfer from the fall of `rst_n` until the third rising edge after it rises, and `in_ready` rises at that edge.
 
-Reset clears every zone-map written bit, every partial and full line, every descriptor and every beat in flight, and sets the active job to 0. Nothing in flight at the reset leaves afterwards. The splitter and zone-map words themselves are kept.
+Reset clears every zone-map written bit, every partial and full line, every descriptor and every beat in flight, and sets the active job to 0. Nothing in flight at the reset leaves afterwards. The splitter and zone-map words themselves are kept. A reset during a splitter write leaves each of its words with its old or its new value.
 
 Where requests meet
 -------------------

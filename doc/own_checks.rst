@@ -174,6 +174,5 @@ Icarus 13 reads the RTL only with two rewrites, both proved equivalent to the or
 Open items
 ----------
 
-- The top level (`SCAN_LEVEL=enza_rpt`) fails today. The trace cannot yet pass through the hardened lanes, and the top's netlist needs the lane netlist among `SCAN_MACRO_MODELS`.
 - `reset-xcheck-netlist` fails on the top's netlist until `u_slicer.beat` is reset (nine flops) in the RTL.
 - The netlist runs have not yet been run on routed netlists of the current databases, nor on a routed top.

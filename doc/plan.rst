@@ -1,7 +1,7 @@
 Enza-RPT implementation plan
 ============================
 
-Enza-RPT is the range repartitioner of the scan pipeline. It takes a 256-bit stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and looks up each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit bypass descriptor. The keys of every other block are sliced across four lanes, two keys per lane per beat. Each lane classifies its keys against the active job's splitters and packs (key, row ID) entries into 512-bit lines, one line of each range at a time. A merge unit at the east end of the top sends one line per cycle to the DMA writer and keeps each range's output in block order. The ports, encodings and order rules are given in the Enza-RPT interface document. This note gives the structure, the floorplan, the clocking and the budgets behind them.
+Enza-RPT is the range repartitioner of the scan pipeline. It takes a 256-bit stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and looks up each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit bypass descriptor. The keys of every other block are sliced across four lanes, two keys per lane per beat. Each lane classifies its keys against the active job's splitters and packs (key, row ID) entries into 512-bit lines, one line of each range at a time. A merge unit at the east end of the top sends one line per cycle to the DMA writer. Block order holds between each descriptor and the lines of its range, and among the lines of one lane, while lines of different lanes leave in free order. The ports, encodings and order rules are given in the Enza-RPT interface document. This note gives the structure, the floorplan, the clocking and the budgets behind them.
 
 The design is ASAP7 at 1.0 GHz, closed at SS (0.63 V, 100 C) with 5% OCV, and for hold also at FF. It holds four identical hardened lanes (`rpt_lane`, instances `u_lane0` to `u_lane3`) under the top `enza_rpt`, and 35 SRAM macros.
 
@@ -105,14 +105,14 @@ In a lane, a keys command written into the slice FIFO at edge L is compared at L
 Throughput
 ----------
 
-One beat is accepted per cycle. A fully split stream fills exactly one line per cycle across the four lanes (eight entries), which is the line port's rate, so the merge unit has no spare capacity on such a stream. With `out_line_ready` high in 95% of cycles, a split-only stream can sustain at most 0.95 x 8 = 7.6 keys per cycle. Bypassed blocks produce no lines and pass at eight keys per cycle. Each lane holds up to four lines per range (one filling and three closed), so runs of split blocks behind bypassed ones are absorbed. The workload run measures 7.79 keys per cycle. On the workload (one block in four bypassed) the expected rate is therefore above 7.6 keys per cycle less the losses to partial lines at flushes and to bank conflicts, against the target of 7.
+One beat is accepted per cycle on split blocks and on bypassed blocks of four beats or more. A fully split stream fills exactly one line per cycle across the four lanes (eight entries), which is the line port's rate, so the merge unit has no spare capacity on such a stream. With `out_line_ready` high in 95% of cycles, a split-only stream can sustain at most 0.95 x 8 = 7.6 keys per cycle. Bypassed blocks produce no lines. Those of four beats or more pass at eight keys per cycle, and shorter ones at about one block in 3.5 cycles, which the lanes' line credits set (Enza-RPT interface, Throughput and latency). Each lane holds up to four lines per range (one filling and three closed), so runs of split blocks behind bypassed ones are absorbed. The workload run measures 7.79 keys per cycle. On the workload (one block in four bypassed) the expected rate is therefore above 7.6 keys per cycle less the losses to partial lines at flushes and to bank conflicts, against the target of 7.
 
 Within a lane, two keys of one cycle that go to lines whose only free position is in the same bank cost one cycle. A range whose next line slot is still waiting to be read stalls the lane until the slot is freed, which the slice credits carry back to the top.
 
 Ordering
 --------
 
-A range's output is kept in block order by tokens. When a bypassed block's last beat leaves the slicer, every lane gets a range flush for that range, and the merge unit gets the descriptor. A lane closes that range's partial line, puts it in its queue of closed lines, and queues a token behind it. Lines closed later queue behind the token. The merge unit offers the descriptor only when all four lanes' oldest items are their tokens and the line output register is empty, and frees the tokens when the descriptor's transfer completes. The protocol was model-checked before the drain and merge RTL were written (the ordering model note).
+Tokens keep block order between each descriptor and the lines of its range. The lines of one lane leave in the order of the lane's queue of closed lines, and lines of different lanes leave in free order. When a bypassed block's last beat leaves the slicer, every lane gets a range flush for that range, and the merge unit gets the descriptor. A lane closes that range's partial line, puts it in its queue of closed lines, and queues a token behind it. Lines closed later queue behind the token. The merge unit offers the descriptor only when all four lanes' oldest items are their tokens and the line output register is empty, and frees the tokens when the descriptor's transfer completes. The protocol was model-checked before the drain and merge RTL were written (the ordering model note).
 
 A job select waits until every lane and the merge unit are empty, so that `out_line_job` can be the active job (review case S3).
 

@@ -158,9 +158,9 @@ Known weaknesses
 
 - The block latency is only measured on probe blocks. For probes after a flush or a job select it is taken from the fourth beat, which assumes that the second to fourth beats were accepted in consecutive cycles, so a refusal there shows as extra latency.
 - The bench checks the bound of 9 but not that an idle design shows exactly 7.
-- Whether a configuration operation other than a job select has ended cannot be seen, so in_ready after a flush or a splitter write is not checked.
+- The bench does not check when `in_ready` rises after a flush or a splitter write.
 - Transfers that complete on the same edge are taken as ordered in the bench's favour: a line of range r on the edge at which a descriptor of range r is first offered, or on the edge of that descriptor's transfer, is accepted.
-- Valid and data are not required to stay stable while a port is stalled, since the interface does not require it.
+- The interface requires an output to hold its valid and data until its transfer, and the bench does not check that it does.
 - Storage depths inside the design are not checked. The backpressure run only reports how long the input was refused.
 - The reset is only asserted on a falling edge of `clk` or an eighth of a period after it.
 - Runs use block IDs from a random start, so not every zone word is reached in one seed.
