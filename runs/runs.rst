@@ -466,3 +466,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 1 sign-off marker
      - 89,708
      - not landed (branch both-close, 1f5ae0f)
+   * - r53 v40 (record r53)
+     - both
+     - rebuild from an empty build folder at the flow of r41 and r50 (make signoff); lane: every stage figure and the whole sign-off run equal r41's (SIGNOFF OPEN, 26 passed, record passes); top: tree, global route and route equal r49's and r50's, still in its taps stage at landing
+     - +7.8 (lane), +8.1 (top route)
+     - 0
+     - +4.0 (lane), -5.8 (top route, before the ECO)
+     - 0
+     - 0 router markers at the lane and at the top's route
+     - 11,906 (lane)
+     - 07f8453

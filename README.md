@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r50, build v30), rebuilt by make from the tree stage on (its earlier stages those of r44) on the r41 lane's views, ends SIGNOFF OPEN with 25 checks passed (its run wrote the `record` figures rather than comparing them), open on `power`, `ir` and `levels`, the last because the lane's run is open. Its flat timing across both levels passes, the 15 ps link window included, and so does its own clock slew check, which r44 failed. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each passed the own clock slew check on their sign-off extraction but failed other sign-off checks. The top's was run again at eight threads with a keep-out for its one sign-off marker, and is landed as record r50. A lane trial (record r51) passes every sign-off check that can run and the own clock slew check. The top rebuilt on its views (record r52, not landed) passes sign-off's slack and clock checks once its ECO and trim stages time the port budgets by corner, but fails routing and drc on one marker and three own checks that r50's top passes (Open, own clock slew).
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r50, build v30), rebuilt by make from the tree stage on (its earlier stages those of r44) on the r41 lane's views, ends SIGNOFF OPEN with 25 checks passed (its run wrote the `record` figures rather than comparing them), open on `power`, `ir` and `levels`, the last because the lane's run is open. Its flat timing across both levels passes, the 15 ps link window included, and so does its own clock slew check, which r44 failed. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each passed the own clock slew check on their sign-off extraction but failed other sign-off checks. The top's was run again at eight threads with a keep-out for its one sign-off marker, and is landed as record r50. A lane trial (record r51) passes every sign-off check that can run and the own clock slew check. The top rebuilt on its views (record r52, not landed) passes sign-off's slack and clock checks once its ECO and trim stages time the port budgets by corner, but fails routing and drc on one marker and three own checks that r50's top passes (Open, own clock slew). A rebuild of both levels from an empty build folder at main's flow (record r53) gave the r41 lane again, every stage figure and sign-off figure equal, and the top's stages to the route equal to r50's; the top was still in its taps stage when this was landed.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ RTL freeze: the RTL was frozen at commit `6378972`. One change has been made sin
 
 Closed:
 - Interface specification, plan and review table (`doc/`), reference model and ordering models.
-- Full RTL of both levels. The bench passes on the RTL and on the netlists, mutants are caught, and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
+- Full RTL of both levels. The bench passes on the RTL and on the netlists, the sign-off command's mutant check passes at its bars (with five survivors at the lane, listed under Open), and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
 - Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a mend stage that routes again the nets of any marker the ECO's route leaves (record r41), a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
 - Lane (record r41): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The tree stage now cuts every register leaf net, the net into `reset_n` among them (register clock pin slew at TT 34.8 ps, against r37's 59.1 ps at `reset_n`). The ECO's route left one M2 short after its 40 iterations; the new mend stage routed the two nets again and left no marker.
 - Top (record r50): every sign-off check that can run passes (25, with `record` written by the run): setup +4.0 ps, hold +2.4 ps, port skew 43.7 ps, clock pin slew 37.8 ps, kit DRC, routing and LVS. The tree stage splits every register leaf wider than 40 um by copies of its buffer, each between its group and the input's driver (record r49). The own clock slew check now passes at the top (worst 46.2 ps at SS, r44: 3 pins over, 51.0 ps). The one sign-off marker of r49 lay on the edge between two of the router's cells, where the router's own check does not see it. The ECO stage now routes around a listed keep-out there (written by hand from sign-off's routing report), and sign-off finds no marker.
@@ -55,16 +55,17 @@ Closed:
 CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a`, `9b1e6a6`, `8ca99b4` (the release run's records) `d3dd3ac` (records r48 and r49, in 8 minutes), `a92c160` (the top of record r50 and its ECO keep-out, in 11 minutes), `ae7f6ac` (record r52), `84ed7b4` (the views and lane pin check on r50), `6b05d97` and `8cf97e5`; between `8ca99b4` and the merge of record r50 the commits change only records and this file. Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
-- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and twice more that day with `--only power` on the r41 lane, and in the whole runs of records r50 and r51, and in the four whole runs of record r52: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
+- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and twice more that day with `--only power` on the r41 lane, and in the whole runs of records r50 and r51, and in the four whole runs of record r52, and on 2026-12-29 in the lane's whole run of record r53: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
 - Own clock slew check at the flow's 50 ps at SS, lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Record r48 (same branch) traces those markers to the banks' lead over the registers, which r47's tree had raised by 39 ps at FF (flow extraction), and adds a delay stage ahead of the bank branch that balances the banks' read-path hold at SS against their write-path hold at FF; on its sign-off extraction the own check passes (worst 49.3 ps at SS, no bank clock pin over 28.6 ps), but that lane fails sign-off on routing (3 markers at bank 0's pin edge), LVS wells (the channel-top rows, since mended on the branch), port skew (54.5 ps at SS) and 4 slew pins at FF. Record r51 (branch `lane-split-balance`, r48's branch with delay buffers ahead of the early clock gates, a pin bound on the mend stage's neighbourhood and a mend stage that starts again in a new session after a pin-access stop) passes every sign-off check that can run except `record` (the new lane's wire length), with port skew 30.6 ps at SS, and the own clock slew check at every corner (worst 47.8 ps at SS). It is not landed: the top's global placement reads the lane's views, so the top must be rebuilt on them and pass sign-off first. That rebuild (record r52, branch `both-close`, build v32) ran to the end twice and is not landed: with the port budgets timed by corner in the ECO and trim stages, its second top passes sign-off's slack and clocks but fails routing and drc on one M4 marker and three own checks that r50's top passes (clock slew, the splitter SRAM's facing, three link windows). A third run, with the register tap's delay stages moved in front of its buffer, was stopped in its route stage when the session ended. The top's part of this item closed with record r50: on r44, 3 register clock pins were over at SS, worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf of 16 registers in two clumps 50 um apart; upsizing the clock buffers in the taps stage (record r45) and splitting wide leaves at the groups' centres (record r40) each failed hold at sign-off.
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed); 58.2% on record r48's lane. On r41, 1,743 of the lane's 1,973 hold buffers (143.8 um2, 1.2% of the core) drive scan inputs; freeing the platform's HB delay cells for hold repair took 24.6 um2 (0.21%) off the tree stage's hold buffers in a trial judged at that stage only (record r48), and is not in the flow.
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. No build from an empty folder has been made at this flow (record r46's was at `bc637a7`, with r44's top).
+- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. Record r53 rebuilt from an empty folder at this flow (commit `07f8453`, 2026-12-29): every stage figure of the lane and its whole sign-off run equal r41's (`record` passes), and the top's tree, global route and route stages gave r49's and r50's figures; the top's rebuild, its sign-off and the own checks on it did not finish before the session's landing time.
 - The ECO and trim stages on main time the port budgets from one reference register for both corners, where sign-off takes the register nearest the mean at each corner. On r50's top that still met sign-off; on record r52's first top it hid 4 to 7 ps on the stream inputs. The fix (`FLOW_PORT_REFERENCES = corner`) is on the branch `both-close` and not on main, since make would then run r50's top ECO again with other references.
 - The router's own check misses a marker that lies on the edge between two of its cells (record r50); record r52's second top had a marker of the same rules at a VDD via stack at (137.944, 150.369) um that the ECO's route did not report either; whether it lies on a cell edge was not checked. The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
+- Mutants: the lane's sign-off run (record r53, as on r41) passes the mutant check at its bars, with 26 of 30 caught in the draw over all modules (the bar is 26) and 19 of 20 in control logic. No better test has been written for the five survivors: the index of `range_waiting` in `rpt_lane_alloc.sv:206`, `u_alloc.hold` stuck at 0 in the lane's `pipeline_busy` (`rpt_lane.sv:88`), bank 0's clock inverted at bank 4's write clock (`rpt_bank_ram.sv:12`), `u_classify.row_odd[0]` stuck at 1 in the allocator's retry multiplexer (`rpt_lane_alloc.sv:193`), and `!head_token` stuck at 1 in the drain's bank read (`rpt_lane_drain.sv:215`). By reasoning only (not proved), the fourth cannot show through the top, which always sends an even row ID with the even key, so the odd key's row bit 0 is always 1; and the third moves bank 4's write half a cycle earlier with the same data, which only a read of the same slot in the same cycle could see, and the lane never does that.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
