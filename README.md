@@ -61,11 +61,11 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed); 58.2% on record r48's lane. On r41, 1,743 of the lane's 1,973 hold buffers (143.8 um2, 1.2% of the core) drive scan inputs; freeing the platform's HB delay cells for hold repair took 24.6 um2 (0.21%) off the tree stage's hold buffers in a trial judged at that stage only (record r48), and is not in the flow.
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. Record r53 rebuilt from an empty folder at this flow (commit `07f8453`, 2026-12-29): every stage figure of the lane and its whole sign-off run equal r41's (`record` passes), and the top's tree, global route and route stages gave r49's and r50's figures; the top's rebuild, its sign-off and the own checks on it did not finish before the session's landing time.
+- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. Record r53 rebuilt from an empty folder at this flow (commit `07f8453`, 2026-12-29): every stage figure of the lane and its whole sign-off run equal r41's (`record` passes), and the top's tree, global route and route stages gave the figures of r49, whose stages to the ECO r50 shares; the rest of the top's rebuild, its sign-off and the own checks on it had not run when this was landed.
 - The ECO and trim stages on main time the port budgets from one reference register for both corners, where sign-off takes the register nearest the mean at each corner. On r50's top that still met sign-off; on record r52's first top it hid 4 to 7 ps on the stream inputs. The fix (`FLOW_PORT_REFERENCES = corner`) is on the branch `both-close` and not on main, since make would then run r50's top ECO again with other references.
 - The router's own check misses a marker that lies on the edge between two of its cells (record r50); record r52's second top had a marker of the same rules at a VDD via stack at (137.944, 150.369) um that the ECO's route did not report either; whether it lies on a cell edge was not checked. The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
-- Mutants: the lane's sign-off run (record r53, as on r41) passes the mutant check at its bars, with 26 of 30 caught in the draw over all modules (the bar is 26) and 19 of 20 in control logic. No better test has been written for the five survivors: the index of `range_waiting` in `rpt_lane_alloc.sv:206`, `u_alloc.hold` stuck at 0 in the lane's `pipeline_busy` (`rpt_lane.sv:88`), bank 0's clock inverted at bank 4's write clock (`rpt_bank_ram.sv:12`), `u_classify.row_odd[0]` stuck at 1 in the allocator's retry multiplexer (`rpt_lane_alloc.sv:193`), and `!head_token` stuck at 1 in the drain's bank read (`rpt_lane_drain.sv:215`). By reasoning only (not proved), the fourth cannot show through the top, which always sends an even row ID with the even key, so the odd key's row bit 0 is always 1; and the third moves bank 4's write half a cycle earlier with the same data, which only a read of the same slot in the same cycle could see, and the lane never does that.
+- Mutants: the lane's sign-off run (record r53, and CI at commit `a55ae13`) passes the mutant check at its bars, with 26 of 30 caught in the draw over all modules (the bar is 26) and 19 of 20 in control logic; at the top (same CI run) all 30 and 20 are caught, with one more set aside by the command (the splitter SRAM's enable stuck at 1). No better test has been written for the five survivors: the index of `range_waiting` in `rpt_lane_alloc.sv:206`, `u_alloc.hold` stuck at 0 in the lane's `pipeline_busy` (`rpt_lane.sv:88`), bank 0's clock inverted at bank 4's write clock (`rpt_bank_ram.sv:12`), `u_classify.row_odd[0]` stuck at 1 in the allocator's retry multiplexer (`rpt_lane_alloc.sv:193`), and `!head_token` stuck at 1 in the drain's bank read (`rpt_lane_drain.sv:215`). By reasoning only (not proved), the fourth cannot show through the top, which always sends an even row ID with the even key, so the odd key's row bit 0 is always 1; and the third moves bank 4's write half a cycle earlier with the same data, which only a read of the same slot in the same cycle could see, and the lane never does that.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
