@@ -1,7 +1,7 @@
 Rebuild: make signoff from an empty build folder at the flow of records r41 and r50
 ==================================================================================
 
-No build had been made from an empty folder at the flow of the landed records r41 (lane) and r50 (top); the last one (record r46, commit bc637a7) had r44's top. This record is that rebuild: a work tree of commit 07f8453 beside the project, `build` linked to an empty folder (build v40), and `make signoff` (the script `scripts/signoff.sh`: both levels to GDS, the sign-off command at both levels at eight threads, then the own checks and the views). It started at 14:30 on 2026-12-29. A CI run of the project shared the machine with the lane's route and ECO stages for 17 minutes.
+No build had been made from an empty folder at the flow of the landed records r41 (lane) and r50 (top); the last one (record r46, commit bc637a7) had r44's top. This record is that rebuild: a work tree of commit 07f8453 beside the project, `build` linked to an empty folder (build v40), and `make signoff` (the script `scripts/signoff.sh`: both levels to GDS, the sign-off command at both levels at eight threads, then the own checks and the views). It started at 14:30 on 2026-12-29. Two CI runs of the project shared the machine: one with the lane's route and ECO stages (17 minutes), one with the top's taps stage (16 minutes).
 
 Steps of `scripts/signoff.sh`
 -----------------------------
@@ -39,7 +39,7 @@ Every stage summary of the lane equals the stage table of record r41, figure for
 - `record` passes, 16 of 16: every figure equals the committed row of r41 (setup +7.809 ps, hold +4.023 ps, wire length 277,387 um, 26,774 synthesized cells).
 - clocks: port skew 41.3 ps at SS, register clock pin slew 34.8 ps at TT, as in r41.
 - power and ir: the same refusal of the locked negative `macro_mw` (signoff 1.6d: "power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a power above zero").
-- mutants passes at its bars with 26 of 30 caught in the draw over all modules (the bar is 26) and 19 of 20 in control logic (bar 14). The five survivors: `rpt_lane_alloc.sv:206` bit 1 of `slot[r] + 1'b1` stuck at 1 as the index of `range_waiting`; `rpt_lane.sv:88` `u_alloc.hold` stuck at 0 in `classify_busy || hold` (`u_ingress.pipeline_busy`); `rpt_bank_ram.sv:12` bank 0's clock inverted at bank 4's `wclk`; `rpt_lane_alloc.sv:193` `u_classify.row_odd[0]` stuck at 1 in the retry multiplexer of `current_entry_odd`; `rpt_lane_drain.sv:215` `!head_token` stuck at 1 in `pop && !head_token` (`u_drain.bank_read`). No better test has been written for them.
+- mutants passes at its bars with 26 of 30 caught in the draw over all modules (the bar is 26) and 19 of 20 in control logic (bar 14). The five survivors: `rpt_lane_alloc.sv:206` bit 1 of `slot[r] + 1'b1` stuck at 1 as the index of `range_waiting`; `rpt_lane.sv:88` `u_alloc.hold` stuck at 0 in `classify_busy || hold` (`u_ingress.pipeline_busy`); `rpt_bank_ram.sv:12` bank 0's clock inverted at bank 4's `wclk`; `rpt_lane_alloc.sv:193` `u_classify.row_odd[0]` stuck at 1 in the retry multiplexer of `current_entry_odd`; `rpt_lane_drain.sv:215` `!head_token` stuck at 1 in `pop && !head_token` (`u_drain.bank_read`). No better test has been written for them. By reasoning only (not proved), the fourth cannot show through the top, which always sends an even row ID with the even key, so the odd key's row bit 0 is always 1; and the third moves bank 4's write half a cycle earlier with the same data, which only a read of the same slot in the same cycle could see, and the lane never does that.
 
 Top
 ---

@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r50, build v30), rebuilt by make from the tree stage on (its earlier stages those of r44) on the r41 lane's views, ends SIGNOFF OPEN with 25 checks passed (its run wrote the `record` figures rather than comparing them), open on `power`, `ir` and `levels`, the last because the lane's run is open. Its flat timing across both levels passes, the 15 ps link window included, and so does its own clock slew check, which r44 failed. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each passed the own clock slew check on their sign-off extraction but failed other sign-off checks. The top's was run again at eight threads with a keep-out for its one sign-off marker, and is landed as record r50. A lane trial (record r51) passes every sign-off check that can run and the own clock slew check. The top rebuilt on its views (record r52, not landed) passes sign-off's slack and clock checks once its ECO and trim stages time the port budgets by corner, but fails routing and drc on one marker and three own checks that r50's top passes (Open, own clock slew). A rebuild of both levels from an empty build folder at main's flow (record r53) gave the r41 lane again, every stage figure and sign-off figure equal, and the top's stages to the route equal to r50's; the top was still in its taps stage when this was landed.
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r50, build v30), rebuilt by make from the tree stage on (its earlier stages those of r44) on the r41 lane's views, ends SIGNOFF OPEN with 25 checks passed (its run wrote the `record` figures rather than comparing them), open on `power`, `ir` and `levels`, the last because the lane's run is open. Its flat timing across both levels passes, the 15 ps link window included, and so does its own clock slew check, which r44 failed. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each passed the own clock slew check on their sign-off extraction but failed other sign-off checks. The top's was run again at eight threads with a keep-out for its one sign-off marker, and is landed as record r50. A lane trial (record r51) passes every sign-off check that can run and the own clock slew check. The top rebuilt on its views (record r52, not landed) passes sign-off's slack and clock checks once its ECO and trim stages time the port budgets by corner, but fails routing and drc on one marker and three own checks that r50's top passes (Open, own clock slew). A rebuild of both levels from an empty build folder at main's flow (record r53) gave the r41 lane again, every stage figure and sign-off figure equal, and the top's stages to the route equal to r49's and r50's; the top was still in its taps stage when this was landed.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - The ECO and trim stages on main time the port budgets from one reference register for both corners, where sign-off takes the register nearest the mean at each corner. On r50's top that still met sign-off; on record r52's first top it hid 4 to 7 ps on the stream inputs. The fix (`FLOW_PORT_REFERENCES = corner`) is on the branch `both-close` and not on main, since make would then run r50's top ECO again with other references.
 - The router's own check misses a marker that lies on the edge between two of its cells (record r50); record r52's second top had a marker of the same rules at a VDD via stack at (137.944, 150.369) um that the ECO's route did not report either; whether it lies on a cell edge was not checked. The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
-- Mutants: the lane's sign-off run (record r53, and CI at commit `a55ae13`) passes the mutant check at its bars, with 26 of 30 caught in the draw over all modules (the bar is 26) and 19 of 20 in control logic; at the top (same CI run) all 30 and 20 are caught, with one more set aside by the command (the splitter SRAM's enable stuck at 1). No better test has been written for the five survivors: the index of `range_waiting` in `rpt_lane_alloc.sv:206`, `u_alloc.hold` stuck at 0 in the lane's `pipeline_busy` (`rpt_lane.sv:88`), bank 0's clock inverted at bank 4's write clock (`rpt_bank_ram.sv:12`), `u_classify.row_odd[0]` stuck at 1 in the allocator's retry multiplexer (`rpt_lane_alloc.sv:193`), and `!head_token` stuck at 1 in the drain's bank read (`rpt_lane_drain.sv:215`). By reasoning only (not proved), the fourth cannot show through the top, which always sends an even row ID with the even key, so the odd key's row bit 0 is always 1; and the third moves bank 4's write half a cycle earlier with the same data, which only a read of the same slot in the same cycle could see, and the lane never does that.
+- Mutants: the lane's sign-off run (record r53, and CI at commit `a55ae13`) passes the mutant check at its bars, with 26 of 30 caught in the draw over all modules (the bar is 26) and 19 of 20 in control logic; at the top (same CI run) all 30 and 20 are caught, with one more set aside by the command (the splitter SRAM's enable stuck at 1). No better test has been written for the five lane survivors, which record r53 lists with what was reasoned (not proved) about two of them.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
