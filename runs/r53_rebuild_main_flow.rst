@@ -1,7 +1,7 @@
 Rebuild: make signoff from an empty build folder at the flow of records r41 and r50
 ==================================================================================
 
-No build had been made from an empty folder at the flow of the landed records r41 (lane) and r50 (top); the last one (record r46, commit bc637a7) had r44's top. This record is that rebuild: a work tree of commit 07f8453 beside the project, `build` linked to an empty folder (build v40), and `make signoff` (the script `scripts/signoff.sh`: both levels to GDS, the sign-off command at both levels at eight threads, then the own checks and the views). It started at 14:30 on 2026-12-29. Two CI runs of the project shared the machine: one with the lane's route and ECO stages (17 minutes), one with the top's taps stage (16 minutes).
+No build had been made from an empty folder at the flow of the landed records r41 (lane) and r50 (top); the last one (record r46, commit bc637a7) had r44's top. This record is that rebuild: a work tree of commit 07f8453 beside the project, `build` linked to an empty folder (build v40), and `make signoff` (the script `scripts/signoff.sh`: both levels to GDS, the sign-off command at both levels at eight threads, then the own checks and the views). It started at 14:30 on 2026-12-29. Two CI runs of the project shared the machine: one with the lane's route and ECO stages (17 minutes), one with the top's ECO stage (16 minutes).
 
 Steps of `scripts/signoff.sh`
 -----------------------------
@@ -21,7 +21,7 @@ Each step with its verdict and time (`build/signoff_all/result`):
      - PASS (SIGNOFF OPEN)
      - 570
    * - top-layout (`make top-gds`)
-     - not finished: in its taps stage when the project's changes were landed
+     - not finished: stopped in its ECO stage before landing
      -
 
 Lane
@@ -74,7 +74,7 @@ The top's stages ran in the same order as those of record r50. The databases of 
      - 0
      - 50.8
 
-The synthesis, floorplan, swap, grid, pins, global placement, scan and placement stages ran in 459 s in all. The top's scan stage stitched 8,249 flops in 32 chains (31 of 258, one of 251), with neither flop of the reset synchronizer on a chain. The taps stage started at 19:05 and was still running at landing; the taps, ECO, mend, trim, final and GDS stages, the top's sign-off run and its `record` comparison were not reached. The tree stage alone took 2,383 s; record r46's whole top layout, at r44's flow without the wide-leaf split of record r49, took 7,573 s.
+The synthesis, floorplan, swap, grid, pins, global placement, scan and placement stages ran in 459 s in all. The top's scan stage stitched 8,249 flops in 32 chains (31 of 258, one of 251), with neither flop of the reset synchronizer on a chain. The taps stage (234 s) took the worst of the sixteen link-window offsets from 24.6 ps (lane 0, shift at SS) to 10.8 ps (lane 0, func at FF) with no delay stage removed, as in record r49. The ECO stage started at 19:01 and was stopped at 19:38, before landing, so the ECO, mend, trim, final and GDS stages, the top's sign-off run and its `record` comparison did not run. The tree stage alone took 2,383 s; record r46's whole top layout, at r44's flow without the wide-leaf split of record r49, took 7,573 s.
 
 Own checks
 ----------

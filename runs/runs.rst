@@ -468,7 +468,7 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - not landed (branch both-close, 1f5ae0f)
    * - r53 v40 (record r53)
      - both
-     - rebuild from an empty build folder at the flow of r41 and r50 (make signoff); lane: every stage figure and the whole sign-off run equal r41's (SIGNOFF OPEN, 26 passed, record passes); top: tree, global route and route equal r49's and r50's, still in its taps stage at landing
+     - rebuild from an empty build folder at the flow of r41 and r50 (make signoff); lane: every stage figure and the whole sign-off run equal r41's (SIGNOFF OPEN, 26 passed, record passes); top: tree, global route, route and taps equal r49's and r50's; stopped in its ECO stage before landing
      - +7.8 (lane), +8.1 (top route)
      - 0
      - +4.0 (lane), -5.8 (top route, before the ECO)

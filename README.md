@@ -6,7 +6,7 @@ Enza-RPT is the range repartitioner of an analytics accelerator's scan pipeline.
 
 ![Routed lane (record r41)](runs/rpt_lane_final.png)
 
-The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r50, build v30), rebuilt by make from the tree stage on (its earlier stages those of r44) on the r41 lane's views, ends SIGNOFF OPEN with 25 checks passed (its run wrote the `record` figures rather than comparing them), open on `power`, `ir` and `levels`, the last because the lane's run is open. Its flat timing across both levels passes, the 15 ps link window included, and so does its own clock slew check, which r44 failed. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each passed the own clock slew check on their sign-off extraction but failed other sign-off checks. The top's was run again at eight threads with a keep-out for its one sign-off marker, and is landed as record r50. A lane trial (record r51) passes every sign-off check that can run and the own clock slew check. The top rebuilt on its views (record r52, not landed) passes sign-off's slack and clock checks once its ECO and trim stages time the port budgets by corner, but fails routing and drc on one marker and three own checks that r50's top passes (Open, own clock slew). A rebuild of both levels from an empty build folder at main's flow (record r53) gave the r41 lane again, every stage figure and sign-off figure equal, and the top's stages to the route equal to r49's and r50's; the top was still in its taps stage when this was landed.
+The design is **not signed off**: it is signed off only when both levels end `signoff run` with SIGNOFF PASS, and neither does. Every check that the sign-off command can run passes at both levels. The lane (record r41, build v15) ends SIGNOFF OPEN with 25 checks passed, open only on `power` and `ir`, which cannot run because the command refuses the negative macro powers that the locked limits give (see Status). The top (record r50, build v30), rebuilt by make from the tree stage on (its earlier stages those of r44) on the r41 lane's views, ends SIGNOFF OPEN with 25 checks passed (its run wrote the `record` figures rather than comparing them), open on `power`, `ir` and `levels`, the last because the lane's run is open. Its flat timing across both levels passes, the 15 ps link window included, and so does its own clock slew check, which r44 failed. The own IR check passes at both levels. Every open item is listed in `signoff/pending` with its figure. The release procedure ran once at commit `bc637a7` (record r46): `make signoff` from an empty build folder in a fresh clone rebuilt both levels with every stage's database byte for byte that of r41 and r44, gave the same sign-off verdicts (lane SIGNOFF OPEN with 26 passed, top SIGNOFF OPEN with 27 passed, the `lock` check included), and `signoff run --release` then ended SIGNOFF FAIL at both levels on what cannot run: `power` and `ir`, and at the top `levels`. A lane trial that takes the bank clock pin buffers into the channel tops (record r47) brought every lane clock pin under the flow's 50 ps at SS on the ECO's extraction but left 31 router markers, and is not landed. Two later trials, on the lane (record r48) and on the top (record r49), each passed the own clock slew check on their sign-off extraction but failed other sign-off checks. The top's was run again at eight threads with a keep-out for its one sign-off marker, and is landed as record r50. A lane trial (record r51) passes every sign-off check that can run and the own clock slew check. The top rebuilt on its views (record r52, not landed) passes sign-off's slack and clock checks once its ECO and trim stages time the port budgets by corner, but fails routing and drc on one marker and three own checks that r50's top passes (Open, own clock slew). A rebuild of both levels from an empty build folder at main's flow (record r53) gave the r41 lane again, every stage figure and sign-off figure equal, and the top's stages to the taps equal to r49's and r50's; the top was stopped in its ECO stage before landing.
 
 ## Targets and results
 
@@ -61,7 +61,7 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed); 58.2% on record r48's lane. On r41, 1,743 of the lane's 1,973 hold buffers (143.8 um2, 1.2% of the core) drive scan inputs; freeing the platform's HB delay cells for hold repair took 24.6 um2 (0.21%) off the tree stage's hold buffers in a trial judged at that stage only (record r48), and is not in the flow.
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. Record r53 rebuilt from an empty folder at this flow (commit `07f8453`, 2026-12-29): every stage figure of the lane and its whole sign-off run equal r41's (`record` passes), and the top's tree, global route and route stages gave the figures of r49, whose stages to the ECO r50 shares; the rest of the top's rebuild, its sign-off and the own checks on it had not run when this was landed.
+- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. Record r53 rebuilt from an empty folder at this flow (commit `07f8453`, 2026-12-29): every stage figure of the lane and its whole sign-off run equal r41's (`record` passes), and the top's tree, global route, route and taps stages gave the figures of r49, whose stages to the ECO r50 shares; the top was stopped in its ECO stage before landing, so its sign-off and the own checks on it did not run.
 - The ECO and trim stages on main time the port budgets from one reference register for both corners, where sign-off takes the register nearest the mean at each corner. On r50's top that still met sign-off; on record r52's first top it hid 4 to 7 ps on the stream inputs. The fix (`FLOW_PORT_REFERENCES = corner`) is on the branch `both-close` and not on main, since make would then run r50's top ECO again with other references.
 - The router's own check misses a marker that lies on the edge between two of its cells (record r50); record r52's second top had a marker of the same rules at a VDD via stack at (137.944, 150.369) um that the ECO's route did not report either; whether it lies on a cell edge was not checked. The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
