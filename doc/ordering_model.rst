@@ -1,7 +1,7 @@
 Ordering model
 ==============
 
-Enza-RPT keeps each descriptor in block order with the lines of its range, across four lanes and two output ports, and the lines of one lane in the order in which they were filled; lines of different lanes leave in free order. A bypassed block turns into a range flush in every lane and a descriptor in the merge unit. Each lane puts a token behind the lines that the flush closed. The merge unit offers the descriptor only when every lane's oldest item is its token and the line output register is empty. It frees the tokens when the descriptor's transfer completes. We checked this protocol in two Murphi models before the drain and merge RTL was written. `make -C model model` runs both with rumur, each correct variant and each faulty variant that the design review found.
+Enza-RPT keeps each descriptor in block order with the lines of its range, across four lanes and two output ports, and the lines of one lane and one range in the order in which they were filled; lines of different lanes leave in free order. A bypassed block turns into a range flush in every lane and a descriptor in the merge unit. Each lane puts a token behind the lines that the flush closed. The merge unit offers the descriptor only when every lane's oldest item is its token and the line output register is empty. It frees the tokens when the descriptor's transfer completes. We checked this protocol in two Murphi models before the drain and merge RTL was written. `make -C model model` runs both with rumur, each correct variant and each faulty variant that the design review found.
 
 Message model
 -------------

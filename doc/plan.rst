@@ -1,7 +1,7 @@
 Enza-RPT implementation plan
 ============================
 
-Enza-RPT is the range repartitioner of the scan pipeline. It takes a 256-bit stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and looks up each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit bypass descriptor. The keys of every other block are sliced across four lanes, two keys per lane per beat. Each lane classifies its keys against the active job's splitters and packs (key, row ID) entries into 512-bit lines, one line of each range at a time. A merge unit at the east end of the top sends one line per cycle to the DMA writer. Block order holds between each descriptor and the lines of its range, and among the lines of one lane, while lines of different lanes leave in free order. The ports, encodings and order rules are given in the Enza-RPT interface document. This note gives the structure, the floorplan, the clocking and the budgets behind them.
+Enza-RPT is the range repartitioner of the scan pipeline. It takes a 256-bit stream of eight 32-bit keys per beat, in blocks of up to 4,096 rows, and looks up each block's min/max zone map. A block whose min and max fall in one range leaves whole as a 64-bit bypass descriptor. The keys of every other block are sliced across four lanes, two keys per lane per beat. Each lane classifies its keys against the active job's splitters and packs (key, row ID) entries into 512-bit lines, one line of each range at a time. A merge unit at the east end of the top sends one line per cycle to the DMA writer. Block order holds between each descriptor and the lines of its range, and among the lines of one lane and one range, while lines of different lanes leave in free order. The ports, encodings and order rules are given in the Enza-RPT interface document. This note gives the structure, the floorplan, the clocking and the budgets behind them.
 
 The design is ASAP7 at 1.0 GHz, closed at SS (0.63 V, 100 C) with 5% OCV, and for hold also at FF. It holds four identical hardened lanes (`rpt_lane`, instances `u_lane0` to `u_lane3`) under the top `enza_rpt`, and 35 SRAM macros.
 
