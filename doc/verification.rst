@@ -1,7 +1,7 @@
 Enza-RPT verification
 =====================
 
-The top level is verified by one self-checking testbench, `enza_rpt_tb` in tb/enza_rpt_tb.sv. It is written from the Enza-RPT interface alone and sees the design only at its ports, as the instance `dut` of `enza_rpt`. The bench drives the input stream and both output readies, keeps its own reference of every block decision and every line boundary, and checks each transfer at the output ports against that reference as it happens.
+The top level is verified by one self-checking testbench, `enza_rpt_tb` in tb/enza_rpt_tb.sv, and the lane also by a bench of its own, `rpt_lane_tb` (see Lane bench below). The top-level bench is written from the Enza-RPT interface alone and sees the design only at its ports, as the instance `dut` of `enza_rpt`. The bench drives the input stream and both output readies, keeps its own reference of every block decision and every line boundary, and checks each transfer at the output ports against that reference as it happens.
 
 Bench structure
 ---------------
@@ -148,6 +148,45 @@ We ran the targets below on RTL. In every run of `reset-random-start` the job se
 
 Two gaps remain. The power-up reset of every bench run lasts six edges, so a random start followed by a reset of exactly four edges is covered only by `reset-xcheck`, which checks that the control outputs are 0 and known but not the data. Verilator 5.046 gives every word of one memory array the same random start value, so the random start varies the SRAM contents between seeds but not between words.
 
+Lane bench
+----------
+
+`rpt_lane_tb` in tb/rpt_lane_tb.sv drives one `rpt_lane`, the instance `dut`, at its slice and line links as the Enza-RPT interface gives them in its section on the lane. It holds the top's eight slice credits and sends a command only with one, and it frees each item that leaves on the line link with `ln_credit`, at once or after a random delay of up to 41 cycles. Inputs change on the falling edge and outputs are sampled a quarter period before the rising edge, as in the top-level bench, and the slice link carries random values whenever `sl_valid` is low.
+
+Its reference takes each command as it is sent. It keeps the lane's splitters, each range's open line and the queue of items that the lane must send: lines in the order in which they were closed, across all ranges, the line of the even key before that of the odd key, and each token behind the lines that its flush closed. A keys command gives the even key the row in `sl_row` and the odd key that row plus one, and each key's range is the count of splitters at or below it.
+
+It sends what the top never sends: row IDs of either parity (the top's are always even for the even key), range flushes of ranges 23 to 31, whose token leaves alone, splitter loads to indexes 22 to 31, which the lane ignores, unsorted and equal splitters, and keys commands with random keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - check
+   * - an item on the line link
+     - it is the next expected item: a token or a line of the expected range; a token has mask and data zero; a line's mask has one bit for each expected entry, its entries are the expected ones in any positions, and masked-off entries read zero
+   * - an item on the line link
+     - no more than two items (`LINE_CREDITS`) are held without their credit
+   * - `sl_credit`
+     - it returns a credit for a command that was sent
+   * - every sample once every sent command has its credit back
+     - `sl_empty` is low while the lane holds an entry or an item, or lacks a line credit
+   * - end of run
+     - every command sent and every item arrived, no entry left in an open line, and `sl_empty` high within 20 cycles
+   * - every sample
+     - a watchdog fails the run after 3,000 cycles in which neither a credit nor an item moved while commands or items are due, and each run stops at 200,000 cycles
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - drives
+   * - +test=random +seed=1, +test=random +seed=2
+     - 60 steps of 60 commands: keys within three adjacent ranges (80%), range flushes (6%, a quarter of them to a random range of 0 to 31), flushes of every range (3%), splitter loads to a random index of 0 to 31 (4%), keys at random (7%); gaps on the slice link in 0, 15 or 30% of cycles and line credits freed late in 0 to 90% of items, changed at every step
+   * - +test=latency
+     - eight probes: six keys of one range, then on an idle lane with its credits the keys command that completes the line; ln_valid must rise at edge L + 6, where L is the edge at which that command was written into the slice FIFO (Enza-RPT interface, Line link)
+
+The sign-off command runs the three as an extra bench of the lane (`[[extra_bench]]` in signoff/rpt_lane.toml), so they count for its coverage and mutant checks; its bench check runs the top-level bench only. At a release only the top-level bench counts. On the RTL the two random runs checked 1,347 and 1,391 lines with 239 and 215 tokens, and every latency probe measured 6 edges. With mutant 16 of the lane's draw (the odd key's row bit 0 stuck at 1) each of the three runs fails on a line entry that its reference does not hold, and the mutant check's run of 2026-12-29 (record r54) counts it caught by this bench.
+
 Running the bench
 -----------------
 
@@ -164,3 +203,6 @@ Known weaknesses
 - Storage depths inside the design are not checked. The backpressure run only reports how long the input was refused.
 - The reset is only asserted on a falling edge of `clk` or an eighth of a period after it.
 - Runs use block IDs from a random start, so not every zone word is reached in one seed.
+- Neither bench checks the interface's sentence that one beat can be accepted in every cycle on split blocks of any length. Scratch runs of the top-level bench outside the repository (2026-12-29), with both readies high and no zone-map word written, sent rounds of twelve back-to-back split blocks of one key pattern. With blocks of up to 64 beats no round refused a data beat at seeds 1 to 5. With rounds of about 1,100 beats of the step pattern (sixteen beats of each range in turn), the input refused a data beat in 1 to 7 cycles of a round at seeds 2, 3, 4 and 6, and at seed 5 in one cycle of a round of keys in two adjacent ranges; seed 1 refused none. A monitor on the lanes counted 10 cycles in each lane, in the step round of seed 4, in which two keys went to lines whose only free position was in the same bank, the one-cycle cost that the plan gives (Enza-RPT plan, Lanes). In a stream at the line port's full rate a lane does not make such a cycle up, so once the slice FIFO's slack is spent the input waits. Rounds of 256 beats of one range each, one round per range, refused no beat at seeds 1 to 3.
+- The lane bench frees every item in the order in which it arrived and never ties a token's credit to a descriptor, as the merge unit does; it does not reset the lane in mid-run, and it checks the lane's latency only on an idle lane.
+- Four of the lane's mutants in the sign-off command's draw survive both benches (record r54): 1 (the allocator reads range 5's waiting bit of slot 3 or 2 in place of slot 1 or 0 when the odd key starts the next line), 6 (the retry register left out of `sl_empty`), 7 (bank 4's write clock inverted) and 109 (a token's pop also reads the banks). In scratch runs outside the repository, mutant 1 cost the lane one cycle where it met that case; against the run without it, this moved the edges at which a few beats were taken and swapped lines of different ranges at the line port, both of which the interface leaves free. No test in the project fails on it. For the other three, only reasoning was done, not a proof: whenever the retry register holds a command, either a range's line is open or the drain has an item or a credit out, so `sl_empty` is low for another reason; the inverted write clock writes the same data half a cycle early into a slot that is not read in that cycle; and the data read for a token is masked off in the line register.

@@ -476,3 +476,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 0 router markers at the lane and at the top's route
      - 11,906 (lane)
      - 07f8453
+   * - r54 (record r54)
+     - lane
+     - function checks only (lock, design, bench, coverage, mutants) with the lane's own bench as an extra bench: mutants 27 of 30 and 19 of 20 (26 and 19 by the top-level bench alone), coverage 100%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the commit that adds record r54

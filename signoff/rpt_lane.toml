@@ -19,6 +19,14 @@ model = ["sim/fakeram7_256x256.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# The lane's own bench, at its slice and line links. It sends what the top never sends (odd row IDs, a range
+# flush of a range of NUM_RANGES or more, a splitter load to an index of NUM_SPLITTERS or more) and checks the
+# lane's latency on an idle lane. It counts for coverage and mutants.
+[[extra_bench]]
+top = "rpt_lane_tb"
+files = ["tb/rpt_lane_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=latency"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/rpt_lane/func.sdc"]
