@@ -196,7 +196,7 @@ Bypass port
 Throughput and latency
 ----------------------
 
-One beat can be accepted in every cycle on split blocks of any length and on bypassed blocks of four beats or more. With both output readies high, a fully split stream fills one line per cycle across the four lanes, which is the line port's rate. Bypassed blocks add no lines. Each bypassed block costs one descriptor, which holds every lane's items at the merge unit from the arrival of its tokens to its transfer. Each bypassed block takes about 3.5 cycles of the descriptor path, so a run of one-beat bypassed blocks passes at two blocks in seven cycles, and bypassed blocks of two and three beats take the same time per block. The figure is set by the line credits: a lane has two, and a token holds one from the cycle it leaves the lane until its descriptor's transfer, so each credit goes round once in seven cycles. The descriptor queue holds four descriptors, and the input stalls once the queue and the beat buffers ahead of it are full. How many blocks that takes is free.
+One beat can be accepted in every cycle on bypassed blocks of four beats or more, and on split blocks except that each cycle that a lane loses, such as to two keys in one bank (Where requests meet), can cost the input a cycle, since a lane takes at most two keys a cycle and with the line port at its full rate does not make the cycle up. With both output readies high, a fully split stream fills one line per cycle across the four lanes, which is the line port's rate. Bypassed blocks add no lines. Each bypassed block costs one descriptor, which holds every lane's items at the merge unit from the arrival of its tokens to its transfer. Each bypassed block takes about 3.5 cycles of the descriptor path, so a run of one-beat bypassed blocks passes at two blocks in seven cycles, and bypassed blocks of two and three beats take the same time per block. The figure is set by the line credits: a lane has two, and a token holds one from the cycle it leaves the lane until its descriptor's transfer, so each credit goes round once in seven cycles. The descriptor queue holds four descriptors, and the input stalls once the queue and the beat buffers ahead of it are full. How many blocks that takes is free.
 
 A splitter write is carried out from the input buffer, one word per cycle. On an idle design `in_ready` is low for the eight cycles after the splitter write's transfer, and longer when an earlier beat is still in the input buffer. A job select and a flush wait behind every earlier block in the top.
 

@@ -105,7 +105,7 @@ In a lane, a keys command written into the slice FIFO at edge L is compared at L
 Throughput
 ----------
 
-One beat is accepted per cycle on split blocks and on bypassed blocks of four beats or more. A fully split stream fills exactly one line per cycle across the four lanes (eight entries), which is the line port's rate, so the merge unit has no spare capacity on such a stream. With `out_line_ready` high in 95% of cycles, a split-only stream can sustain at most 0.95 x 8 = 7.6 keys per cycle. Bypassed blocks produce no lines. Those of four beats or more pass at eight keys per cycle, and shorter ones at about one block in 3.5 cycles, which the lanes' line credits set (Enza-RPT interface, Throughput and latency). Each lane holds up to four lines per range (one filling and three closed), so runs of split blocks behind bypassed ones are absorbed. The workload run measures 7.79 keys per cycle. On the workload (one block in four bypassed) the expected rate is therefore above 7.6 keys per cycle less the losses to partial lines at flushes and to bank conflicts, against the target of 7.
+One beat is accepted per cycle on bypassed blocks of four beats or more, and on split blocks except that each cycle that a lane loses, such as to two keys whose lines' only free position is in one bank (below), can cost the input a cycle, since a lane takes at most two keys a cycle and does not make the cycle up while the line port runs at its full rate. A fully split stream fills exactly one line per cycle across the four lanes (eight entries), which is the line port's rate, so the merge unit has no spare capacity on such a stream. With `out_line_ready` high in 95% of cycles, a split-only stream can sustain at most 0.95 x 8 = 7.6 keys per cycle. Bypassed blocks produce no lines. Those of four beats or more pass at eight keys per cycle, and shorter ones at about one block in 3.5 cycles, which the lanes' line credits set (Enza-RPT interface, Throughput and latency). Each lane holds up to four lines per range (one filling and three closed), so runs of split blocks behind bypassed ones are absorbed. The workload run measures 7.79 keys per cycle. On the workload (one block in four bypassed) the expected rate is therefore above 7.6 keys per cycle less the losses to partial lines at flushes and to bank conflicts, against the target of 7.
 
 Within a lane, two keys of one cycle that go to lines whose only free position is in the same bank cost one cycle. A range whose next line slot is still waiting to be read stalls the lane until the slot is freed, which the slice credits carry back to the top.
 

@@ -203,6 +203,6 @@ Known weaknesses
 - Storage depths inside the design are not checked. The backpressure run only reports how long the input was refused.
 - The reset is only asserted on a falling edge of `clk` or an eighth of a period after it.
 - Runs use block IDs from a random start, so not every zone word is reached in one seed.
-- Neither bench checks the interface's sentence that one beat can be accepted in every cycle on split blocks of any length. Scratch runs of the top-level bench outside the repository (2026-12-29), with both readies high and no zone-map word written, sent rounds of twelve back-to-back split blocks of one key pattern. With blocks of up to 64 beats no round refused a data beat at seeds 1 to 5. With rounds of about 1,100 beats of the step pattern (sixteen beats of each range in turn), the input refused a data beat in 1 to 7 cycles of a round at seeds 2, 3, 4 and 6, and at seed 5 in one cycle of a round of keys in two adjacent ranges; seed 1 refused none. A monitor on the lanes counted 10 cycles in each lane, in the step round of seed 4, in which two keys went to lines whose only free position was in the same bank, the one-cycle cost that the plan gives (Enza-RPT plan, Lanes). In a stream at the line port's full rate a lane does not make such a cycle up, so once the slice FIFO's slack is spent the input waits. Rounds of 256 beats of one range each, one round per range, refused no beat at seeds 1 to 3.
+- Neither bench checks in which cycles the input may refuse a split beat with both output readies high (Enza-RPT interface, Throughput and latency).
 - The lane bench frees every item in the order in which it arrived and never ties a token's credit to a descriptor, as the merge unit does; it does not reset the lane in mid-run, and it checks the lane's latency only on an idle lane.
 - Four of the lane's mutants in the sign-off command's draw survive both benches (record r54): 1 (the allocator reads range 5's waiting bit of slot 3 or 2 in place of slot 1 or 0 when the odd key starts the next line), 6 (the retry register left out of `sl_empty`), 7 (bank 4's write clock inverted) and 109 (a token's pop also reads the banks). In scratch runs outside the repository, mutant 1 cost the lane one cycle where it met that case; against the run without it, this moved the edges at which a few beats were taken and swapped lines of different ranges at the line port, both of which the interface leaves free. No test in the project fails on it. For the other three, only reasoning was done, not a proof: whenever the retry register holds a command, either a range's line is open or the drain has an item or a credit out, so `sl_empty` is low for another reason; the inverted write clock writes the same data half a cycle early into a slot that is not read in that cycle; and the data read for a token is masked off in the line register.

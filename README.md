@@ -66,7 +66,6 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - The router's own check misses a marker that lies on the edge between two of its cells (record r50); record r52's second top had a marker of the same rules at a VDD via stack at (137.944, 150.369) um that the ECO's route did not report either; whether it lies on a cell edge was not checked. The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
 - Mutants: with the lane's own bench (record r54, 2026-12-29), the lane's mutant check catches 27 of 30 in the draw over all modules (the bar is 26) and 19 of 20 in control logic; by the top-level bench alone, which is what binds at a release, 26 and 19 (record r53). At the top (CI at commit `a55ae13`) all 30 and 20 are caught, with one more set aside by the command (the splitter SRAM's enable stuck at 1). The lane bench caught mutant 16 (the odd key's row bit stuck at 1, which the top cannot show, since it always sends an even row with the even key). Four lane mutants survive both benches and have no test that catches them: one costs the lane a cycle whose only effects at the ports the interface leaves free, and three were reasoned about only, not proved, to be unable to change an output; record r54 lists them.
-- The interface says that one beat can be accepted in every cycle on split blocks of any length. Scratch runs outside the repository (verification note, Known weaknesses) saw the input refuse split beats in up to 7 cycles with both readies high in long streams, from the one-cycle cost of two keys whose lines' only free positions are in one bank, which the plan gives; no bench checks the sentence.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
