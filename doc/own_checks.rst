@@ -129,7 +129,7 @@ Self-test
 Results
 -------
 
-Last run on the current RTL and the lane database placed from the committed lane RTL, with Icarus 13.0, one thread each.
+The simulation checks and the netlist runs below last ran in record r53 (`make signoff` from an empty build folder, steps `sim-checks` and `netlist-checks`), with Icarus 13.0, one simulation at a time, on the RTL of commit `a0f309c` and on the final databases of the r41 lane and the r50 top, which that run rebuilt with the same stage and sign-off figures. The self-tests are not part of `make signoff`; they ran on 2026-12-30 at commit `7f1ef93` on the databases of r53, by `make sim-checks-selftest sim-checks-netlist-selftest` with `LANE_DB` and `TOP_DB` naming the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -138,41 +138,39 @@ Last run on the current RTL and the lane database placed from the committed lane
      - result
      - run time
    * - `reset-xcheck`
-     - pass, with 64 beats, 136 lines and 3 descriptors after a reset of four edges
-     - 2 s
+     - pass, with 64 beats, 136 lines and 3 descriptors after a reset of four edges (r53)
+     - 3 s
    * - `latency-check`
-     - pass, with 7 edges on all 17 judged blocks (8 idle, 9 behind configuration) and on the 5 blocks in runs
-     - 10 s
-   * - `scan-check` (`rpt_lane`)
-     - pass, with 20 chains, 19 of 257 flops that invert and one of 252 that does not
-     - 29 s
+     - pass, largest latency 7 edges over the 17 judged blocks (r53)
+     - 11 s
+   * - `scan-check` (`rpt_lane`, placed)
+     - pass, 20 chains of 5,192 flops, longest 260, in 553 shift cycles (r53)
+     - 32 s
+   * - `reset-random-start`
+     - pass at seeds 1 to 4 (r53)
+     - 45 s
    * - `sim-checks-selftest`
-     - pass, all four faults found
-     - 68 s
-   * - `reset-xcheck-netlist`, lanes
-     - pass, with the same 64 beats, 136 lines and 3 descriptors as the RTL
-     - 39 s
-   * - `reset-xcheck-netlist`, top
-     - fail, unknown bits in the row IDs of lines and in the beat count of descriptors, from the first descriptor on
-     - 40 s
-   * - `latency-check-netlist`, lanes
-     - pass, with the same report as the RTL, block by block
-     - 166 s
-   * - `latency-check-netlist`, top
-     - pass, with the same report as the RTL, block by block
-     - 210 s
+     - pass, all four faults found (r53's databases, 2026-12-30)
+     - 474 s, one make with `sim-checks-netlist-selftest`
+   * - `reset-xcheck-netlist`, lanes (final)
+     - pass, with the same 64 beats, 136 lines and 3 descriptors as the RTL (r53)
+     - 61 s
+   * - `reset-xcheck-netlist`, top (final, four final lanes)
+     - pass, with the same 64 beats, 136 lines and 3 descriptors as the RTL (r53)
+     - 91 s
+   * - `latency-check-netlist`, lanes (final)
+     - pass, largest latency 7 edges over the 17 judged blocks (r53)
+     - 235 s
+   * - `latency-check-netlist`, top (final, four final lanes)
+     - pass, largest latency 7 edges over the 17 judged blocks (r53)
+     - 345 s
    * - `sim-checks-netlist-selftest`
-     - pass, all five faults found
-     - 297 s
+     - pass, all five faults found (r53's final databases, 2026-12-30)
+     - 474 s, one make with `sim-checks-selftest`
 
-The netlist runs used the placed lane and top databases of the current RTL, written by OpenROAD as the scan check does, with one simulation at a time. The lane runs also pass on an earlier routed lane netlist (`final.v` of the lane's sign-off layout) in 42 s and 171 s. Nothing was reduced, since the whole top with four netlist lanes takes under four minutes.
+Nothing was reduced, since the whole top with four netlist lanes takes under six minutes.
 
-The top's reset run fails on gate-level X pessimism, not on a fault of the design. The slicer's beat counter `u_slicer.beat` has no reset, and it is loaded with 1 on each block's first beat. In the netlist the next state of each upper bit reaches the flop on two paths from the old value, which cancel on a load. With an unknown old value the load stays unknown, while the RTL's conditional operator with a known select gives 1. Forcing the nine flops' inputs to 0 from 50 to 100 ns, between the reset and the first data beat, makes the run pass with every other register left as it was, so the counter is the only cause.
+The slicer's beat counter `u_slicer.beat` is reset although a block's first beat never reads it, since in the netlist the next state of each upper bit reaches the flop on two paths from the old value, which cancel on a load, and with an unknown old value the top's reset run would see the load stay unknown.
 
 Icarus 13 reads the RTL only with two rewrites, both proved equivalent to the original with Yosys: in `rpt_lane_alloc` the waiting bits of a range are indexed through a local vector, because Icarus cannot index a packed array by two variables, and in `rpt_lane_ingress` the splitter load opcode is decoded outside the generate loop, because Icarus reads a package constant in a port expression as zero. The second one silently left the lane splitters unknown, so every key classified as X, until it was found by this check. Its `$isunknown` is also wrong on a concatenation, so the benches test a reduction XOR against X instead.
 
-Open items
-----------
-
-- `reset-xcheck-netlist` fails on the top's netlist until `u_slicer.beat` is reset (nine flops) in the RTL.
-- The netlist runs have not yet been run on routed netlists of the current databases, nor on a routed top.

@@ -468,14 +468,14 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - not landed (branch both-close, 1f5ae0f)
    * - r53 v40 (record r53)
      - both
-     - rebuild from an empty build folder at the flow of r41 and r50 (make signoff); lane: every stage figure and the whole sign-off run equal r41's (SIGNOFF OPEN, 26 passed, record passes); top: tree, global route, route and taps equal r49's and r50's; stopped in its ECO stage before landing
-     - +7.8 (lane), +8.1 (top route)
+     - rebuild from an empty build folder at the flow of r41 and r50 (make signoff, in two parts); lane: every stage figure and the whole sign-off run equal r41's (SIGNOFF OPEN, 26 passed, record passes); top: every stage figure equals r49's and r50's, sign-off SIGNOFF OPEN with 27 passed (record passes); own checks as on r41 and r50 (lane utilization and lane clock slew fail)
+     - +7.8 (lane), +4.0 (top)
      - 0
-     - +4.0 (lane), -5.8 (top route, before the ECO)
+     - +4.0 (lane), +2.4 (top)
      - 0
-     - 0 router markers at the lane and at the top's route
-     - 11,906 (lane)
-     - 07f8453
+     - 0
+     - 11,906 (lane), 89,708 (top)
+     - 07f8453, then 5bcab80 (same flow)
    * - r54 (record r54)
      - lane
      - function checks only (lock, design, bench, coverage, mutants) with the lane's own bench as an extra bench: mutants 27 of 30 and 19 of 20 (26 and 19 by the top-level bench alone), coverage 100%
