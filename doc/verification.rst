@@ -174,6 +174,8 @@ It sends what the top never sends: row IDs of either parity (the top's are alway
      - every command sent and every item arrived, no entry left in an open line, and `sl_empty` high within 20 cycles
    * - every sample
      - a watchdog fails the run after 3,000 cycles in which neither a credit nor an item moved while commands or items are due, and each run stops at 200,000 cycles
+   * - end of each pair of slot rounds (+test=slots)
+     - eight commands sent back to back, from the pair whose even key closes a line of range r to the last, take as many edges from the first send to the eighth `sl_credit` with the range's last two slots waiting as with every slot free (Enza-RPT plan, Throughput: only a waiting next slot or two keys in one bank cost a lane a cycle)
 
 .. list-table::
    :header-rows: 1
@@ -184,8 +186,10 @@ It sends what the top never sends: row IDs of either parity (the top's are alway
      - 60 steps of 60 commands: keys within three adjacent ranges (80%), range flushes (6%, a quarter of them to a random range of 0 to 31), flushes of every range (3%), splitter loads to a random index of 0 to 31 (4%), keys at random (7%); gaps on the slice link in 0, 15 or 30% of cycles and line credits freed late in 0 to 90% of items, changed at every step
    * - +test=latency
      - eight probes: six keys of one range, then on an idle lane with its credits the keys command that completes the line; ln_valid must rise at edge L + 6, where L is the edge at which that command was written into the slice FIFO (Enza-RPT interface, Line link)
+   * - +test=slots
+     - for every range r and every start slot of r, two rounds: a keys pair of r and a flush of r, repeated, bring r to the start slot; sixteen keys commands of r fill four lines, all read (free round) or with the line credits kept so that the first two are read and the last two stay waiting (held round); three pairs of r and one command with only the even key in r leave seven entries in the current line; then, on a lane whose slice credits are all back, the pair of r that closes the line and starts the next slot (free in both rounds), three more pairs of r and four pairs of a third range, back to back
 
-The sign-off command runs the three as an extra bench of the lane (`[[extra_bench]]` in signoff/rpt_lane.toml), so they count for its coverage and mutant checks; its bench check runs the top-level bench only. At a release only the top-level bench counts. On the RTL the two random runs checked 1,347 and 1,391 lines with 239 and 215 tokens, and every latency probe measured 6 edges. With mutant 16 of the lane's draw (the odd key's row bit 0 stuck at 1) each of the three runs fails on a line entry that its reference does not hold, and the mutant check's run of 2026-12-29 (record r54) counts it caught by this bench.
+The sign-off command runs the four as an extra bench of the lane (`[[extra_bench]]` in signoff/rpt_lane.toml), so they count for its coverage and mutant checks; its bench check runs the top-level bench only. At a release only the top-level bench counts. On the RTL the two random runs checked 1,347 and 1,391 lines with 239 and 215 tokens, and every latency probe measured 6 edges. The slot run (15,560 cycles) passed all 184 rounds; on range 5 both rounds of every start slot took 9 edges. With mutant 16 of the lane's draw (the odd key's row bit 0 stuck at 1) each of the random and latency runs fails on a line entry that its reference does not hold, and the mutant check's run of 2026-12-29 (record r54) counts it caught by this bench. With mutant 1 (range 5 reads the waiting bit of slot 3 or 2 in place of slot 1 or 0 when the odd key starts the next line) the slot run fails on range 5 from start slots 0 and 3, where the held round takes 10 edges against 9, and the mutant check's run of 2026-12-30 (record r55) counts it caught by +test=slots.
 
 Running the bench
 -----------------
@@ -205,4 +209,4 @@ Known weaknesses
 - Runs use block IDs from a random start, so not every zone word is reached in one seed.
 - Neither bench checks in which cycles the input may refuse a split beat with both output readies high (Enza-RPT interface, Throughput and latency).
 - The lane bench frees every item in the order in which it arrived and never ties a token's credit to a descriptor, as the merge unit does; it does not reset the lane in mid-run, and it checks the lane's latency only on an idle lane.
-- Four of the lane's mutants in the sign-off command's draw survive both benches (record r54): 1 (the allocator reads range 5's waiting bit of slot 3 or 2 in place of slot 1 or 0 when the odd key starts the next line), 6 (the retry register left out of `sl_empty`), 7 (bank 4's write clock inverted) and 109 (a token's pop also reads the banks). In scratch runs outside the repository, mutant 1 cost the lane one cycle where it met that case; against the run without it, this moved the edges at which a few beats were taken and swapped lines of different ranges at the line port, both of which the interface leaves free. No test in the project fails on it. For the other three, only reasoning was done, not a proof: whenever the retry register holds a command, either a range's line is open or the drain has an item or a credit out, so `sl_empty` is low for another reason; the inverted write clock writes the same data half a cycle early into a slot that is not read in that cycle; and the data read for a token is masked off in the line register.
+- Three of the lane's mutants in the sign-off command's draw survive both benches (record r55): 6 (the retry register left out of `sl_empty`), 7 (bank 4's write clock inverted) and 109 (a token's pop also reads the banks). For them only reasoning was done, not a proof: whenever the retry register holds a command, either a range's line is open or the drain has an item or a credit out, so `sl_empty` is low for another reason; the inverted write clock writes the same data half a cycle early into a slot that is not read in that cycle; and the data read for a token is masked off in the line register.

@@ -486,3 +486,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 
      - 
      - the commit that adds record r54
+   * - r55 (record r55)
+     - lane
+     - function checks only (lock, design, bench, coverage, mutants) with the lane bench's new slot rounds: mutants 28 of 30 and 19 of 20 (26 and 19 by the top-level bench alone), coverage 100%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the commit that adds record r55

@@ -25,7 +25,7 @@ model = ["sim/fakeram7_256x32.sv"]
 [[extra_bench]]
 top = "rpt_lane_tb"
 files = ["tb/rpt_lane_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=latency"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=latency", "+test=slots"]
 
 [[mode]]
 name = "func"

@@ -111,6 +111,7 @@ module rpt_lane_tb;
   int                 open_count [NUM_RANGES];
   item_t              expected [$];
   int                 lines_closed = 0;
+  int                 range_lines [NUM_RANGES];  // lines closed in each range, so its slot is this modulo the slots
   int                 tokens_sent = 0;
 
   function automatic int range_of(logic [KEY_W-1:0] value);
@@ -135,6 +136,7 @@ module rpt_lane_tb;
     expected.push_back(item);
     open_count[range] = 0;
     lines_closed++;
+    range_lines[range]++;
   endfunction
 
   function automatic void add_entry(logic [KEY_W-1:0] key, logic [ROW_W-1:0] row);
@@ -250,6 +252,11 @@ module rpt_lane_tb;
   int           credit_delay_percent = 0;
   int           items_held = 0;
   logic         in_reset = 1'b1;
+  logic         hold_line_credits = 1'b0;       // the merge side keeps every item it has taken
+  longint       commands_sent = 0;
+  longint       credits_returned = 0;
+  longint       last_send_edge = 0;
+  longint       last_credit_edge = 0;
   longint       last_activity = 0;
   // Latency probe: the edge of the command whose keys close the probed line, and the edge at which ln_valid rose.
   longint       probe_edge = -1;
@@ -280,6 +287,8 @@ module rpt_lane_tb;
       sl_data = command.data;
       sl_row = command.row;
       slice_credits--;
+      commands_sent++;
+      last_send_edge = cycle + 1;
       if (command.probe) begin
         probe_edge = cycle + 1;
         probe_seen = -1;
@@ -287,7 +296,7 @@ module rpt_lane_tb;
       model_command(command.op, command.data, command.row);
     end
     due = 1'b0;
-    if (credit_owed.size() > 0 && credit_owed[0] <= cycle) begin
+    if (!hold_line_credits && credit_owed.size() > 0 && credit_owed[0] <= cycle) begin
       void'(credit_owed.pop_front());
       due = 1'b1;
     end
@@ -308,6 +317,8 @@ module rpt_lane_tb;
     end
     if (sl_credit) begin
       slice_credits++;
+      credits_returned++;
+      last_credit_edge = edge_number;
       last_activity = cycle;
       if (slice_credits > SLICE_CREDITS) begin
         fail("sl_credit for a command that was never sent");
@@ -483,6 +494,90 @@ module rpt_lane_tb;
     wait_drained();
   endtask
 
+  // A range's next line slot decides whether a keys command whose even key closes the range's line stalls: the
+  // odd key starts the next slot, and only when that slot is still waiting to be read does the lane lose a cycle
+  // (Enza-RPT plan, Throughput). Each round brings range r to a start slot, then fills four lines of it, either
+  // with every line read (free) or with the line credits kept so that the last two slots stay waiting (held).
+  // It then leaves seven entries in the current line and sends eight commands back to back: the pair that closes
+  // the line and starts the next, which is free in both cases, three more pairs of r and four pairs of another
+  // range. The edges from the first send to the eighth credit must be the same in both cases.
+  task automatic slot_round(int range, int start_slot, logic held, output longint edges);
+    int other;
+    int third;
+    longint first_send;
+    longint credits_before;
+    longint sent_before;
+    other = (range + 7) % NUM_RANGES;
+    third = (range + 13) % NUM_RANGES;
+    wait_drained();
+    while (range_lines[range] % SLOTS_PER_RANGE != start_slot) begin
+      keys_in(range, range);
+      push(SL_FLUSH_RANGE, '0, ROW_W'(range));
+      wait_drained();
+    end
+    hold_line_credits = held;
+    for (int c = 0; c < 4 * LINE_ENTRIES / 2; c++) begin
+      keys_in(range, range);
+    end
+    if (held) begin
+      while (pending.size() > 0 || slice_credits < SLICE_CREDITS || items_held < LINE_CREDITS) begin
+        @(posedge clk);
+      end
+    end else begin
+      wait_drained();
+    end
+    for (int c = 0; c < 3; c++) begin
+      keys_in(range, range);
+    end
+    keys_in(range, other);
+    while (pending.size() > 0 || slice_credits < SLICE_CREDITS) begin
+      @(posedge clk);
+    end
+    wait_cycles(10);
+    credits_before = credits_returned;
+    sent_before = commands_sent;
+    for (int c = 0; c < 4; c++) begin
+      keys_in(range, range);
+    end
+    for (int c = 0; c < 4; c++) begin
+      keys_in(third, third);
+    end
+    while (commands_sent == sent_before) begin
+      @(posedge clk);
+    end
+    first_send = last_send_edge;
+    while (pending.size() > 0) begin
+      @(posedge clk);
+    end
+    if (last_send_edge - first_send != 7) begin
+      fail($sformatf("range %0d: the eight commands were not sent back to back", range));
+    end
+    while (credits_returned < credits_before + 8) begin
+      @(posedge clk);
+    end
+    edges = last_credit_edge - first_send;
+    hold_line_credits = 1'b0;
+    push(SL_FLUSH_ALL, '0, '0);
+    wait_drained();
+  endtask
+
+  task automatic test_slots();
+    longint free_edges;
+    longint held_edges;
+    load_even_splitters();
+    for (int range = 0; range < NUM_RANGES; range++) begin
+      for (int start_slot = 0; start_slot < SLOTS_PER_RANGE; start_slot++) begin
+        slot_round(range, start_slot, 1'b0, free_edges);
+        slot_round(range, start_slot, 1'b1, held_edges);
+        if (held_edges != free_edges) begin
+          fail($sformatf("range %0d from slot %0d: eight commands took %0d edges with the last two slots waiting, %0d with all free",
+                         range, start_slot, held_edges, free_edges));
+        end
+      end
+    end
+    $display("slot rounds: %0d ranges, %0d start slots each", NUM_RANGES, SLOTS_PER_RANGE);
+  endtask
+
   // MAIN SEQUENCE
   initial begin : main_sequence
     int seed;
@@ -498,6 +593,7 @@ module rpt_lane_tb;
     end
     for (int r = 0; r < NUM_RANGES; r++) begin
       open_count[r] = 0;
+      range_lines[r] = 0;
     end
     for (int i = 0; i < NUM_SPLITTERS; i++) begin
       splitter[i] = '0;
@@ -520,6 +616,7 @@ module rpt_lane_tb;
     case (test_name)
       "random": test_random();
       "latency": test_latency();
+      "slots": test_slots();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;

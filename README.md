@@ -43,7 +43,7 @@ RTL freeze: the RTL was frozen at commit `6378972`. One change has been made sin
 
 Closed:
 - Interface specification, plan and review table (`doc/`), reference model and ordering models.
-- Full RTL of both levels. The top-level bench passes on the RTL and on the netlists, and the lane has a bench of its own at its slice and line links (`tb/rpt_lane_tb.sv`, record r54), which the sign-off command runs as an extra bench of the lane. The mutant check passes at its bars (with four survivors at the lane, listed under Open), and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
+- Full RTL of both levels. The top-level bench passes on the RTL and on the netlists, and the lane has a bench of its own at its slice and line links (`tb/rpt_lane_tb.sv`, records r54 and r55), which the sign-off command runs as an extra bench of the lane. The mutant check passes at its bars (with three survivors at the lane, listed under Open), and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
 - Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a mend stage that routes again the nets of any marker the ECO's route leaves (record r41), a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
 - Lane (record r41): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The tree stage now cuts every register leaf net, the net into `reset_n` among them (register clock pin slew at TT 34.8 ps, against r37's 59.1 ps at `reset_n`). The ECO's route left one M2 short after its 40 iterations; the new mend stage routed the two nets again and left no marker.
 - Top (record r50): every sign-off check that can run passes (25, with `record` written by the run): setup +4.0 ps, hold +2.4 ps, port skew 43.7 ps, clock pin slew 37.8 ps, kit DRC, routing and LVS. The tree stage splits every register leaf wider than 40 um by copies of its buffer, each between its group and the input's driver (record r49). The own clock slew check now passes at the top (worst 46.2 ps at SS, r44: 3 pins over, 51.0 ps). The one sign-off marker of r49 lay on the edge between two of the router's cells, where the router's own check does not see it. The ECO stage now routes around a listed keep-out there (written by hand from sign-off's routing report), and sign-off finds no marker.
@@ -65,7 +65,7 @@ Open (each sign-off item is in `signoff/pending` with its figure):
 - The ECO and trim stages on main time the port budgets from one reference register for both corners, where sign-off takes the register nearest the mean at each corner. On r50's top that still met sign-off; on record r52's first top it hid 4 to 7 ps on the stream inputs. The fix (`FLOW_PORT_REFERENCES = corner`, record r52) was written on the branch `both-close` and is not on main, since make would then run r50's top ECO again with other references.
 - The router's own check misses a marker that lies on the edge between two of its cells (record r50); record r52's second top had a marker of the same rules at a VDD via stack at (137.944, 150.369) um that the ECO's route did not report either; whether it lies on a cell edge was not checked. The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
-- Mutants: with the lane's own bench (record r54, 2026-12-29), the lane's mutant check catches 27 of 30 in the draw over all modules (the bar is 26) and 19 of 20 in control logic; by the top-level bench alone, which is what binds at a release, 26 and 19 (record r53). At the top (CI at commit `a55ae13`) all 30 and 20 are caught, with one more set aside by the command (the splitter SRAM's enable stuck at 1). The lane bench caught mutant 16 (the odd key's row bit stuck at 1, which the top cannot show, since it always sends an even row with the even key). Four lane mutants survive both benches and have no test that catches them: one costs the lane a cycle whose only effects at the ports the interface leaves free, and three were reasoned about only, not proved, to be unable to change an output; record r54 lists them.
+- Mutants: with the lane's own bench (record r55, 2026-12-30), the lane's mutant check catches 28 of 30 in the draw over all modules (the bar is 26) and 19 of 20 in control logic; by the top-level bench alone, which is what binds at a release, 26 and 19. At the top (CI at commit `a55ae13`) all 30 and 20 are caught, with one more set aside by the command (the splitter SRAM's enable stuck at 1). The lane bench catches mutant 16 (the odd key's row bit stuck at 1, which the top cannot show, since it always sends an even row with the even key) and mutant 1 (a range reads the wrong slot's waiting bit when the odd key starts its next line, which costs the lane a cycle), the second by comparing the lane's pace with the range's other slots waiting and free. Three lane mutants survive both benches and have no test that catches them: they were reasoned about only, not proved, to be unable to change an output; the verification note lists them.
 - The trim stage tells a port from an instance pin by the '/' in its name, which holds for these flat netlists only.
 - When the mend stage passes the ECO's database on unchanged, its copy keeps the ECO database's date, which is older than the mend stage's own record, so make runs the mend stage again (about 25 s at the top, same bytes) on every later call; nothing after it reruns, since the trim stage records the mend database's content (seen on build v18, 2026-12-27).
 - The mend stage repeats the ECO stage's last 13 lines (supply checks, write, extraction, reports); folding them into one procedure waits for a change that runs the stages from the tree on again (record r41).
