@@ -496,3 +496,13 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 
      - 
      - the commit that adds record r55
+   * - r56 v40 (record r56)
+     - both
+     - signoff run --release on the databases of r53: lane SIGNOFF FAIL, 26 passed, failed power and ir; top SIGNOFF FAIL, 27 passed, failed power, ir and levels; record passes at both
+     - +7.8 (lane), +4.0 (top)
+     - 0
+     - +4.0 (lane), +2.4 (top)
+     - 0
+     - 0
+     - 11,906 (lane), 89,708 (top)
+     - 056f929 (lane), e598e78 (top)
