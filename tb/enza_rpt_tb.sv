@@ -979,6 +979,15 @@ module enza_rpt_tb;
   int     released_samples = 0;
   int     first_accept_after_release = -1;
   logic   desc_offered = 1'b0;
+  // An output offered without its ready at one edge offers the same at the next, since an output holds its valid
+  // and data until its transfer or a reset (Enza-RPT interface, opening).
+  logic                    line_waiting = 1'b0;
+  logic [LINE_W-1:0]       waiting_line_data;
+  logic [LINE_ENTRIES-1:0] waiting_line_mask;
+  logic [RANGE_W-1:0]      waiting_line_range;
+  logic [JOB_W-1:0]        waiting_line_job;
+  logic                    desc_waiting = 1'b0;
+  logic [DESC_W-1:0]       waiting_desc_data;
   int     stall_cycles = 0;
   int     input_stall_run = 0;
   longint max_edges = 400000;
@@ -1039,6 +1048,8 @@ module enza_rpt_tb;
       released_samples = 0;
       first_accept_after_release = -1;
       desc_offered = 1'b0;
+      line_waiting = 1'b0;
+      desc_waiting = 1'b0;
       stall_cycles = 0;
       input_stall_run = 0;
       return;
@@ -1054,6 +1065,25 @@ module enza_rpt_tb;
     if ($isunknown({in_ready, out_line_valid, out_desc_valid})) begin
       bench.fail("unknown handshake output after reset");
     end
+
+    // HOLD UNTIL TRANSFER
+    if (desc_waiting && (out_desc_valid !== 1'b1 || out_desc_data !== waiting_desc_data)) begin
+      bench.fail($sformatf("bypass port: descriptor %h offered without a transfer, then valid %b data %h", waiting_desc_data,
+                           out_desc_valid, out_desc_data));
+    end
+    if (line_waiting && (out_line_valid !== 1'b1 || out_line_data !== waiting_line_data ||
+                         out_line_mask !== waiting_line_mask || out_line_range !== waiting_line_range ||
+                         out_line_job !== waiting_line_job)) begin
+      bench.fail($sformatf("line port: line of range %0d offered without a transfer, then valid %b, range %0d, mask %h",
+                           waiting_line_range, out_line_valid, out_line_range, out_line_mask));
+    end
+    desc_waiting = out_desc_valid && !out_desc_ready;
+    waiting_desc_data = out_desc_data;
+    line_waiting = out_line_valid && !out_line_ready;
+    waiting_line_data = out_line_data;
+    waiting_line_mask = out_line_mask;
+    waiting_line_range = out_line_range;
+    waiting_line_job = out_line_job;
 
     // BYPASS PORT
     if (out_desc_valid && !desc_offered) begin

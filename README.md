@@ -52,7 +52,7 @@ Closed:
 - Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, flat timing with every lane budget and link window, and the top's clock slew check (record r50). On r50's top all of these ran again; the hand-off views (`make -j2 views`, every read-back passed) and the lane pin check (17 checks) on 2026-12-29, with the r41 lane, in a work tree at commit `ae7f6ac` on build v30 with the lane's ECO database kept by `make -o` (see below). `make views-selftest` and `make lane-pins-selftest` passed on the same databases.
 - Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. On the r41 lane (2026-12-27, 749 s) it ended the same way: SIGNOFF FAIL, 26 passed, failed power and ir. The top's on r44 (1,502 s) also: SIGNOFF FAIL, 27 passed, failed power, ir and levels (record r44). The release procedure of record r46 (2026-12-27 and 28, at commit `bc637a7`, from an empty build folder) ended the same way at both levels: lane SIGNOFF FAIL with 26 passed, failed power and ir; top SIGNOFF FAIL with 27 passed, failed power, ir and levels. Its `make signoff` (4 h 57 min) ended "signoff: 15 passed, 2 failed", the two being the own checks open below (the lane's final utilization and the clock slew check), as on r41 and r44; an earlier such run (record r43, commit `009e644`, an older flow) had placed the top anew and failed setup at sign-off by 1.1 ps. On the databases of record r53, at the flow of r41 and r50 (record r56, 2026-12-30), the release runs ended the same way: the lane SIGNOFF FAIL with 26 passed, failed power and ir; the top SIGNOFF FAIL with 27 passed, failed power, ir and levels.
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a`, `9b1e6a6`, `8ca99b4` (the release run's records) `d3dd3ac` (records r48 and r49, in 8 minutes), `a92c160` (the top of record r50 and its ECO keep-out, in 11 minutes), `ae7f6ac` (record r52), `84ed7b4` (the views and lane pin check on r50), `6b05d97`, `8cf97e5`, `a55ae13` (the documents of the interface and notes) and `851def4` (record r53; both beside the rebuild of record r53, in about 17 minutes), and the commits after `851def4` change only this file and the records; between `8ca99b4` and the merge of record r50 the commits change only records and this file. Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a`, `9b1e6a6`, `8ca99b4` (the release run's records) `d3dd3ac` (records r48 and r49, in 8 minutes), `a92c160` (the top of record r50 and its ECO keep-out, in 11 minutes), `ae7f6ac` (record r52), `84ed7b4` (the views and lane pin check on r50), `6b05d97`, `8cf97e5`, `a55ae13` (the documents of the interface and notes), `851def4` (record r53; both beside the rebuild of record r53, in about 17 minutes), `322f105` (documents), `6887651` (the lane bench, in about 15 minutes beside the top's ECO stage of record r53), and `056f929` (the lane bench's slot rounds, in 14 minutes beside the top's release run of record r56); between `8ca99b4` and the merge of record r50 the commits change only records and this file. Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and twice more that day with `--only power` on the r41 lane, and in the whole runs of records r50 and r51, and in the four whole runs of record r52, and on 2026-12-29 in both whole runs of record r53, and on 2026-12-30 with `--only power,ir` on r53's lane and top: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
