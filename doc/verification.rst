@@ -30,6 +30,8 @@ Checks
      - it is the next expected descriptor, and every line of its range closed before its block has completed its transfer
    * - a descriptor transfer
      - it is the next expected descriptor, all 64 bits equal
+   * - each of the eight samples after a splitter write's transfer
+     - `in_ready` is low (Enza-RPT interface, Throughput and latency: low for at least the eight cycles after the transfer)
    * - an edge after one at which an output was offered without its ready
      - the output still offers the same: valid high, and the same data, mask, range and job on the line port, the same 64 bits on the bypass port (Enza-RPT interface: an output holds its valid and data until its transfer or a reset)
    * - every transfer
@@ -45,7 +47,7 @@ Checks
    * - every cycle
      - a watchdog fails the run after 4,000 cycles without any transfer while beats or outputs are still due, and each run has a cycle limit
 
-The hold check was seen to fail on two broken copies of the merge unit in scratch runs outside the repository (2026-12-30): with the line output register loaded in every cycle, the workload run failed first on a line that changed while offered, and with the descriptor's valid dropped a cycle after it rose, on a descriptor that was withdrawn before its transfer.
+The hold check was seen to fail on two broken copies of the merge unit in scratch runs outside the repository (2026-12-30): with the line output register loaded in every cycle, the workload run failed first on a line that changed while offered, and with the descriptor's valid dropped a cycle after it rose, on a descriptor that was withdrawn before its transfer. The splitter write check was seen to fail first, at the first sample after the transfer, on a copy of the ingress whose input stall leaves out the splitter write.
 
 A reset empties the reference queues, so an output that was in flight at the reset is reported as unexpected if it leaves afterwards. Checks begin after the third sample of the power-up reset, because gate-level runs start from random state.
 
@@ -205,7 +207,7 @@ Known weaknesses
 
 - The block latency is only measured on probe blocks. For probes after a flush or a job select it is taken from the fourth beat, which assumes that the second to fourth beats were accepted in consecutive cycles, so a refusal there shows as extra latency.
 - The bench checks the bound of 9 but not that an idle design shows exactly 7.
-- The bench does not check when `in_ready` rises after a flush or a splitter write.
+- The bench checks that `in_ready` stays low for the eight cycles after a splitter write's transfer, but not when it rises after a flush or a splitter write.
 - Transfers that complete on the same edge are taken as ordered in the bench's favour: a line of range r on the edge at which a descriptor of range r is first offered, or on the edge of that descriptor's transfer, is accepted.
 - Storage depths inside the design are not checked. The backpressure run only reports how long the input was refused.
 - The reset is only asserted on a falling edge of `clk` or an eighth of a period after it.

@@ -1,7 +1,7 @@
-Top bench: outputs held until their transfer
-============================================
+Top bench: outputs held until their transfer, and in_ready after a splitter write
+=================================================================================
 
-The interface says that an output holds its valid and data until its transfer or a reset (Enza-RPT interface, opening), and the top-level bench did not check it (verification note, Known weaknesses, before this record). The bench now keeps what each output port offered at an edge without its ready, and at the next edge requires the same offer: valid high and the same data, mask, range and job on the line port, the same 64 bits on the bypass port. A reset clears what it keeps. The stimulus is unchanged, so every run sends the same beats and readies as before.
+The interface says that an output holds its valid and data until its transfer or a reset (Enza-RPT interface, opening), and the top-level bench did not check it (verification note, Known weaknesses, before this record). The bench now keeps what each output port offered at an edge without its ready, and at the next edge requires the same offer: valid high and the same data, mask, range and job on the line port, the same 64 bits on the bypass port. A reset clears what it keeps. The bench also requires `in_ready` low at the eight samples after a splitter write's transfer, since the interface gives it low for the eight cycles after that transfer, and longer when an earlier beat is still in the input buffer (Enza-RPT interface, Throughput and latency). The stimulus is unchanged, so every run sends the same beats and readies as before.
 
 Runs
 ----
@@ -11,10 +11,12 @@ Scratch runs outside the repository, on 2026-12-30, with the bench built by Veri
 - RTL: all twelve runs of the sign-off configuration and both case files pass.
 - A copy of the merge unit whose line output register loads in every cycle (`line_load` tied to 1): the workload run fails first at edge 772 on "line port: line of range 3 offered without a transfer, then valid 1, range 9, mask ff".
 - A copy whose descriptor valid falls in the cycle after it rose, with or without the ready: the workload run fails first at edge 10,784 on "bypass port: descriptor 0000000014818a00 offered without a transfer, then valid 0".
+- A copy of the ingress whose input stall leaves out the splitter write (`pin_stall` on opcodes 2 and 3 only): the workload run fails first at edge 11 on "in_ready high at sample 1 of the eight after a splitter write's transfer".
 
-`signoff run signoff/enza_rpt.toml --only lock,design,bench,mutants,coverage -j 4` (signoff 1.6d, 405 s): 5 passed; bench 15 of 15, coverage passes, mutants pass with all 30 and all 20 caught and one more set aside by the command (the splitter SRAM's enable stuck at 1), figures 7.79 keys per cycle, latency 7, 26,297 cycles, as before.
+With both checks in the bench as committed with this record:
 
-`signoff run signoff/enza_rpt.toml --only gatesim -j 4` on the final netlists of record r53 (the r50 top with four r41 lanes; 179 s): 24 of 24 passed.
+- `signoff run signoff/enza_rpt.toml --only lock,design,bench,mutants,coverage -j 4` (signoff 1.6d, about 410 s): 5 passed; bench 15 of 15, coverage passes, mutants pass with all 30 and all 20 caught and one more set aside by the command (the splitter SRAM's enable stuck at 1), figures 7.79 keys per cycle, latency 7, 26,297 cycles, as before. A run with the hold check alone (405 s) gave the same.
+- `signoff run signoff/enza_rpt.toml --only gatesim -j 4` on the final netlists of record r53 (the r50 top with four r41 lanes): 24 of 24 passed (161 s; 176 s with the hold check alone).
 
 Verdict
 -------

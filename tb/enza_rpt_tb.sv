@@ -988,6 +988,9 @@ module enza_rpt_tb;
   logic [JOB_W-1:0]        waiting_line_job;
   logic                    desc_waiting = 1'b0;
   logic [DESC_W-1:0]       waiting_desc_data;
+  // in_ready is low for at least the eight cycles after a splitter write's transfer (Enza-RPT interface, Throughput
+  // and latency), so it must be low at the eight samples that follow.
+  int                      split_low_left = 0;
   int     stall_cycles = 0;
   int     input_stall_run = 0;
   longint max_edges = 400000;
@@ -1050,6 +1053,7 @@ module enza_rpt_tb;
       desc_offered = 1'b0;
       line_waiting = 1'b0;
       desc_waiting = 1'b0;
+      split_low_left = 0;
       stall_cycles = 0;
       input_stall_run = 0;
       return;
@@ -1118,6 +1122,16 @@ module enza_rpt_tb;
     end
 
     // INPUT STREAM
+    if (split_low_left > 0) begin
+      if (in_ready !== 1'b0) begin
+        bench.fail($sformatf("in_ready high at sample %0d of the eight after a splitter write's transfer",
+                             9 - split_low_left));
+      end
+      split_low_left--;
+    end
+    if (in_valid && in_ready && in_cfg && in_block[10:9] == OP_SPLIT_WRITE) begin
+      split_low_left = 8;
+    end
     if (in_valid && in_ready) begin
       transfer = 1'b1;
       input_stall_run = 0;
