@@ -10,7 +10,7 @@ The design is **not signed off**: it is signed off only when both levels end `si
 
 ## Targets and results
 
-Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `6237d8c` (that of `be41543` with the tree stage's dummy-load fix and the new mend stage) run by make at eight threads (build v15, from the tree stage on, the earlier stages those of r37 with the same records), and `signoff run signoff/rpt_lane.toml -j 4 --record`, whole; the lane's stages and views are the same at this commit, which adds only its clock means files beside the views. Top figures come from record r50: the same RTL with the flow of commit `bc6e2f2` (branch `top-close`, merged here), run by make at eight threads (build v30, from the tree stage on, the earlier stages r44's with the same records; the ECO stage and those after it ran again after the ECO's keep-out) on the r41 lane's views, and `signoff run signoff/enza_rpt.toml -j 8 --record`, whole. Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty. Record r46, the release run, rebuilt both levels from an empty build folder at commit `bc637a7` by `make signoff` and wrote every stage's database of r41 and r44 again byte for byte, so its lane figures are those of this table; its top was r44, not r50. Record r53 rebuilt both levels from an empty build folder at the flow of r50 and read every figure of this table again. Record r43 had rebuilt both levels from an empty build folder at commit `009e644`, an older flow: it gave the r37 lane's databases byte for byte, but not r38's top, whose global placement had come from an older run, and its top failed setup at sign-off by 1.1 ps on one input path.
+Lane figures come from record r41 and top figures from record r50, with the RTL of commit `a0f309c`, each level built by make at eight threads and signed off by `signoff run signoff/NAME.toml`, whole (the top on the r41 lane's views). Record r53 read every figure again: `make signoff` from an empty build folder at commit `07f8453`, whose flow, RTL, constraints and scripts are this commit's (since then only the benches and the lane's sign-off configuration, which runs the lane bench, have changed: records r54, r55 and r57), gave every stage summary and every printed sign-off figure of r41 and r50. Timing is sign-off's, on its own extraction, at SS for setup and at the worst corner for hold, with OCV and uncertainty.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -35,7 +35,7 @@ Lane figures come from record r41: RTL of commit `a0f309c`, the flow of commit `
 | scan chains | at most 350 flops | lane 20 chains, longest 260, shift passes on the r41 netlist; top 112 chains through the lanes, longest 260, all shift on the r50 netlist with the r41 lanes | `make scan-check`, `make scan-check-top` |
 | flat timing across both levels | budgets met, top link registers within 15 ps of each lane's mean on average | budgets met in all four placements; func setup +4.0 ps at SS, hold +4.9 ps at SS and +2.4 ps at FF; every link window met, worst -13.7 ps (lane 0, func at FF) | `make flat-timing FLAT_SOURCE=signoff`, r41 and r50 |
 
-`NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (runs/r01_lane_sizing.rst). The top die is 423.792 x 211.680 um (89,708 um2, 2.002:1), the lane 206.064 x 57.78 um.
+`NUM_RANGES` is 23, chosen by trial synthesis to bring the lane nearest its estimate (record r01). The top die is 423.792 x 211.680 um (89,708 um2, 2.002:1), the lane 206.064 x 57.78 um.
 
 ## Status
 
@@ -43,25 +43,24 @@ RTL freeze: the RTL was frozen at commit `6378972`. One change has been made sin
 
 Closed:
 - Interface specification, plan and review table (`doc/`), reference model and ordering models.
-- Full RTL of both levels. The top-level bench passes on the RTL and on the netlists, and the lane has a bench of its own at its slice and line links (`tb/rpt_lane_tb.sv`, records r54 and r55), which the sign-off command runs as an extra bench of the lane. The mutant check passes at its bars (with three survivors at the lane, listed under Open), and coverage is 100% of lines and branches in the lane (99.7% and 99.3% at the top) and runs in CI.
-- Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, an ECO stage on extracted wires, a mend stage that routes again the nets of any marker the ECO's route leaves (record r41), a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
-- Lane (record r41): every sign-off check that can run passes (25), including routing, kit DRC and LVS. The tree stage now cuts every register leaf net, the net into `reset_n` among them (register clock pin slew at TT 34.8 ps, against r37's 59.1 ps at `reset_n`). The ECO's route left one M2 short after its 40 iterations; the new mend stage routed the two nets again and left no marker.
-- Top (record r50): every sign-off check that can run passes (25, with `record` written by the run): setup +4.0 ps, hold +2.4 ps, port skew 43.7 ps, clock pin slew 37.8 ps, kit DRC, routing and LVS. The tree stage splits every register leaf wider than 40 um by copies of its buffer, each between its group and the input's driver (record r49). The own clock slew check now passes at the top (worst 46.2 ps at SS, r44: 3 pins over, 51.0 ps). The one sign-off marker of r49 lay on the edge between two of the router's cells, where the router's own check does not see it. The ECO stage now routes around a listed keep-out there (written by hand from sign-off's routing report), and sign-off finds no marker.
-- Lane taps on the routed top (record r44, the same stage on r50): a new taps stage between route and ECO reads each lane's link-register offsets in both modes at SS and FF on the extracted routed top, as the flat run defines them, and sizes the lane's feed and tap buffers (LVT and RVT) to centre them. On r44 it took the worst from +24.8 ps (lane 0, shift at SS) to 12.2 ps, and flat timing of the finished top read every one of the sixteen averages within 15 ps (worst -12.2 ps), against four misses on r42.
+- Full RTL of both levels. The top-level bench passes on the RTL and on the final netlists (gatesim, record r57), and the lane has a bench of its own at its slice and line links (`tb/rpt_lane_tb.sv`, records r54 and r55), which the sign-off command runs as an extra bench of the lane. The mutant check passes at its bars at both levels (three survivors at the lane, under Open), and coverage is 100% of lines and branches in the lane and 99.7% and 99.3% at the top; both run in CI.
+- Constraints by mode and level, and the flow of both levels from synthesis to GDS: floorplan, power grid, pins, placement with a wire model fitted to the routed lane (record r30), scan stitching, clock trees, global and detailed routing, a taps stage, an ECO stage on extracted wires, a mend stage that routes again the nets of any marker the ECO's route leaves (record r41), a trim stage of flavour swaps (faster flavours for clock pin slew, setup and slew, slower ones for hold), fill, GDS and views.
+- Lane (record r41, rebuilt in r53): every sign-off check that can run passes (26), including routing, kit DRC and LVS: setup +7.8 ps at SS, hold +4.0 ps at FF, port skew 41.3 ps, register clock pin slew 34.8 ps at TT. The tree stage cuts every register leaf net into groups of at most 40 um.
+- Top (record r50, rebuilt in r53): every sign-off check that can run passes (27): setup +4.0 ps, hold +2.4 ps, port skew 43.7 ps, clock pin slew 37.8 ps, kit DRC, routing and LVS. The tree stage splits every register leaf wider than 40 um by copies of its buffer (record r49), and the own clock slew check passes at the top (worst 46.2 ps at SS). The ECO stage routes around a listed keep-out where the router's own check misses a marker on the edge between two of its cells (record r50).
+- Lane taps on the routed top (record r44): the taps stage between route and ECO reads each lane's link-register offsets in both modes at SS and FF on the extracted routed top, as the flat run defines them, and sizes the lane's feed and tap buffers (LVT and RVT) to centre them. On r50's top, flat timing reads every one of the sixteen link-window averages within 15 ps (worst -13.7 ps, lane 0, func at FF).
 - Own checks, each with a self-test: four-state reset and latency on RTL and netlists, reset from a random start state, scan shift through every chain of either level (the top's through the lane chains), floorplan and pin checks, SLVT share, flat timing, clock slew at every clock tree pin, static IR at the specification's macro power, and the hand-off views (`make views`).
-- Own checks that pass: IR at both levels (1.773% in all), scan shift through all 112 top chains with the lane chains in place and through the lane's 20, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, flat timing with every lane budget and link window, and the top's clock slew check (record r50). On r50's top all of these ran again; the hand-off views (`make -j2 views`, every read-back passed) and the lane pin check (17 checks) on 2026-12-29, with the r41 lane, in a work tree at commit `ae7f6ac` on build v30 with the lane's ECO database kept by `make -o` (see below). `make views-selftest` and `make lane-pins-selftest` passed on the same databases.
-- Release runs: `signoff run --release` ended SIGNOFF FAIL at both levels on records r37 and r38, failed only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. On the r41 lane (2026-12-27, 749 s) it ended the same way: SIGNOFF FAIL, 26 passed, failed power and ir. The top's on r44 (1,502 s) also: SIGNOFF FAIL, 27 passed, failed power, ir and levels (record r44). The release procedure of record r46 (2026-12-27 and 28, at commit `bc637a7`, from an empty build folder) ended the same way at both levels: lane SIGNOFF FAIL with 26 passed, failed power and ir; top SIGNOFF FAIL with 27 passed, failed power, ir and levels. Its `make signoff` (4 h 57 min) ended "signoff: 15 passed, 2 failed", the two being the own checks open below (the lane's final utilization and the clock slew check), as on r41 and r44; an earlier such run (record r43, commit `009e644`, an older flow) had placed the top anew and failed setup at sign-off by 1.1 ps. On the databases of record r53, at the flow of r41 and r50 (record r56, 2026-12-30), the release runs ended the same way: the lane SIGNOFF FAIL with 26 passed, failed power and ir; the top SIGNOFF FAIL with 27 passed, failed power, ir and levels.
+- Own checks that pass, last run by `make signoff` in record r53 on its final databases: IR at both levels (1.773% in all), scan shift through the lane's 20 chains and through all 112 top chains with the lane chains in place, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, flat timing with every lane budget and link window, and the top's clock slew check. The simulation checks' self-tests ran on the same databases on 2026-12-30 (Enza-RPT simulation checks, Results), and `make views-selftest` and `make lane-pins-selftest` in r53.
+- Release: `signoff run --release` on the databases of r53 (record r56) ends SIGNOFF FAIL at both levels only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. `make signoff` from an empty build folder ends "signoff: 15 passed, 2 failed", the two being the lane's own checks open below (records r46 and r53).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `9d99626` in 10 minutes, and at `abe4166`, `34ac198`, `35145dc`, `362dc95`, `009e644`, `c4f1488`, `ace995e`, `8bf8840`, `bb4746f` (the first with the taps stage), `a535868`, `310f64a`, `9b1e6a6`, `8ca99b4` (the release run's records) `d3dd3ac` (records r48 and r49, in 8 minutes), `a92c160` (the top of record r50 and its ECO keep-out, in 11 minutes), `ae7f6ac` (record r52), `84ed7b4` (the views and lane pin check on r50), `6b05d97`, `8cf97e5`, `a55ae13` (the documents of the interface and notes), `851def4` (record r53; both beside the rebuild of record r53, in about 17 minutes), `322f105` (documents), `6887651` (the lane bench, in about 15 minutes beside the top's ECO stage of record r53), and `056f929` (the lane bench's slot rounds, in 14 minutes beside the top's release run of record r56); between `8ca99b4` and the merge of record r50 the commits change only records and this file. Commits `8bda386` and `1792035` change only comments of the taps stage; make at `1792035` ran the taps stage again on build v18 and wrote the same database, and nothing after it changed. At `362dc95` it passed on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `056f929` in 14 minutes and at `b7cec05`, and at every earlier commit on which it was run since `9d99626` (the commits are named in the history of this file). At `362dc95` it passed only on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
-- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d on 2026-12-27, on the r37 lane and in the r41 lane's whole run, and on 2026-12-28 in record r46's sign-off and release runs at both levels, and twice more that day with `--only power` on the r41 lane, and in the whole runs of records r50 and r51, and in the four whole runs of record r52, and on 2026-12-29 in both whole runs of record r53, and on 2026-12-30 with `--only power,ir` on r53's lane and top: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
+- Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d in every sign-off run since 2026-12-27, most recently on 2026-12-30 with `--only power,ir` on r53's lane and top and in the release runs of record r56: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
 - Top `levels`: open while the lane's run is not a pass, that is until `power` and `ir` can run.
-- Own clock slew check at the flow's 50 ps at SS, lane (r41): 10 pins over (r37: 18), worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). A wide routing rule and mirrored banks were tried for the bank pins (record r39) and neither is landed. Record r47 (a trial on the branch `lane-channel-clock`, not landed) puts each bank clock pin's buffer in new rows at the top of its channel, beside the pin, builds the tree to a clock wire model fitted to r41's extraction and splits the long nets above the leaves: on its ECO's extraction no clock pin of the lane is over 50 ps at SS (worst 49.4 ps), but the ECO's route ended with 31 markers at the foot of channel 0, which the mend stage cannot take since 14 of them name a supply net. Record r48 (same branch) traces those markers to the banks' lead over the registers, which r47's tree had raised by 39 ps at FF (flow extraction), and adds a delay stage ahead of the bank branch that balances the banks' read-path hold at SS against their write-path hold at FF; on its sign-off extraction the own check passes (worst 49.3 ps at SS, no bank clock pin over 28.6 ps), but that lane fails sign-off on routing (3 markers at bank 0's pin edge), LVS wells (the channel-top rows, since mended on the branch), port skew (54.5 ps at SS) and 4 slew pins at FF. Record r51 (branch `lane-split-balance`, r48's branch with delay buffers ahead of the early clock gates, a pin bound on the mend stage's neighbourhood and a mend stage that starts again in a new session after a pin-access stop) passes every sign-off check that can run except `record` (the new lane's wire length), with port skew 30.6 ps at SS, and the own clock slew check at every corner (worst 47.8 ps at SS). It is not landed: the top's global placement reads the lane's views, so the top must be rebuilt on them and pass sign-off first. That rebuild (record r52, branch `both-close`, build v32) ran to the end twice and is not landed: with the port budgets timed by corner in the ECO and trim stages, its second top passes sign-off's slack and clocks but fails routing and drc on one M4 marker and three own checks that r50's top passes (clock slew, the splitter SRAM's facing, three link windows). A third run, with the register tap's delay stages moved in front of its buffer, was stopped in its route stage when the session ended. The branches of records r47 to r52 did not land and are not in this repository; their records describe their changes. The top's part of this item closed with record r50: on r44, 3 register clock pins were over at SS, worst 51.0 ps at `u_slicer.g_entry[3].stored_data[158]`, on a slicer entry's gated leaf of 16 registers in two clumps 50 um apart; upsizing the clock buffers in the taps stage (record r45) and splitting wide leaves at the groups' centres (record r40) each failed hold at sign-off.
+- Own clock slew check at the flow's 50 ps at SS, lane (r41, r53): 10 pins over, worst 70.1 ps at bank 6's read clock pin: five bank clock pins, the drain's clock gate (59.3 ps) and four tree buffer inputs (worst 60.9 ps at `clkbuf_1_0_0_clk_regs/A`); no register clock pin is over. The view puts the bank clock pins at the top end of the pin edge, so each pin's buffer in the band below drives it over about 43 um of wire (bank 6's read clock: 1.34 kohm into 25 fF, record r47). Trials that did not land: a wide routing rule, which the platform's extraction gives no lower resistance, and mirrored banks, which routed with 666 markers (record r39); the bank pin buffers in new rows at the channel tops (records r47 and r48), where the lane passed the own check but failed routing, LVS wells, port skew and slew at sign-off; that lane with delay buffers ahead of the early clock gates (record r51), which passed every sign-off check that can run and the own check at every corner (worst 47.8 ps at SS); and a top rebuilt on r51's views (record r52), which failed routing and drc on one marker and three own checks that r50's top passes. Their branches are not in this repository. The top's global placement reads the lane's views, so landing a lane fix means rebuilding both levels, about five hours of runs before sign-off.
 - Own lane layout check on the final database: utilization 58.1% against 54 +- 4% (56% placed); 58.2% on record r48's lane. On r41, 1,743 of the lane's 1,973 hold buffers (143.8 um2, 1.2% of the core) drive scan inputs; freeing the platform's HB delay cells for hold repair took 24.6 um2 (0.21%) off the tree stage's hold buffers in a trial judged at that stage only (record r48), and is not in the flow.
 - Lane grid: the band's top rail has no via stacks under the banks, since it lies on the bank grid's halo edge. Halving the halo below the banks restored them, but the routability-driven placement then changed and routed with 333 markers (record r32, build v8), so the change was reverted.
 - The lane's views are written from the placed lane unless `LANE_ABSTRACT_FROM=final` is given, and a make target that depends on the top's database (a final picture, for example) checks the views' records too, so it must be given that setting or it rewrites the hand-off views from the placed lane. `make signoff` exports it.
-- The top of r50 was built by make in build v30 from the tree stage to GDS at commit `5a43e05`, then from the ECO stage on at `87bef37` (a keep-out made after the global route's pin access, which the router did not see) and at `bc6e2f2`. Its stages before the tree are r44's, whose records are unchanged at this flow. The ECO stage's script is shared with the lane: at `87bef37` make ran the r41 lane's ECO and mend again and both wrote r41's databases byte for byte; the run at `bc6e2f2` kept the lane's ECO database with `make -o`, so make runs the lane's ECO once more (about an hour) before anything that depends on it. Record r53 rebuilt from an empty folder at this flow (commit `07f8453`, 2026-12-29): every stage figure of the lane and its whole sign-off run equal r41's (`record` passes), and the top's tree, global route, route and taps stages gave the figures of r49, whose stages to the ECO r50 shares; the top was stopped in its ECO stage before landing, so its sign-off and the own checks on it did not run.
 - The ECO and trim stages on main time the port budgets from one reference register for both corners, where sign-off takes the register nearest the mean at each corner. On r50's top that still met sign-off; on record r52's first top it hid 4 to 7 ps on the stream inputs. The fix (`FLOW_PORT_REFERENCES = corner`, record r52) was written on the branch `both-close` and is not on main, since make would then run r50's top ECO again with other references.
 - The router's own check misses a marker that lies on the edge between two of its cells (record r50); record r52's second top had a marker of the same rules at a VDD via stack at (137.944, 150.369) um that the ECO's route did not report either; whether it lies on a cell edge was not checked. The ECO's keep-outs (`flow/enza_rpt/route_keepouts.txt`) are written by hand from sign-off's routing report of one build, so a top built another way may need its own list; a spot left over from an earlier build only puts a 0.2 um obstruction there.
 - The taps stage (record r44) takes off a fixed offset between its readings and the flat run's (1.7 ps at SS, 0.8 ps at FF) that was measured on one top (r42), and its lane means rest on the views' mean plus a shift-mode difference from the lane's clock means files, whose own func mean stood 6.0 ps (SS) and 2.7 ps (FF) above the views' (not traced). It takes out the wires of the branches it sizes, so an ECO whose repair changed no cell would stop on its open-net check. It cannot add a delay stage where a lane would need one, only size or remove.
