@@ -213,5 +213,6 @@ Known weaknesses
 - The reset is only asserted on a falling edge of `clk` or an eighth of a period after it.
 - Runs use block IDs from a random start, so not every zone word is reached in one seed.
 - Neither bench checks in which cycles the input may refuse a split beat with both output readies high (Enza-RPT interface, Throughput and latency).
+- The lane bench's slot rounds compare two rounds of the lane with each other, so they find a cycle lost where the range's other slots are waiting but not a cycle that both rounds lose, and they do not check the lane's pace on keys of two ranges.
 - The lane bench frees every item in the order in which it arrived and never ties a token's credit to a descriptor, as the merge unit does; it does not reset the lane in mid-run, and it checks the lane's latency only on an idle lane.
 - Three of the lane's mutants in the sign-off command's draw survive both benches (record r55): 6 (the retry register left out of `sl_empty`), 7 (bank 4's write clock inverted) and 109 (a token's pop also reads the banks). For them only reasoning was done, not a proof: whenever the retry register holds a command, either a range's line is open or the drain has an item or a credit out, so `sl_empty` is low for another reason; the inverted write clock writes the same data half a cycle early into a slot that is not read in that cycle; and the data read for a token is masked off in the line register.
