@@ -181,7 +181,7 @@ It sends what the top never sends: row IDs of either parity (the top's are alway
    * - every sample
      - a watchdog fails the run after 3,000 cycles in which neither a credit nor an item moved while commands or items are due, and each run stops at 200,000 cycles
    * - end of each pair of slot rounds (+test=slots)
-     - eight commands sent back to back, from the pair whose even key closes a line of range r to the last, take as many edges from the first send to the eighth `sl_credit` with the range's last two slots waiting as with every slot free (Enza-RPT plan, Throughput: only a waiting next slot or two keys in one bank cost a lane a cycle)
+     - eight commands sent back to back, from the pair whose even key closes a line of range r to the last, take as many edges from the first send to the eighth `sl_credit` with the range's last two slots waiting as with every slot free (Enza-RPT plan, Throughput: a range stalls the lane while its next line slot is still waiting; the two rounds differ only in slots that are not next)
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Lane bench: slot rounds, and lane mutant 1 caught
 =================================================
 
-Mutant 1 of the lane's draw survived both benches (record r54): at `rtl/rpt_lane_alloc.sv:206`, bit 1 of `slot[r] + 1'b1` stuck at 1 as the index of `range_waiting` in `waiting_next`, so that range 5 reads the waiting bit of slot 3 in place of slot 1, and of slot 2 in place of slot 0, when its even key closes a line and the odd key starts the next one. Where the read slot is still waiting and the next slot is free, the command then waits one cycle in the retry register. The plan says which cases cost a lane a cycle (Enza-RPT plan, Throughput): two keys whose lines' only free position is in one bank, and a range whose next line slot is still waiting. The lane's pace in a case with neither must therefore not depend on whether the range's other slots are waiting. This record adds that check to the lane's bench.
+Mutant 1 of the lane's draw survived both benches (record r54): at `rtl/rpt_lane_alloc.sv:206`, bit 1 of `slot[r] + 1'b1` stuck at 1 as the index of `range_waiting` in `waiting_next`, so that range 5 reads the waiting bit of slot 3 in place of slot 1, and of slot 2 in place of slot 0, when its even key closes a line and the odd key starts the next one. Where the read slot is still waiting and the next slot is free, the command then waits one cycle in the retry register. The plan names the cases that cost a lane a cycle (Enza-RPT plan, Throughput): two keys whose lines' only free position is in one bank, and a range whose next line slot is still waiting. The lane's pace in a case with neither should therefore not depend on whether the range's other slots are waiting. This record adds that check to the lane's bench.
 
 Change
 ------
