@@ -31,7 +31,9 @@ Checks
    * - a descriptor transfer
      - it is the next expected descriptor, all 64 bits equal
    * - each of the eight samples after a splitter write's transfer
-     - `in_ready` is low (Enza-RPT interface, Throughput and latency: low for at least the eight cycles after the transfer)
+     - `in_ready` is low (Enza-RPT interface, Throughput and latency: low for the eight cycles after the transfer, and longer when an earlier beat is still in the input buffer)
+   * - the ninth sample after a splitter write's transfer that came 40 or more cycles after the input's previous transfer
+     - `in_ready` is high: the bench takes 40 cycles without an input transfer for the idle design on which the interface gives exactly the eight cycles
    * - an edge after one at which an output was offered without its ready
      - the output still offers the same: valid high, and the same data, mask, range and job on the line port, the same 64 bits on the bypass port (Enza-RPT interface: an output holds its valid and data until its transfer or a reset)
    * - every transfer
@@ -47,7 +49,7 @@ Checks
    * - every cycle
      - a watchdog fails the run after 4,000 cycles without any transfer while beats or outputs are still due, and each run has a cycle limit
 
-The hold check was seen to fail on two broken copies of the merge unit in scratch runs outside the repository (2026-12-30): with the line output register loaded in every cycle, the workload run failed first on a line that changed while offered, and with the descriptor's valid dropped a cycle after it rose, on a descriptor that was withdrawn before its transfer. The splitter write check was seen to fail first, at the first sample after the transfer, on a copy of the ingress whose input stall leaves out the splitter write.
+The hold check was seen to fail on two broken copies of the merge unit in scratch runs outside the repository (2026-12-30): with the line output register loaded in every cycle, the workload run failed first on a line that changed while offered, and with the descriptor's valid dropped a cycle after it rose, on a descriptor that was withdrawn before its transfer. The splitter write checks were seen to fail first: at the first sample after the transfer, on a copy of the ingress whose input stall leaves out the splitter write, and at the ninth, in the latency run, on a copy of the splitter unit that ends the splitter write a cycle late. Only a few splitter writes in the runs follow 40 quiet cycles (two in the latency run, one in the random run of seed 3), so the second check is seldom reached.
 
 A reset empties the reference queues, so an output that was in flight at the reset is reported as unexpected if it leaves afterwards. Checks begin after the third sample of the power-up reset, because gate-level runs start from random state.
 
@@ -207,7 +209,7 @@ Known weaknesses
 
 - The block latency is only measured on probe blocks. For probes after a flush or a job select it is taken from the fourth beat, which assumes that the second to fourth beats were accepted in consecutive cycles, so a refusal there shows as extra latency.
 - The bench checks the bound of 9 but not that an idle design shows exactly 7.
-- The bench checks that `in_ready` stays low for the eight cycles after a splitter write's transfer, but not when it rises after a flush or a splitter write.
+- The bench checks when `in_ready` rises after a splitter write only where the write came 40 or more cycles after the input's previous transfer (three writes in all the runs), and does not check when it rises after a flush.
 - Transfers that complete on the same edge are taken as ordered in the bench's favour: a line of range r on the edge at which a descriptor of range r is first offered, or on the edge of that descriptor's transfer, is accepted.
 - Storage depths inside the design are not checked. The backpressure run only reports how long the input was refused.
 - The reset is only asserted on a falling edge of `clk` or an eighth of a period after it.

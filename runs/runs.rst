@@ -508,7 +508,7 @@ One row per run that decided something. Timing is in ps: setup at SS and hold at
      - 056f929 (lane), e598e78 (top)
    * - r57 (record r57)
      - top
-     - function checks (lock, design, bench, coverage, mutants) and gatesim on r53's netlists with the top bench's new checks (outputs held until their transfer, in_ready low after a splitter write): all pass, mutants 30 of 30 and 20 of 20
+     - function checks (lock, design, bench, coverage, mutants) and gatesim on r53's netlists with the top bench's new checks (outputs held until their transfer, in_ready low for eight cycles after a splitter write and high at the ninth on an idle design): all pass, mutants 30 of 30 and 20 of 20
      - 
      - 
      - 

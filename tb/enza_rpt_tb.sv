@@ -991,6 +991,10 @@ module enza_rpt_tb;
   // in_ready is low for at least the eight cycles after a splitter write's transfer (Enza-RPT interface, Throughput
   // and latency), so it must be low at the eight samples that follow.
   int                      split_low_left = 0;
+  // On an idle design it is low for exactly those eight: after a splitter write taken 40 or more cycles after the
+  // input's previous transfer, in_ready must be high again at the ninth sample.
+  int                      input_quiet = 0;              // samples since the input's last transfer
+  logic                    split_idle = 1'b0;
   int     stall_cycles = 0;
   int     input_stall_run = 0;
   longint max_edges = 400000;
@@ -1054,6 +1058,8 @@ module enza_rpt_tb;
       line_waiting = 1'b0;
       desc_waiting = 1'b0;
       split_low_left = 0;
+      split_idle = 1'b0;
+      input_quiet = 0;
       stall_cycles = 0;
       input_stall_run = 0;
       return;
@@ -1128,10 +1134,17 @@ module enza_rpt_tb;
                              9 - split_low_left));
       end
       split_low_left--;
+    end else if (split_idle) begin
+      if (in_ready !== 1'b1) begin
+        bench.fail("in_ready still low at the ninth sample after a splitter write's transfer on an idle design");
+      end
+      split_idle = 1'b0;
     end
     if (in_valid && in_ready && in_cfg && in_block[10:9] == OP_SPLIT_WRITE) begin
       split_low_left = 8;
+      split_idle = input_quiet >= 40;
     end
+    input_quiet = (in_valid && in_ready) ? 0 : input_quiet + 1;
     if (in_valid && in_ready) begin
       transfer = 1'b1;
       input_stall_run = 0;
