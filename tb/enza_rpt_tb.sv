@@ -980,13 +980,13 @@ module enza_rpt_tb;
   int     first_accept_after_release = -1;
   logic   desc_offered = 1'b0;
   // An output offered without its ready at one edge offers the same at the next, since an output holds its valid
-  // and data until its transfer or a reset (Enza-RPT interface, opening).
+  // and data until its transfer or a reset (Enza-RPT interface, opening). desc_offered above is high at a sample
+  // exactly when the bypass port's offer at the previous edge was not taken.
   logic                    line_waiting = 1'b0;
   logic [LINE_W-1:0]       waiting_line_data;
   logic [LINE_ENTRIES-1:0] waiting_line_mask;
   logic [RANGE_W-1:0]      waiting_line_range;
   logic [JOB_W-1:0]        waiting_line_job;
-  logic                    desc_waiting = 1'b0;
   logic [DESC_W-1:0]       waiting_desc_data;
   // in_ready is low for at least the eight cycles after a splitter write's transfer (Enza-RPT interface, Throughput
   // and latency), so it must be low at the eight samples that follow.
@@ -1056,7 +1056,6 @@ module enza_rpt_tb;
       first_accept_after_release = -1;
       desc_offered = 1'b0;
       line_waiting = 1'b0;
-      desc_waiting = 1'b0;
       split_low_left = 0;
       split_idle = 1'b0;
       input_quiet = 0;
@@ -1077,7 +1076,7 @@ module enza_rpt_tb;
     end
 
     // HOLD UNTIL TRANSFER
-    if (desc_waiting && (out_desc_valid !== 1'b1 || out_desc_data !== waiting_desc_data)) begin
+    if (desc_offered && (out_desc_valid !== 1'b1 || out_desc_data !== waiting_desc_data)) begin
       bench.fail($sformatf("bypass port: descriptor %h offered without a transfer, then valid %b data %h", waiting_desc_data,
                            out_desc_valid, out_desc_data));
     end
@@ -1087,7 +1086,6 @@ module enza_rpt_tb;
       bench.fail($sformatf("line port: line of range %0d offered without a transfer, then valid %b, range %0d, mask %h",
                            waiting_line_range, out_line_valid, out_line_range, out_line_mask));
     end
-    desc_waiting = out_desc_valid && !out_desc_ready;
     waiting_desc_data = out_desc_data;
     line_waiting = out_line_valid && !out_line_ready;
     waiting_line_data = out_line_data;

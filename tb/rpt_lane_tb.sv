@@ -418,6 +418,12 @@ module rpt_lane_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  task automatic wait_credits_home();
+    while (pending.size() > 0 || slice_credits < SLICE_CREDITS) begin
+      @(posedge clk);
+    end
+  endtask
+
   task automatic wait_drained();
     while (pending.size() > 0 || expected.size() > 0 || items_held > 0 || slice_credits < SLICE_CREDITS) begin
       @(posedge clk);
@@ -520,7 +526,8 @@ module rpt_lane_tb;
       keys_in(range, range);
     end
     if (held) begin
-      while (pending.size() > 0 || slice_credits < SLICE_CREDITS || items_held < LINE_CREDITS) begin
+      wait_credits_home();
+      while (items_held < LINE_CREDITS) begin
         @(posedge clk);
       end
     end else begin
@@ -530,9 +537,7 @@ module rpt_lane_tb;
       keys_in(range, range);
     end
     keys_in(range, other);
-    while (pending.size() > 0 || slice_credits < SLICE_CREDITS) begin
-      @(posedge clk);
-    end
+    wait_credits_home();
     wait_cycles(10);
     credits_before = credits_returned;
     sent_before = commands_sent;
