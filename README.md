@@ -52,7 +52,7 @@ Closed:
 - Own checks that pass, last run by `make signoff` in record r53 on its final databases: IR at both levels (1.773% in all), scan shift through the lane's 20 chains and through all 112 top chains with the lane chains in place, the reset and latency checks on both final netlists, the lane pin check in all four placements, the SLVT share, the hand-off views, the top floorplan check, flat timing with every lane budget and link window, and the top's clock slew check. The simulation checks' self-tests ran on the same databases on 2026-12-30 (Enza-RPT simulation checks, Results), and `make views-selftest` and `make lane-pins-selftest` in r53.
 - Release: `signoff run --release` on the databases of r53 (record r56) ends SIGNOFF FAIL at both levels only on what the command cannot run (under the release bars a pending row does not hold an item open): the lane with 26 passed, failed power and ir; the top with 27 passed, failed power, ir and levels. `make signoff` from an empty build folder ends "signoff: 15 passed, 2 failed", the two being the lane's own checks open below (records r46 and r53).
 
-CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `056f929` in 14 minutes, at `b7cec05` in 12 minutes and at `ba51cc0` in 12 minutes, and at every earlier commit on which it was run since `9d99626` (the commits are named in the history of this file). At `362dc95` it passed only on a second run: the first failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"), which reads as a fault inside the command (not traced) that the project does not work round.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 15 of 15 at commit `056f929` in 14 minutes, at `b7cec05` and `ba51cc0` in 12 minutes each, and at `87f143c` in 12 minutes on a second run, and at every earlier commit on which it was run since `9d99626` (the commits are named in the history of this file). At `362dc95` and `87f143c` it passed only on a second run: each first run failed once in the sign-off command's mutant step ("the bench did not start: ... Text file busy"; at `87f143c` in the lane's function check, while two other sign-off runs shared the machine), which reads as a fault inside the command (not traced) that the project does not work round.
 
 Open (each sign-off item is in `signoff/pending` with its figure):
 - Power and IR at both levels, a fault of the command: the locked limits give `macro_mw` of -3.38 mW for a bank and -1.19 mW for a 256x32 SRAM (the specification's IR figure less the view's own power), and `signoff run` refuses a macro power of zero or below, so `power` and `ir` end in an error (tried again with signoff 1.6d in every sign-off run since 2026-12-27, most recently on 2026-12-30 with `--only power,ir` on r53's lane and top and in the release runs of record r56: the same refusal). `make ir-own` stands in: it takes sign-off's workload power table, sets each macro to its specification figure and runs OpenROAD's static analysis fed as sign-off feeds it. It reproduced sign-off's own r14 and r24 figures within 0.03%.
